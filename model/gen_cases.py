@@ -264,7 +264,10 @@ def main():
                 output.write(text)
 
     if args.check:
-        stray = sorted(set(os.listdir(CASES_DIR)) - set(CASES)) if os.path.isdir(CASES_DIR) else []
+        # folders of other tests have no GENERATED mark
+        found = os.listdir(CASES_DIR) if os.path.isdir(CASES_DIR) else []
+        marked = [name for name in found if os.path.isfile(os.path.join(CASES_DIR, name, "GENERATED"))]
+        stray = sorted(set(marked) - set(CASES))
         differences += [os.path.join("tests", "cases", name) for name in stray]
         if differences:
             print("test cases differ from the generator:", " ".join(differences))

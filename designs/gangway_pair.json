@@ -1,0 +1,87 @@
+{
+  "top": "gangway_pair",
+  "files": [
+    "rtl/gw_sync.sv",
+    "rtl/gw_reset_sync.sv",
+    "rtl/gw_clock_gate.sv",
+    "rtl/gw_sram_64x64.sv",
+    "rtl/gw_sram_512x64.sv",
+    "rtl/gw_lane_port.sv",
+    "rtl/gw_frame_in.sv",
+    "rtl/gw_descan.sv",
+    "rtl/gw_frame_store.sv",
+    "rtl/gw_poly_filter.sv",
+    "rtl/gw_coef_mem.sv",
+    "rtl/gw_row_pass.sv",
+    "rtl/gw_corner_turn.sv",
+    "rtl/gw_col_pass.sv",
+    "rtl/gw_out_stream.sv",
+    "rtl/gw_cfg_port.sv",
+    "rtl/gw_cfg_word.sv",
+    "rtl/gw_regs.sv",
+    "rtl/gangway_dcr.sv",
+    "rtl/gangway_pair.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tb_gangway_pair",
+    "files": [
+      "tb/tb_gangway_pair.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=pair"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/gangway_model.py",
+  "macros": [
+    "gangway_dcr",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/gangway_pair.func.sdc",
+      "constraints/gangway_pair.shift.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
