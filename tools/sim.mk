@@ -1,0 +1,90 @@
+# testbench runs in Verilator and Poppy, from the repository root
+
+SIM_DIR ?= build/bench
+SIM_THREADS ?= 4
+SIM_PERIOD_NS ?= 8.695
+RANDOM_STARTS ?= 1 2 3
+
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SIM_MODELS = $(KIT_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+             $(KIT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+             $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(KIT_CELLS)/sg13g2_udp.v \
+             $(KIT_CELLS)/sg13g2_stdcell.v
+
+# the block bench and its runs come from the design description
+BENCH_DESIGN ?= designs/gangway_dcr.json
+design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))$(2); print(" ".join(value) if isinstance(value, list) else value)' $(1))
+BENCH_RTL := $(call design_field,$(BENCH_DESIGN),["files"])
+BENCH_TOP := $(call design_field,$(BENCH_DESIGN),["bench"]["top"])
+BENCH_FILES := $(call design_field,$(BENCH_DESIGN),["bench"]["files"])
+BENCH_RUNS ?= $(shell python3 -c 'import json, sys; print(";".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN))
+
+# runs that start from a random state in Poppy
+RESET_RUNS ?= +test=resets;+test=sweep
+
+PAIR_DESIGN ?= designs/gangway_pair.json
+PAIR_RTL := $(call design_field,$(PAIR_DESIGN),["files"])
+PAIR_TOP := $(call design_field,$(PAIR_DESIGN),["bench"]["top"])
+PAIR_FILES := $(call design_field,$(PAIR_DESIGN),["bench"]["files"])
+PAIR_RUNS ?= $(shell python3 -c 'import json, sys; print(";".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(PAIR_DESIGN))
+
+VERILATOR_FLAGS = --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
+                  -Itb -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+POPPY_FLAGS = --timescale 1ns/1ps -DFUNCTIONAL -I tb --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# a run passes on a last verdict of BENCH PASS with no failure
+define run_bench
+name=$$(echo "$(1)" | sed 's/^+//; s/ +/,/g'); log=$(2)/$$name.log; \
+start=$$(date +%s.%N); $(3) $(1) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; code=$$?; \
+seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+cpu=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log | tail -1); \
+if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|^%Error\|^%Fatal\|ERROR at' $$log; \
+then verdict=pass; else verdict=FAIL; fi; \
+printf '%-32s %-5s %7.1f s %s\n' "$$name" $$verdict $$seconds "$${cpu:+(cpu $$cpu s)}" | tee -a $(2)/summary.txt; \
+grep '^FIGURE' $$log | sed 's/^/    /'; \
+[ $$verdict = pass ]
+endef
+
+define run_all
+rm -f $(2)/summary.txt; failed=0; \
+runs='$(1)'; IFS=';'; for args in $$runs; do IFS=' '; $(call run_bench,$$args,$(2),$(3)) || failed=1; done; \
+[ $$failed -eq 0 ] || { echo "bench runs failed, logs in $(2)"; exit 1; }
+endef
+
+$(SIM_DIR)/verilator/block/bench: $(BENCH_RTL) $(BENCH_FILES) $(wildcard tb/*.svh)
+	mkdir -p $(SIM_DIR)/verilator/block
+	verilator $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) --Mdir $(SIM_DIR)/verilator/block/obj -o ../bench \
+	  $(SIM_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(SIM_DIR)/verilator/block/build.log 2>&1 \
+	  || { grep '%Error' $(SIM_DIR)/verilator/block/build.log | head -20; exit 1; }
+
+$(SIM_DIR)/verilator/pair/bench: $(PAIR_RTL) $(PAIR_FILES) $(wildcard tb/*.svh)
+	mkdir -p $(SIM_DIR)/verilator/pair
+	verilator $(VERILATOR_FLAGS) --top-module $(PAIR_TOP) --Mdir $(SIM_DIR)/verilator/pair/obj -o ../bench \
+	  $(SIM_MODELS) $(PAIR_RTL) $(PAIR_FILES) > $(SIM_DIR)/verilator/pair/build.log 2>&1 \
+	  || { grep '%Error' $(SIM_DIR)/verilator/pair/build.log | head -20; exit 1; }
+
+.PHONY: bench-verilator bench-block-verilator bench-pair-verilator bench-poppy bench-random-start
+
+bench-verilator: bench-block-verilator bench-pair-verilator
+
+bench-block-verilator: $(SIM_DIR)/verilator/block/bench
+	@$(call run_all,$(BENCH_RUNS),$(SIM_DIR)/verilator/block,$(SIM_DIR)/verilator/block/bench +verilator+seed+1)
+
+bench-pair-verilator: $(SIM_DIR)/verilator/pair/bench
+	@$(call run_all,$(PAIR_RUNS),$(SIM_DIR)/verilator/pair,$(SIM_DIR)/verilator/pair/bench +verilator+seed+1)
+
+bench-poppy:
+	@mkdir -p $(SIM_DIR)/poppy/block $(SIM_DIR)/poppy/pair
+	@$(call run_all,$(BENCH_RUNS),$(SIM_DIR)/poppy/block,poppy sim $(POPPY_FLAGS) --top $(BENCH_TOP) $(SIM_MODELS) $(BENCH_RTL) $(BENCH_FILES))
+	@$(call run_all,$(PAIR_RUNS),$(SIM_DIR)/poppy/pair,poppy sim $(POPPY_FLAGS) --top $(PAIR_TOP) $(SIM_MODELS) $(PAIR_RTL) $(PAIR_FILES))
+
+# the block starts from a random two-state value in every flop and memory
+bench-random-start:
+	@for state in $(RANDOM_STARTS); do \
+	  mkdir -p $(SIM_DIR)/poppy/random$$state; \
+	  $(call run_all,$(RESET_RUNS),$(SIM_DIR)/poppy/random$$state,poppy sim $(POPPY_FLAGS) --two-state=random:$$state \
+	    --two-state-module gangway_dcr --top $(BENCH_TOP) $(SIM_MODELS) $(BENCH_RTL) $(BENCH_FILES)) || exit 1; \
+	done
