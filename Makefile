@@ -1,0 +1,46 @@
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+SYNTH_THREADS ?= 8
+SYNTH_DIR := build/synth
+RTL ?= $(wildcard rtl/*.sv)
+
+# filter taps of each pass; empty keeps the RTL's default
+TAPS ?=
+
+include tools/tools.mk
+include tools/sim.mk
+include flow/flow.mk
+
+.PHONY: test synth synth-pair cells equivalence FORCE
+
+# the checks that every change must pass, as continuous integration runs them
+test:
+	bash .ci/run
+
+synth: $(SYNTH_DIR)/gangway_dcr.synth.v
+
+synth-pair: $(SYNTH_DIR)/gangway_pair.synth.v
+
+$(SYNTH_DIR)/%.synth.v: tools/synth.tcl constraints/%.func.sdc $(RTL) $(SYNTH_DIR)/%.params
+	$(run_synthesis)
+
+# the netlist is rebuilt whenever TAPS changes
+$(SYNTH_DIR)/%.params: FORCE
+	@mkdir -p $(@D)
+	@echo 'TAPS=$(TAPS)' | cmp -s - $@ || echo 'TAPS=$(TAPS)' > $@
+
+cells: $(SYNTH_DIR)/gangway_dcr.synth.v
+	@echo "gangway_dcr, TAPS=$(if $(TAPS),$(TAPS),default)"
+	@python3 tools/cell_counts.py $(SYNTH_DIR)/gangway_dcr/cells.rpt
+
+# make equivalence EQUIV_NETLIST=build/flow/gangway_dcr/6_dpl.v
+EQUIV_NETLIST ?= $(SYNTH_DIR)/gangway_dcr.synth.v
+EQUIV_DIR := build/equivalence
+EQUIV_WALL ?= 3600
+
+equivalence: $(EQUIV_NETLIST)
+	$(run_equivalence)
+
+FORCE:
+
+.PRECIOUS: $(SYNTH_DIR)/%.params
