@@ -88,3 +88,20 @@ bench-random-start:
 	  $(call run_all,$(RESET_RUNS),$(SIM_DIR)/poppy/random$$state,poppy sim $(POPPY_FLAGS) --two-state=random:$$state \
 	    --two-state-module gangway_dcr --top $(BENCH_TOP) $(SIM_MODELS) $(BENCH_RTL) $(BENCH_FILES)) || exit 1; \
 	done
+
+# scan shift simulation through every chain of a placed netlist, from X with the kit's cell models
+SCAN_NETLIST ?= $(FLOW_BUILD)/3_place.v
+SCAN_DIR ?= build/scanflush/run
+
+.PHONY: scan-flush
+
+scan-flush:
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@python3 scripts/scan_flush.py $(SCAN_NETLIST) --plusargs $(SCAN_DIR)/chains.f > $(SCAN_DIR)/trace.log 2>&1; \
+	traced=$$?; sed 's/^/trace: /' $(SCAN_DIR)/trace.log; \
+	poppy sim $(POPPY_FLAGS) -nospecify --top scan_flush_tb -f $(SCAN_DIR)/chains.f $(SIM_MODELS) \
+	  $(SCAN_NETLIST) tb/scan_flush_tb.sv > $(SCAN_DIR)/sim.log 2>&1; \
+	simulated=$$?; grep -E '^(chain|  |the walking|SCAN FLUSH)' $(SCAN_DIR)/sim.log || tail -n 5 $(SCAN_DIR)/sim.log; \
+	if [ $$traced -eq 0 ] && [ $$simulated -eq 0 ] && grep -q '^SCAN FLUSH PASS' $(SCAN_DIR)/sim.log; \
+	then echo "scan flush passed on $(SCAN_NETLIST)"; \
+	else echo "scan flush FAILED on $(SCAN_NETLIST) (trace exit $$traced, simulator exit $$simulated), logs in $(SCAN_DIR)"; exit 1; fi
