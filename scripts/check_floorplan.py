@@ -1,0 +1,359 @@
+#!/usr/bin/env python3
+"""Hold a placed gangway_dcr layout and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import json
+import os
+import re
+import sys
+from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from utilization import LayoutError, macro_boxes, measure, read_def, read_lef_sizes  # noqa: E402
+
+UTILIZATION_TARGET = 0.53
+UTILIZATION_TOLERANCE = 0.05
+REGION_UTILIZATION_MAX = 0.85
+MIN_HALO = 20.0
+MIN_CHANNEL = 80.0
+SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
+SUPPLY_PIN_LAYER = "TopMetal1"
+FORBIDDEN_LAYER = "TopMetal2"
+SCAN_CHAINS = 8
+CONFIG_CHAIN = 7
+SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
+PLAIN_FLOPS = re.compile(r"^sg13g2_(df|dl)")
+CLOCK_GATES = re.compile(r"^sg13g2_s?lgcp")
+SINGLE_INPUT = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+SYNC_FIRST_STAGE = "*.stage1*"
+MAX_SCAN_ENABLE_FANOUT = 16
+
+# each SRAM slot: column and position in the column, south to north
+SRAM_SLOTS = {
+    "rowlo": ("L", 0), "rowhi": ("L", 1), "bank0": ("L", 2), "bank1": ("L", 3),
+    "collo": ("R", 0), "colhi": ("R", 1), "bank2": ("R", 2), "bank3": ("R", 3),
+}
+# the lower SRAM of each pair is mirrored so that both face the channel
+SLOT_ORIENTATION = {0: "FS", 1: "N", 2: "FS", 3: "N"}
+WEST_PORTS = ("cfg_*", "clk", "rst_n", "scan_*")
+EAST_PORTS = ("m_axis_*",)
+
+
+def sram_slot(name, master):
+    """Slot of an SRAM from its master and the words of its instance path."""
+    words = set(re.split(r"[^A-Za-z0-9]+", name))
+    if master == "RM_IHPSG13_1P_512x64_c2_bm_bist":
+        match = re.search(r"bank\D*(\d)", name)
+        return f"bank{match.group(1)}" if match else None
+    for pass_name in ("row", "col"):
+        for half in ("lo", "hi"):
+            if pass_name in words and half in words:
+                return pass_name + half
+    return None
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^set (\w+) (\{[^}]*\}|\S+)\s*$", line.strip())
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+class Checker:
+    def __init__(self):
+        self.failures = []
+        self.passes = 0
+
+    def expect(self, condition, message):
+        if condition:
+            self.passes += 1
+        else:
+            self.failures.append(message)
+        return condition
+
+
+def check_settings(check, settings):
+    for name in ("macro_halo", "corner_turn_channel", "core_utilization", "signal_layers"):
+        if not check.expect(name in settings, f"settings: {name} is not set"):
+            return
+    check.expect(float(settings["macro_halo"]) >= MIN_HALO,
+                 f"settings: macro_halo {settings['macro_halo']} is under {MIN_HALO}")
+    check.expect(float(settings["corner_turn_channel"]) >= MIN_CHANNEL,
+                 f"settings: corner_turn_channel {settings['corner_turn_channel']} is under {MIN_CHANNEL}")
+    check.expect(float(settings["core_utilization"]) == UTILIZATION_TARGET,
+                 f"settings: core_utilization {settings['core_utilization']} is not {UTILIZATION_TARGET}")
+    layers = settings["signal_layers"].split("-")
+    check.expect(layers[-1] == "Metal5", f"settings: signal layers {settings['signal_layers']} do not end on Metal5")
+
+
+def check_utilization(check, layout, floorplan, sizes):
+    result = measure(layout, floorplan, sizes)
+    check.expect(abs(result["utilization"] - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+                 f"utilization {100 * result['utilization']:.1f}% is not within "
+                 f"{100 * UTILIZATION_TOLERANCE:.0f} points of {100 * UTILIZATION_TARGET:.0f}%")
+    for name, region in result["regions"].items():
+        check.expect(region["utilization"] <= REGION_UTILIZATION_MAX,
+                     f"region {name}: utilization {100 * region['utilization']:.1f}% is over "
+                     f"{100 * REGION_UTILIZATION_MAX:.0f}%")
+    core = floorplan["core"]
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    check.expect(abs(width / height - 2.0) < 0.02, f"core {width:.1f} x {height:.1f} um is not twice as wide as tall")
+
+
+def check_macros(check, layout, floorplan, sizes):
+    boxes = macro_boxes(layout, sizes)
+    slots = {}
+    for slot_name, slot in SRAM_SLOTS.items():
+        found = [name for name in boxes if sram_slot(name, layout["components"][name]["master"]) == slot_name]
+        if check.expect(len(found) == 1, f"sram slot {slot_name}: {len(found)} instances found"):
+            slots[slot] = found[0]
+    check.expect(len(boxes) == len(SRAM_SLOTS), f"{len(boxes)} macros placed, expected {len(SRAM_SLOTS)}")
+
+    for (column, position), name in slots.items():
+        item = layout["components"][name]
+        check.expect(item["status"] == "FIXED", f"sram {name} is {item['status']}, not FIXED")
+        expected = SLOT_ORIENTATION[position]
+        check.expect(item["orient"] == expected, f"sram {name} has orientation {item['orient']}, expected {expected}")
+        below = slots.get((column, position - 1))
+        if below:
+            check.expect(boxes[name][1] > boxes[below][3], f"sram {name} does not lie north of {below}")
+        if position in (1, 3) and below:
+            gap = boxes[name][1] - boxes[below][3]
+            check.expect(gap >= MIN_CHANNEL - 0.001, f"channel between {below} and {name} is {gap:.1f} um, under {MIN_CHANNEL}")
+        east = slots.get(("R", position))
+        if column == "L" and east:
+            gap = boxes[east][0] - boxes[name][2]
+            check.expect(gap >= MIN_CHANNEL - 0.001, f"center channel beside {name} is {gap:.1f} um, under {MIN_CHANNEL}")
+
+    # keep-outs
+    halo = floorplan["halo"]
+    check.expect(halo >= MIN_HALO, f"floorplan halo {halo} um is under {MIN_HALO}")
+    intruders = defaultdict(int)
+    for name, item in layout["components"].items():
+        width, height, macro_class = sizes[item["master"]]
+        if macro_class == "BLOCK" or item["x"] is None:
+            continue
+        cell = (item["x"], item["y"], item["x"] + width, item["y"] + height)
+        for macro, box in boxes.items():
+            keepout = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+            if min(cell[2], keepout[2]) - max(cell[0], keepout[0]) > 1e-6 and \
+               min(cell[3], keepout[3]) - max(cell[1], keepout[1]) > 1e-6:
+                intruders[macro] += 1
+    for macro, count in intruders.items():
+        check.expect(False, f"{count} cells lie inside the halo of {macro}")
+    unplaced = [name for name, item in layout["components"].items() if item["status"] not in ("PLACED", "FIXED", "FIRM")]
+    check.expect(not unplaced, f"{len(unplaced)} cells are not placed, such as {unplaced[:3]}")
+
+
+def check_pins(check, layout, floorplan):
+    die = layout["die"]
+    corridor = floorplan["regions"].get("lane_corridor")
+    signal_pins = {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for name, pin in signal_pins.items():
+        if not check.expect(pin["x"] is not None, f"pin {name} is not placed"):
+            continue
+        check.expect(pin["layer"] in SIGNAL_LAYERS, f"pin {name} is on {pin['layer']}, above the signal layers")
+        if name.startswith("lane_s_"):
+            side = "south"
+        elif name.startswith("lane_n_"):
+            side = "north"
+        elif any(fnmatch.fnmatchcase(name, pattern) for pattern in EAST_PORTS):
+            side = "east"
+        elif any(fnmatch.fnmatchcase(name, pattern) for pattern in WEST_PORTS):
+            side = "west"
+        else:
+            check.expect(False, f"pin {name} has no side in the plan")
+            continue
+        position = {"south": pin["y"] - die[1], "north": die[3] - pin["y"],
+                    "west": pin["x"] - die[0], "east": die[2] - pin["x"]}[side]
+        check.expect(position <= 1.0, f"pin {name} is not on the {side} edge")
+        if side in ("south", "north") and corridor:
+            check.expect(corridor[0] <= pin["x"] <= corridor[2], f"pin {name} lies outside the lane corridor")
+        if side == "south":
+            partner = layout["pins"].get("lane_n_" + name[len("lane_s_"):])
+            if check.expect(partner is not None, f"pin {name} has no north partner"):
+                check.expect(partner["x"] == pin["x"] and partner["layer"] == pin["layer"],
+                             f"pin {name} at x {pin['x']} on {pin['layer']} does not match its north partner "
+                             f"at x {partner['x']} on {partner['layer']}")
+    clock = layout["pins"].get("clk")
+    if check.expect(clock is not None and clock["y"] is not None, "clk has no pin"):
+        middle = (die[1] + die[3]) / 2
+        check.expect(abs(clock["y"] - middle) <= 5.0, f"clk enters at y {clock['y']}, not at mid-height {middle:.1f}")
+    supply = [pin for pin in layout["pins"].values() if pin["use"] in ("POWER", "GROUND")]
+    for pin in supply:
+        check.expect(pin["layer"] == SUPPLY_PIN_LAYER, f"a supply pin is on {pin['layer']}, not {SUPPLY_PIN_LAYER}")
+    check.expect(FORBIDDEN_LAYER not in layout["special_layers"], f"the power grid uses {FORBIDDEN_LAYER}")
+    check.expect(FORBIDDEN_LAYER not in layout["net_layers"], f"signal wires use {FORBIDDEN_LAYER}")
+    check.expect(not (layout["net_layers"] - SIGNAL_LAYERS - {"Metal1"}),
+                 f"signal wires use {sorted(layout['net_layers'] - SIGNAL_LAYERS)}")
+
+
+def check_scan(check, layout):
+    components = layout["components"]
+    pin_net = {}
+    net_loads = defaultdict(list)
+    net_driver = {}
+    port_net = {}
+    for net, connections in layout["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                port_net[pin] = net
+                continue
+            pin_net[(inst, pin)] = net
+            if pin in ("Q", "X", "Y", "GCLK", "L_HI", "L_LO", "Q_N"):
+                net_driver[net] = (inst, pin)
+            else:
+                net_loads[net].append((inst, pin))
+
+    plain = [name for name, item in components.items() if PLAIN_FLOPS.match(item["master"])]
+    check.expect(not plain, f"{len(plain)} flops have no scan twin, such as {plain[:3]}")
+    flops = {name for name, item in components.items() if SCAN_FLOPS.match(item["master"])}
+
+    def source_net(net):
+        """Follow a net back through single-input buffers to the net that feeds them."""
+        for _ in range(64):
+            driver = net_driver.get(net)
+            if not driver or not SINGLE_INPUT.match(components[driver[0]]["master"]):
+                return net
+            net = pin_net.get((driver[0], "A"), net)
+        return net
+
+    def clock_port(net):
+        for _ in range(64):
+            ports = [pin for pin, port in port_net.items() if port == net]
+            if ports:
+                return ports[0]
+            driver = net_driver.get(net)
+            if not driver:
+                return None
+            master = components[driver[0]]["master"]
+            if CLOCK_GATES.match(master):
+                net = pin_net.get((driver[0], "CLK"))
+            elif SINGLE_INPUT.match(master):
+                net = pin_net.get((driver[0], "A"))
+            else:
+                return None
+        return None
+
+    def next_flops(net):
+        """Scan data pins reached from a net, through buffers."""
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in net_loads.get(current, []):
+                if inst in flops and pin == "SCD":
+                    found.append(inst)
+                elif SINGLE_INPUT.match(components[inst]["master"]) and pin == "A":
+                    output = pin_net.get((inst, "X")) or pin_net.get((inst, "Y"))
+                    if output:
+                        pending.append(output)
+        return found
+
+    on_chain = defaultdict(list)
+    lengths = {}
+    for chain in range(SCAN_CHAINS):
+        start = port_net.get(f"scan_in[{chain}]")
+        end = port_net.get(f"scan_out[{chain}]")
+        if not check.expect(start and end, f"chain {chain}: scan_in or scan_out has no net"):
+            continue
+        end_source = source_net(end)
+        order = []
+        net = start
+        while True:
+            following = next_flops(net)
+            if not following:
+                break
+            if not check.expect(len(following) == 1, f"chain {chain}: forks after {order[-1:] or 'scan_in'}"):
+                break
+            flop = following[0]
+            if not check.expect(flop not in order, f"chain {chain}: loops at {flop}"):
+                break
+            order.append(flop)
+            net = pin_net.get((flop, "Q"))
+            if net is None:
+                break
+        if not check.expect(order, f"chain {chain}: scan_in[{chain}] reaches no scan flop"):
+            continue
+        check.expect(pin_net.get((order[-1], "Q")) == end_source,
+                     f"chain {chain}: last flop {order[-1]} does not drive scan_out[{chain}]")
+        check.expect(not fnmatch.fnmatchcase(order[-1], SYNC_FIRST_STAGE),
+                     f"chain {chain}: ends on the synchronizer first stage {order[-1]}")
+        clocks = defaultdict(int)
+        for flop in order:
+            on_chain[flop].append(chain)
+            clocks[clock_port(pin_net.get((flop, "CLK")))] += 1
+        expected = "cfg_clk" if chain == CONFIG_CHAIN else "clk"
+        check.expect(set(clocks) == {expected}, f"chain {chain}: clocks {dict(clocks)}, expected only {expected}")
+        lengths[chain] = len(order)
+
+    missing = sorted(flops - set(on_chain))
+    check.expect(not missing, f"{len(missing)} scan flops are on no chain, such as {missing[:3]}")
+    twice = sorted(flop for flop, chains in on_chain.items() if len(chains) > 1)
+    check.expect(not twice, f"{len(twice)} scan flops are on several chains, such as {twice[:3]}")
+    core = [lengths[chain] for chain in range(SCAN_CHAINS) if chain != CONFIG_CHAIN and chain in lengths]
+    if core:
+        check.expect(max(core) - min(core) <= 1, f"core chains are unbalanced: lengths {core}")
+
+    # scan enable
+    enable = port_net.get("scan_en")
+    if check.expect(enable is not None, "scan_en has no net"):
+        tree = set()
+        pending = [enable]
+        widest = 0
+        while pending:
+            net = pending.pop()
+            if net in tree:
+                continue
+            tree.add(net)
+            widest = max(widest, len(net_loads.get(net, [])))
+            for inst, pin in net_loads.get(net, []):
+                if SINGLE_INPUT.match(components[inst]["master"]) and pin == "A":
+                    output = pin_net.get((inst, "X"))
+                    if output:
+                        pending.append(output)
+        for flop in flops:
+            check.expect(pin_net.get((flop, "SCE")) in tree, f"scan enable of {flop} does not come from scan_en")
+        check.expect(widest <= MAX_SCAN_ENABLE_FANOUT,
+                     f"scan_en tree has a net with {widest} loads, over {MAX_SCAN_ENABLE_FANOUT}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--floorplan", required=True, help="floorplan.json of the floorplan stage")
+    parser.add_argument("--settings", required=True, help="flow settings (setup.tcl)")
+    args = parser.parse_args()
+
+    check = Checker()
+    try:
+        with open(args.floorplan) as handle:
+            floorplan = json.load(handle)
+        layout = read_def(args.def_file)
+        sizes = read_lef_sizes()
+        check_settings(check, read_settings(args.settings))
+        check_utilization(check, layout, floorplan, sizes)
+        check_macros(check, layout, floorplan, sizes)
+        check_pins(check, layout, floorplan)
+        check_scan(check, layout)
+    except (LayoutError, OSError, KeyError, ValueError, IndexError) as error:
+        print(f"check_floorplan: cannot check: {error!r}", file=sys.stderr)
+        return 2
+
+    for message in check.failures:
+        print(f"FAIL {message}")
+    print(f"{check.passes} passed, {len(check.failures)} failed")
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
