@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+"""Clock insertion delay and skew of a layout stage at the slow corner.
+
+Every register clock pin and SRAM clock pin is timed from its clock port with
+propagated clocks, late arrivals and the SDC's derates, in a session of the
+router. Insertion is the latest arrival, skew the spread over all sinks of a
+clock. The SRAM clock pins may come early, by at most sram_early_ns from the
+mean of the clock's sinks.
+"""
+
+import argparse
+import os
+import shlex
+import statistics
+import subprocess
+import sys
+import tempfile
+
+LIMITS = {"insertion_ns": 2.7, "skew_ns": 0.6, "sram_early_ns": 0.35}
+CLOCKS = ("clk", "cfg_clk")
+
+DUMP = r"""
+source {setup}
+load_stage {stage}
+set ::clock_tree_built 1
+read_sdc {sdc}
+{parasitics}
+foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */A_CLK]] {{
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {{[string match "sg13g2_*lgcp*" $master]}} {{
+    continue
+  }}
+  set kind [expr {{[string match "RM_IHPSG13_*" $master] ? "sram" : "flop"}}]
+  foreach clock [get_property $pin clocks] {{
+    puts "SINK [get_property $clock name] $kind [get_property $pin arrival_max_rise] [get_full_name $pin]"
+  }}
+}}
+puts "DONE"
+"""
+
+
+def dump_arrivals(args):
+    if args.spef:
+        parasitics = f"read_spef {args.spef}"
+    else:
+        parasitics = "wire_values\nestimate_parasitics -placement"
+    script = DUMP.format(setup=os.path.abspath("flow/setup.tcl"), stage=args.stage,
+                         sdc=os.path.abspath(args.sdc), parasitics=parasitics)
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
+        handle.write(script)
+        path = handle.name
+    env = dict(os.environ, FLOW_BUILD=os.path.abspath(args.build))
+    try:
+        result = subprocess.run(shlex.split(args.run) + [path], env=env, capture_output=True,
+                                text=True, timeout=args.timeout)
+    finally:
+        os.unlink(path)
+    if result.returncode != 0 or "DONE" not in result.stdout.split():
+        sys.stderr.write(result.stdout[-3000:] + result.stderr[-3000:])
+        raise SystemExit(f"timing session failed with exit {result.returncode}")
+    return result.stdout.splitlines()
+
+
+def parse(lines):
+    sinks = {}
+    seen = set()
+    for line in lines:
+        if not line.startswith("SINK "):
+            continue
+        fields = line.split()
+        if len(fields) != 5 or fields[2] not in ("flop", "sram"):
+            raise SystemExit(f"unparsed line: {line}")
+        clock, kind, arrival, pin = fields[1], fields[2], fields[3], fields[4]
+        try:
+            value = float(arrival)
+        except ValueError:
+            raise SystemExit(f"unparsed arrival: {line}")
+        # an SRAM clock pin is both a register clock pin and an A_CLK pin
+        if (clock, pin) in seen:
+            continue
+        seen.add((clock, pin))
+        sinks.setdefault(clock, []).append((kind, value, pin))
+    return sinks
+
+
+def judge(sinks, limits):
+    failures = []
+    rows = []
+    for clock in CLOCKS:
+        items = sinks.get(clock, [])
+        if not items:
+            failures.append(f"{clock}: no sinks found")
+            continue
+        arrivals = [value for _, value, _ in items]
+        latest = max(items, key=lambda item: item[1])
+        earliest = min(items, key=lambda item: item[1])
+        mean = statistics.fmean(arrivals)
+        skew = latest[1] - earliest[1]
+        srams = [item for item in items if item[0] == "sram"]
+        flops = [value for kind, value, _ in items if kind == "flop"]
+        sram_early = max((mean - value for _, value, _ in srams), default=0.0)
+        rows.append((clock, len(flops), len(srams), earliest[1], mean, latest[1], skew,
+                     max(abs(value - mean) for value in flops), sram_early if srams else None))
+        if latest[1] > limits["insertion_ns"]:
+            failures.append(f"{clock}: insertion {latest[1]:.3f} ns at {latest[2]}, "
+                            f"over {limits['insertion_ns']} ns")
+        if skew > limits["skew_ns"]:
+            failures.append(f"{clock}: skew {skew:.3f} ns from {earliest[2]} to {latest[2]}, "
+                            f"over {limits['skew_ns']} ns")
+        for _, value, pin in srams:
+            if mean - value > limits["sram_early_ns"]:
+                failures.append(f"{clock}: SRAM pin {pin} {mean - value:.3f} ns before the mean, "
+                                f"over {limits['sram_early_ns']} ns")
+    return rows, failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--run", required=True, help="command that runs a Tcl script in the router")
+    parser.add_argument("--build", required=True, help="folder of the layout stages")
+    parser.add_argument("--stage", required=True, help="stage name, such as 7_cts")
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--spef", help="slow-corner SPEF; placement estimates without it")
+    parser.add_argument("--timeout", type=int, default=1200)
+    args = parser.parse_args()
+
+    rows, failures = judge(parse(dump_arrivals(args)), LIMITS)
+    source = "extracted" if args.spef else "estimated"
+    print(f"clock tree of {args.stage} at the slow corner, {source} parasitics, late arrivals in ns")
+    print(f"{'clock':8} {'flops':>6} {'srams':>5} {'min':>7} {'mean':>7} {'max':>7} {'skew':>7} "
+          f"{'flop_dev':>8} {'sram_early':>10}")
+    for clock, flops, srams, low, mean, high, skew, deviation, early in rows:
+        early_text = f"{early:10.3f}" if early is not None else f"{'-':>10}"
+        print(f"{clock:8} {flops:6d} {srams:5d} {low:7.3f} {mean:7.3f} {high:7.3f} {skew:7.3f} "
+              f"{deviation:8.3f} {early_text}")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        return 1
+    print(f"PASS insertion at most {LIMITS['insertion_ns']} ns, skew at most {LIMITS['skew_ns']} ns, "
+          f"SRAM pins at most {LIMITS['sram_early_ns']} ns early")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
