@@ -82,8 +82,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/gangway_dcr.func.sdc",
-      "constraints/gangway_dcr.shift.sdc"
+      "constraints/gangway_dcr.func.sdc"
     ]
   },
   "goal": null,

@@ -75,8 +75,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/gangway_pair.func.sdc",
-      "constraints/gangway_pair.shift.sdc"
+      "constraints/gangway_pair.func.sdc"
     ]
   },
   "goal": null,
