@@ -10,12 +10,13 @@ TAPS ?=
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include flow/route.mk
 
-.PHONY: test synth synth-pair cells equivalence FORCE
+.PHONY: check synth synth-pair cells equivalence FORCE
 
-# the checks that every change must pass, as continuous integration runs them
-test:
-	bash .ci/run
+# the checks that every change must pass
+check:
+	bash scripts/check.sh
 
 synth: $(SYNTH_DIR)/gangway_dcr.synth.v
 

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# the checks of every change: model, bench, mutants, synthesis and placement of gangway_dcr,
+# equivalence, early sign-off of both levels and the floorplan check
+set -u
+cd "$(dirname "$0")/.."
+
+export HOME="${HOME:-/tmp/ci-home}"
+mkdir -p "$HOME"
+export PDK_ROOT="${PDK_ROOT:-/opt/pdk}"
+export TMPDIR=/tmp
+THREADS=8
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+signoff_only() {
+  local config=$1 only=$2 out=$3
+  signoff run "$config" --only "$only" -j "$THREADS" --out "$out" > "$out.log" 2>&1
+  local status=$?
+  tail -n 25 "$out.log"
+  grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' "$out.log" && [ $status -eq 0 ]
+}
+
+signoff_early() {
+  local config=$1 database=$2 out=$3
+  signoff run "$config" --early "$database" -j "$THREADS" --out "$out" > "$out.log" 2>&1
+  local status=$?
+  tail -n 25 "$out.log"
+  grep -q '^SIGNOFF \(PASS\|PARTIAL\)' "$out.log" && [ $status -eq 0 ]
+}
+
+mkdir -p build/ci
+
+step model-tests python3 -m pytest -q model/test_model.py tests/test_check_floorplan.py
+step cases-current python3 model/gen_cases.py --check
+step function-block signoff_only signoff/gangway_dcr.toml lock,design,bench build/ci/function_block
+step function-pair signoff_only signoff/gangway_pair.toml lock,design,bench build/ci/function_pair
+step mutants signoff_only signoff/gangway_dcr.toml mutants build/ci/mutants
+step synthesis make synth synth-pair SYNTH_THREADS=$THREADS
+step placement make dpl timing
+step equivalence make equivalence EQUIV_NETLIST=build/flow/gangway_dcr/6_dpl.v
+step early-block signoff_early signoff/gangway_dcr.toml build/flow/gangway_dcr/6_dpl.def build/ci/early_block
+step early-pair signoff_early signoff/gangway_pair.toml build/synth/gangway_pair.synth.v build/ci/early_pair
+step floorplan make check-floorplan
+
+echo
+[ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
