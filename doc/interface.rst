@@ -14,37 +14,37 @@ All ports except the clocks, resets and scan controls are synchronous to the
 clock named in the table. Lane k of a lane bus occupies data bits 16k+15 to 16k
 and bit k of ``valid``, ``first`` and ``last``.
 
-=================== ===== ===== ========== =========================================
-Port                Dir   Width Clock      Function
-=================== ===== ===== ========== =========================================
-``clk``             in    1                core clock, 115 MHz
-``rst_n``           in    1     async      core reset, active low
-``cfg_clk``         in    1                configuration clock, 50 MHz, asynchronous
-``cfg_rst_n``       in    1     async      configuration reset, active low
-``lane_s_data``     in    64    ``clk``    south lanes 0 to 3, 16-bit words
-``lane_s_valid``    in    4     ``clk``    word valid, one bit a lane
-``lane_s_first``    in    4     ``clk``    first word of a frame
-``lane_s_last``     in    4     ``clk``    last word of a frame
-``lane_n_data``     out   64    ``clk``    north lanes 0 to 3
-``lane_n_valid``    out   4     ``clk``
-``lane_n_first``    out   4     ``clk``
-``lane_n_last``     out   4     ``clk``
-``m_axis_tdata``    out   16    ``clk``    output stream data
-``m_axis_tvalid``   out   1     ``clk``
-``m_axis_tready``   in    1     ``clk``
-``m_axis_tlast``    out   1     ``clk``    last pixel of a frame
-``m_axis_tuser``    out   1     ``clk``    header word
+=================== ===== ===== =========== =========================================
+Port                Dir   Width Clock       Function
+=================== ===== ===== =========== =========================================
+``clk``             in    1                 core clock, 115 MHz
+``rst_n``           in    1                 async      core reset, active low
+``cfg_clk``         in    1                 configuration clock, 50 MHz, asynchronous
+``cfg_rst_n``       in    1                 async      configuration reset, active low
+``lane_s_data``     in    64    ``clk``     south lanes 0 to 3, 16-bit words
+``lane_s_valid``    in    4     ``clk``     word valid, one bit a lane
+``lane_s_first``    in    4     ``clk``     first word of a frame
+``lane_s_last``     in    4     ``clk``     last word of a frame
+``lane_n_data``     out   64    ``clk``     north lanes 0 to 3
+``lane_n_valid``    out   4     ``clk``     
+``lane_n_first``    out   4     ``clk``     
+``lane_n_last``     out   4     ``clk``     
+``m_axis_tdata``    out   16    ``clk``     output stream data
+``m_axis_tvalid``   out   1     ``clk``     
+``m_axis_tready``   in    1     ``clk``     
+``m_axis_tlast``    out   1     ``clk``     last pixel of a frame
+``m_axis_tuser``    out   1     ``clk``     header word
 ``cfg_req``         in    1     ``cfg_clk`` access request, four-phase
 ``cfg_we``          in    1     ``cfg_clk`` 1 for a write
 ``cfg_addr``        in    8     ``cfg_clk`` word address
 ``cfg_wdata``       in    32    ``cfg_clk`` write data
 ``cfg_ack``         out   1     ``cfg_clk`` access acknowledge, four-phase
 ``cfg_rdata``       out   32    ``cfg_clk`` read data, valid while ``cfg_ack`` is high
-``scan_en``         in    1                scan shift enable, 0 in functional mode
-``scan_mode``       in    1                scan test mode, 0 in functional mode
-``scan_in``         in    8     see note   scan chain inputs
-``scan_out``        out   8     see note   scan chain outputs
-=================== ===== ===== ========== =========================================
+``scan_en``         in    1                 scan shift enable, 0 in functional mode
+``scan_mode``       in    1                 scan test mode, 0 in functional mode
+``scan_in``         in    8     see note    scan chain inputs
+``scan_out``        out   8     see note    scan chain outputs
+=================== ===== ===== =========== =========================================
 
 Scan chains 0 to 6 are clocked by ``clk`` and chain 7 by ``cfg_clk``. In
 functional mode ``scan_out`` is not observed.

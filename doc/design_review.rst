@@ -1,0 +1,194 @@
+Gangway-DCR design review
+=========================
+
+The plan was reviewed against the requirements before design work, by reading
+concrete cases through it step by step, and again in a second round on the
+changed plan. Each finding below changed the plan or the specification, and
+each has a test or run that covers it. Test names are bench runs
+(``+test=NAME`` of ``tb/tb_gangway_dcr.sv``), assertions in the RTL, model
+tests (``model/test_model.py``) or flow stages. The runs, and the figures they
+gave, are listed in ``runs/``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Enable is set and frames flow. Clearing enable is a write while busy,
+       so it is refused, the block never becomes idle and no status clear is
+       accepted.
+     - high
+     - ``CTRL`` and every status read are accepted at any time. Clearing
+       ``ENABLE`` stops admission at the next ``first``. Idle means ``ENABLE``
+       clear and no admitted frame left.
+     - bench ``config``: disable while a frame is received, drain,
+       reconfigure, re-enable; counters and status cleared while busy.
+   * - 2
+     - Frame N+1 is admitted while frame N's column pass and header are still
+       pending, and frame N leaves with N+1's header and column terms.
+     - high
+     - A two-entry side store indexed by frame buffer holds the header words,
+       the frame number and the per-frame terms, and the output stream copies
+       a header when it starts the frame.
+     - bench ``workload`` (minimum interval, no stalls) and ``random`` (random
+       ready and long stalls), each output frame checked against its own
+       header and terms.
+   * - 3
+     - With two row slots a mirrored row (step -1, start 63) reads pixel 0 after
+       row r+2 overwrote it.
+     - high
+     - Three row slots, so a row stays whole for 128 cycles after it completes.
+     - bench ``warp``: identity, mirrored and minifying rows at full input
+       rate against the model.
+   * - 4
+     - Six to eight products on a shift-and-add multiplier end after row 0
+       must start.
+     - medium
+     - The descan uses one single-cycle 16 x 16 multiplier in sequence and
+       has the terms about ten cycles after the scan y word.
+     - bench ``workload`` (rows back to back from the first frame); assertion
+       in ``gw_row_pass`` that the terms are ready when row 0 starts, checked in
+       every run.
+   * - 5
+     - Frames at 0, 4,098 and 8,196 meet an average rate, and the third is
+       dropped with ``m_axis_tready`` high.
+     - medium
+     - The input rule is a minimum of 4,352 cycles between ``first`` words, and
+       the stall margin is stated for the worst legal pattern.
+     - bench ``margin``: frames at exactly the minimum interval with no drop,
+       and a stall just past the margin drops exactly one frame.
+   * - 6
+     - A coefficient read while rows are filtered corrupts a pixel, stalls a
+       pass or hangs the port.
+     - medium
+     - Coefficient reads are accepted only while idle; otherwise the read
+       returns 0 and sets ``REFUSED``.
+     - bench ``config``: coefficient read while busy returns 0, sets
+       ``REFUSED``, leaves ``COEF_ADDR`` and the output exact.
+   * - 7
+     - A core reset during a coefficient write makes the core write again at
+       address 0 or wait forever for the request to fall.
+     - high
+     - Held address and data have no reset; the core serves a request only
+       after seeing it low since its reset; a cut access is acknowledged after
+       both resets end without retry. The core's reset reaches the
+       configuration side as a synchronized flag (see second round, case 4).
+     - bench ``resets`` (each reset alone in mid-traffic, both at minimum
+       length, an access in the first cycle after each) and ``sweep`` (each
+       reset in each ``cfg_clk`` cycle of a write); both again from random
+       start states (``make bench-random-start``).
+   * - 8
+     - A 24-bit accumulator with 16 fraction bits wraps, so start -80 and step
+       -1.9 read pixel 63 instead of zero.
+     - medium
+     - Per-frame terms saturate at about 8,192 pixels and positions are held
+       in 32 bits, so no position wraps; the ranges are in the specification.
+     - model tests ``test_saturation_changes_no_output`` and
+       ``test_windows_wholly_outside_read_zero``; bench ``warp`` (case
+       ``extremes``, terms at their limits).
+   * - 9
+     - The parser drops a broken frame and then waits for the next ``first``,
+       so the good frame that the unexpected ``first`` begins is lost too.
+     - medium
+     - A ``first`` inside a frame drops the frame in progress and starts a new
+       one on that word.
+     - bench ``admission``: truncated frame followed at once by a good frame,
+       which must come out.
+   * - 10
+     - The column buffer and its multiplexers do not fit the middle band.
+     - high
+     - The column buffer is split by rows over two bands with a 32:1 stage in
+       each and the final 2:1 select at the center channel.
+     - placement run: utilization of each region from the placed database
+       (``scripts/utilization.py``).
+   * - 11
+     - The multiplier channels are too small for the filter.
+     - high
+     - Multiplier channels of about 240 um; corner-turn channels hold only
+       capture and bank input registers.
+     - placement run: utilization of each channel (``scripts/utilization.py``).
+   * - 12
+     - Advancing the SRAM clocks by the whole skew limit breaks the limit.
+     - medium
+     - All sinks within 0.6 ns; no advance is required.
+     - clock-tree insertion and skew measurement over all sinks at the slow
+       corner (not run yet: needs the clock tree).
+   * - 13
+     - A uniform Metal5 strap pitch misses ``VDDARRAY!`` of one 64 x 64 SRAM in
+       each pair.
+     - medium
+     - A macro grid for each SRAM with a strap inside its ``VDDARRAY!`` band.
+     - power grid stage: its count of straps over each band; the sign-off
+       grid and macros checks (not run yet: need the routed block).
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Using matrix rows (a, b) and (c, d) directly in the two passes applies
+       [a+bc, bd; c, d], one pixel off for a = d = 1, b = c = 0.1 and shift
+       (0, 10). A model with the same two passes agrees bit for bit, so no
+       bench test sees it.
+     - high
+     - The specification states the output-to-source map and both pass
+       equations. The host programs p = a - bc/d, q = b/d, c and d, and the
+       block forms the row start tx - q ty.
+     - model test ``test_two_pass_matches_affine_map`` against a direct
+       two-dimensional map, and its counter-test
+       ``test_matrix_rows_used_directly_fail``.
+   * - S2
+     - With a 254-cycle header gap, frame n's buffer is freed only 23 cycles
+       before frame n+2 needs it, and a second turnaround cycle per column
+       drops n+2 with no stall at all.
+     - high
+     - The buffer is freed once its last column has been read, the column
+       pass has no turnaround cycle, and the stall margin is stated for the
+       worst legal arrival pattern.
+     - bench ``margin``: the worst legal arrival pattern with a stall just
+       inside the stated margin (no drop) and just past it (one drop).
+   * - S3
+     - With a 254-cycle header gap the row pass lags, and row 63 takes the
+       start or step of the next frame.
+     - high
+     - The per-frame row start is kept in the side store and read by the row
+       pass by its own frame buffer index; the steps are registers that cannot
+       change while a frame is in flight.
+     - bench ``margin``: scan y 255 cycles after ``first``, then words on
+       every cycle, next frame at 4,352, output checked against the model.
+   * - S4
+     - A core reset clears the acknowledge synchronizer and forces
+       ``cfg_ack`` low asynchronously inside the setup window of
+       ``cfg_clk`` flip-flops that are not in reset.
+     - high
+     - The core's reset state reaches the ``cfg_clk`` domain as data through a
+       two-stage synchronizer; ``cfg_ack`` and the handshake state are
+       ``cfg_clk`` flip-flops that the core reset never touches.
+     - bench ``resets``: core resets at random times while accesses run; a
+       bench monitor fails any change of ``cfg_ack`` or ``cfg_rdata`` away
+       from a ``cfg_clk`` edge, in every run.
+   * - S5
+     - A frame cut off by a stopped detector keeps the block busy, so every
+       configuration write is refused until more lane traffic or a core
+       reset.
+     - medium
+     - ``CTRL.ABORT`` drops a partly received frame, counts it and frees its
+       buffer, at any time.
+     - bench ``admission``: frame cut off after its pixels stop, block stays
+       busy, ``ABORT``, reconfigure, good frame.

@@ -1,0 +1,289 @@
+Gangway-DCR implementation plan
+===============================
+
+Gangway-DCR is the descan correction resampler of a 4D-STEM acquisition
+processor. Each instance takes the 64 x 64 detector frames of lane 0, warps
+each frame through an affine map whose shift follows the scan position, and
+streams the corrected frame to the east as AXI4-Stream. Four identical
+instances are stacked in a column of the processor; lanes 1 to 3 pass through
+each instance to its northern neighbour through one register. The block is
+hardened once as an IHP SG13G2 macro at 115 MHz with eight SRAMs. What is seen
+at the ports and registers is specified in the Gangway-DCR interface
+specification; this document gives the architecture, clocking, floorplan and
+budgets, with the sizes and margins derived.
+
+Levels, clocks and modes
+------------------------
+
+=========================== ================ =========================================================
+Item                        Name             Value
+=========================== ================ =========================================================
+hardened block              ``gangway_dcr``  flat, signed off alone
+abutment top                ``gangway_pair`` ``u_lane0`` to the south, ``u_lane1`` abutted to its north
+core clock                  ``clk``          115 MHz (8.695 ns); uncertainty 0.26 ns setup, 0.05 ns hold
+configuration clock         ``cfg_clk``      50 MHz (20 ns), asynchronous to ``clk``; uncertainty 0.6 ns
+core reset                  ``rst_n``        asserted asynchronously, released through a ``clk`` synchronizer
+configuration reset         ``cfg_rst_n``    the same in the ``cfg_clk`` domain
+functional mode             ``func``         ``scan_en`` = 0, ``scan_mode`` = 0
+scan shift mode             ``shift``        ``scan_en`` = 1, ``scan_mode`` = 1, both clocks 40 ns
+=========================== ================ =========================================================
+
+Timing is signed off at the slow corner (1.08 V, 125 C) with 5% on-chip
+variation early and late, and hold also at the fast corner (1.32 V, -40 C).
+
+Units and data flow
+-------------------
+
+================== ===================================================================
+Module             Function
+================== ===================================================================
+``gangway_dcr``    block top, instances only
+``gw_lane_port``   lane 0 input register, lanes 1 to 3 feedthrough register, idle north lane 3
+``gw_frame_in``    frame parser, header capture, format checks, frame admission and drops
+``gw_descan``      per-frame row and column start terms, one 16 x 16 multiplier in sequence
+``gw_frame_store`` two-entry side store: header words, frame number, per-frame terms
+``gw_row_pass``    triple row buffer, position generator, window multiplexers, row coefficients
+``gw_corner_turn`` four 512 x 64 banks, write port from the row pass, read port to the column pass,
+                   frame buffer ownership
+``gw_col_pass``    double column buffer split by rows, position generator, window multiplexers,
+                   column coefficients
+``gw_poly_filter`` ``TAPS`` multipliers, adder tree, rounding and clamp; one instance a pass
+``gw_coef_mem``    two 64 x 64 coefficient SRAMs of one pass, filter read port and configuration access
+``gw_out_stream``  header insertion, AXI4-Stream output with a two-entry skid buffer
+``gw_cfg_port``    ``cfg_clk`` side of the register port and its handshake
+``gw_regs``        core-side register file, status and counters
+wrappers           ``gw_sram_64x64``, ``gw_sram_512x64``, ``gw_clock_gate`` (``sg13g2_slgcp_1``),
+                   ``gw_sync`` (two-stage synchronizer), ``gw_reset_sync``
+================== ===================================================================
+
+A frame enters on lane 0 and is written into the row buffer one pixel a cycle.
+``gw_descan`` forms the frame's row and column start terms from the scan x and
+y header words within a few cycles of the scan y word and writes them into the
+side store entry of the frame's buffer. As soon as a row is complete, the row
+pass filters it in 64 cycles and writes the 64 intermediate pixels into the
+corner-turn banks of the frame's buffer. Once the last row is written, the
+column pass reads the intermediate image by columns, filters each column in 64
+cycles while it loads the next, and hands the pixels to the output stream,
+which sends the header words first.
+
+Warp in two passes
+~~~~~~~~~~~~~~~~~~
+
+The output-to-source map is x_s = a u + b v + t_x, y_s = c u + d v + t_y. The
+row pass places source column p u + q y + r_0 at intermediate (u, y) and the
+column pass reads intermediate row c u + d v + t_y, with p = a - bc/d, q = b/d
+and r_0 = t_x - q t_y, which reproduces the map exactly. The host programs p,
+q, c and d; the block computes r_0 for each frame, because t_x and t_y depend
+on the scan position. The equations and the fixed-point definitions are in the
+interface specification (section Warp).
+
+Per-frame terms
+~~~~~~~~~~~~~~~
+
+``gw_descan`` needs six products: four gains times scan positions, and q times
+t_y in two 16 x 16 halves. With one registered 16 x 16 multiplier the terms are
+ready about ten cycles after the scan y word, far inside the 64 cycles before
+row 0 can be complete. The row pass reads the row start by its own frame buffer
+index, so a late row of one frame and the descan of the next never share a
+term. Steps and shears are registers, which cannot change while a frame is in
+flight.
+
+Row buffer slack
+~~~~~~~~~~~~~~~~
+
+Row y is complete after input cycle 65 + 64y of its frame at full rate (the
+first word at cycle 0). With three slots, row y is overwritten when row y+3
+starts, 128 cycles later. The row pass reads a row over exactly 64 cycles, and
+rows are filtered back to back, so it may start a row up to 64 cycles late and
+still read no overwritten pixel, whatever the step and its sign.
+
+Memories
+--------
+
+=========================================== =================================== =============== ==========================================
+Instance                                    Macro                               Size (um)       Use
+=========================================== =================================== =============== ==========================================
+``u_row_pass.u_coef_row.u_lo``, ``u_hi``    ``RM_IHPSG13_1P_64x64_c2_bm_bist``  784.48 x 64.36  row-pass coefficients, address = phase
+``u_col_pass.u_coef_col.u_lo``, ``u_hi``    ``RM_IHPSG13_1P_64x64_c2_bm_bist``  784.48 x 64.36  column-pass coefficients
+``u_corner_turn.u_ct_bank0`` to ``_bank3``  ``RM_IHPSG13_1P_512x64_c2_bm_bist`` 784.48 x 191.34 corner turn; buffer f is banks 2f and 2f+1
+=========================================== =================================== =============== ==========================================
+
+The lower ceil(``TAPS``/2) taps of a phase are in the ``_lo`` SRAM and the rest
+in the ``_hi`` SRAM, four S1.14 coefficients a word, so both are read every
+cycle. A corner-turn word holds four vertically adjacent pixels of one column:
+word (x, g) of buffer f is in bank 2f + (g mod 2) at address 8x + g div 2. The
+row pass writes one pixel a cycle through the bit mask, and the column pass
+reads a whole column in eight cycles from both banks at once. ``A_DLY`` is tied
+high and the BIST port low in the wrappers.
+
+Timing budgets
+--------------
+
+SRAM read
+~~~~~~~~~
+
+Every SRAM output is captured in a register at its pins. At the slow corner the
+512 x 64 gives its data 6.42 ns after the clock at a light load, the 64 x 64
+5.15 ns. With the 5% late derate on the macro's arc, 0.26 ns of uncertainty
+and about 0.15 ns of setup, a corner-turn read leaves
+8.695 - 1.05 x 6.42 - 0.26 - 0.15 = 1.54 ns for the output wire and clock
+skew between the macro and its capture register, and a coefficient read
+2.87 ns. The corner-turn capture registers must therefore sit in the channel
+at the pins, and the SRAM clock pins must not arrive late against them.
+
+Lane feedthrough
+~~~~~~~~~~~~~~~~
+
+Half the period is outside the block at each end: the south input delay and
+the north output delay are 4.35 ns each. That leaves
+8.695 - 4.35 - 0.26 = 4.09 ns inside the block for each half of the crossing,
+before OCV and setup. The feedthrough registers sit at mid-height of the lane
+corridor, so each half is a buffered wire of about half the block height.
+Their clock arrival, like that of every register on a port path, must lie
+within 3% of the period (or 500 ps) of the mean arrival.
+
+Frame timeline
+~~~~~~~~~~~~~~
+
+At full input rate the last pixel of a frame arrives at cycle 4,097 after its
+``first``. The row pass filters row 63 right after it, and the column pass
+starts once row 63 is written, then spends 64 cycles a column with no gap. The
+last pixel therefore leaves about 64 + 64 x 64 cycles plus the two pipelines'
+depths after the last input pixel, against the limit of 4,500, and frames leave
+at the input rate. The measured figures come from the bench's workload run
+(README).
+
+A buffer is freed once the column pass has loaded its last column. The stall
+margin is the time between that moment and the next-but-one ``first`` that
+needs the buffer. It is smallest when a frame's last pixel arrives just before
+the next ``first`` and the frame after follows at exactly 4,352 cycles; the
+bench measures it for that pattern.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is the standard-cell area after scan replacement plus the area of
+the eight SRAMs, over the core area. The first synthesis at ``TAPS`` = 4 gives
+686,707 um2 of cells with every flop counted at the size of its scan twin, and
+the SRAMs take 802,366 um2. At 53% the core needs 2,809,600 um2, which on a 2:1
+outline is 2,370 x 1,185 um. Rounded up to whole sites (0.48 um) and rows
+(3.78 um) the core is 2,374.08 x 1,186.92 um (4,946 sites, 314 rows), 52.8% at
+the floorplan. With margins of 10.08 um and 11.34 um the die is 2,394.24 x
+1,209.60 um, or 2.896 mm2. Repair buffers and the scan enable tree raise the
+placed utilization to 53.8%.
+
+Regions
+~~~~~~~
+
+The block is laid out from west to east in the order of the data flow.
+Coordinates are core x in um.
+
+============== ================= ==============================================================
+x              Region            Contents
+============== ================= ==============================================================
+0 to 100       west interface    configuration port, handshake, reset synchronizers, scan and
+                                 clock pins
+100 to 280     lane corridor     lane pins south and north at identical offsets, lane 0 input
+                                 register fenced at the south end, feedthrough register fenced
+                                 at mid-height
+280 to 653     west logic        frame parser, descan, side store, row buffer and its window
+                                 multiplexers, register file
+653 to 1,438   SRAM column L     row-pass coefficients and frame buffer 0
+1,438 to 1,530 center channel    vertical traffic, final 2:1 column window select, clock branch
+1,530 to 2,314 SRAM column R     column-pass coefficients and frame buffer 1
+2,314 to 2,374 east edge         output stream registers, fenced, and the ``m_axis_*`` pins
+============== ================= ==============================================================
+
+The SRAM columns start from the east edge, so that the output registers have a
+60 um strip of their own and the west logic takes the rest. Each column has the
+same structure from south to north:
+
+================================ =========== ==========================================================
+Band                             Height (um) Contents
+================================ =========== ==========================================================
+``_lo`` coefficient SRAM         64.36       mirrored, pins up
+multiplier channel               240         coefficient capture registers, multipliers and adder tree
+``_hi`` coefficient SRAM         64.36       pins down
+middle band                      355.52      column buffer rows and their 32:1 window stage
+corner-turn bank 2f              191.34      mirrored, pins up
+corner-turn channel              80          read capture and bank input registers
+corner-turn bank 2f + 1          191.34      pins down
+================================ =========== ==========================================================
+
+The outer SRAMs sit flush with the core edge, because a strip of rows below a
+halo there would hold only stray cells. The macros keep a 20 um placement halo.
+Channels between facing SRAMs are at least 80 um, since narrower ones failed
+global routing with this kit's SRAMs. The middle band is what the column height
+leaves once the SRAMs and the two channels are placed, about 300 um more than
+the plan's first estimate because the core came out taller.
+
+Pins
+~~~~
+
+The lane pins are on Metal4 in the lane corridor, bit i of each north port at
+the x of bit i of the matching south port, so that stacked copies join pin to
+pin. The configuration, clock, reset and scan pins are on Metal3 along the west
+edge at a 4.2 um pitch, with ``clk`` at mid-height, and the output stream pins
+on Metal3 at mid-height of the east edge.
+
+Placement results
+~~~~~~~~~~~~~~~~~
+
+Utilization of each region after detailed placement (run P1 in ``runs/``):
+
+========================= =====
+Region                    %
+========================= =====
+west interface            27.3
+lane corridor             40.3
+west logic                36.3
+multiplier channel L / R  36.8 / 30.8
+middle band L / R         50.2 / 53.3
+corner-turn channel L / R 52.1 / 54.9
+center channel            48.6
+east edge                 2.7
+========================= =====
+
+Clocking
+--------
+
+``clk`` enters at mid-height of the west edge. The tree is a buffered trunk
+along the middle band to the center of the die, with a double-width and
+double-spacing rule, and branches in the channels, since Metal1 to Metal4 are
+blocked over the SRAMs and TopMetal1 carries power. Each clock gate is placed
+among its own flops and fed from the nearest trunk buffer, and the subtrees
+below the branches and gates are balanced against each other with delay cells.
+The targets are an insertion delay of at most 2.7 ns from the ``clk`` pin to
+every flop and SRAM clock pin at the slow corner, a skew within 0.6 ns over all
+of them, and SRAM clock pins no more than 0.35 ns ahead of the mean. They are
+measured by ``scripts/clock_tree.py`` over all sinks. ``cfg_clk`` drives only
+the configuration port and its synchronizers and gets a small tree of its own.
+
+Power grid
+----------
+
+The standard-cell rails are on Metal1, horizontal straps on Metal5 and vertical
+straps on TopMetal1, which are the block's supply pins. TopMetal2 carries
+nothing, since it belongs to the chip. Each SRAM has a macro grid of Metal5
+straps 2.4 um wide at a 24 um pitch across its Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``). ``VDDARRAY!`` of the 64 x 64 SRAM spans only 18.9 um
+of its height, so each macro grid starts from the middle of that band in its
+own orientation, and the power grid stage counts the straps over every supply
+band of every SRAM. The static drop is limited to 1.5% per rail in the block,
+with the feed points where a chip's TopMetal2 straps cross the block's
+TopMetal1 straps.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop, swapped in after the floorplan. Chains 0 to 6 hold
+the ``clk`` domain, balanced by length (953 or 954 flops), and chain 7 the
+``cfg_clk`` domain (84 flops). They are stitched by location after global
+placement, and no chain ends on the first stage of a synchronizer. The clock
+gates are ``sg13g2_slgcp_1`` behind ``gw_clock_gate`` with the test enable on
+``scan_en``, and the reset synchronizers pass the reset pins through in
+``scan_mode``. ``make scan-flush`` shifts a pattern through every chain of the
+placed netlist in the simulator.
