@@ -11,6 +11,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include flow/route.mk
+include flow/pair.mk
 
 .PHONY: check synth synth-pair cells equivalence FORCE
 

@@ -3,8 +3,8 @@ design = "designs/gangway_dcr.json"
 
 [files]
 synth = "build/synth/gangway_dcr.synth.v"
-def = "build/flow/gangway_dcr/6_final.def"
-gds = "build/flow/gangway_dcr/6_final.gds"
+def = "build/flow/gangway_dcr/10_final.def"
+gds = "build/flow/gangway_dcr/gangway_dcr.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"

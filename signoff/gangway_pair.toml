@@ -9,7 +9,7 @@ gds = "build/flow/gangway_pair/6_final.gds"
 [[macro]]
 name = "gangway_dcr"
 lef = "build/views/gangway_dcr.lef"
-gds = "build/flow/gangway_dcr/6_final.gds"
+gds = "build/flow/gangway_dcr/gangway_dcr.gds"
 lib = { slow = "build/views/gangway_dcr_slow.lib", typical = "build/views/gangway_dcr_typ.lib", fast = "build/views/gangway_dcr_fast.lib" }
 
 [[macro]]

@@ -1,0 +1,102 @@
+# views of gangway_dcr and the layout of gangway_pair; PNR comes from flow.mk
+BLOCK_BUILD ?= build/flow/gangway_dcr
+BLOCK_STAGE ?= 10_final
+BLOCK_DB = $(BLOCK_BUILD)/$(BLOCK_STAGE).odb
+BLOCK_NETLIST = $(BLOCK_BUILD)/$(BLOCK_STAGE).v
+BLOCK_GDS ?= $(BLOCK_BUILD)/gangway_dcr.gds
+# the block's own extraction at each corner, where the block flow wrote one
+BLOCK_SPEF_slow ?= $(wildcard $(BLOCK_BUILD)/$(BLOCK_STAGE).slow.spef)
+BLOCK_SPEF_typ ?= $(wildcard $(BLOCK_BUILD)/$(BLOCK_STAGE).typ.spef)
+BLOCK_SPEF_fast ?= $(wildcard $(BLOCK_BUILD)/$(BLOCK_STAGE).fast.spef)
+VIEWS_DIR ?= build/views
+PAIR_BUILD ?= build/flow/gangway_pair
+PAIR_SYNTH ?= build/synth/gangway_pair.synth.v
+PAIR_SDC ?= constraints/gangway_pair.func.sdc
+PAIR_THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+VIEW_CORNERS = slow typ fast
+VIEW_FILES = $(VIEWS_DIR)/gangway_dcr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/gangway_dcr_$(corner).lib)
+
+PAIR_ENV = PAIR_BUILD=$(abspath $(PAIR_BUILD)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) PAIR_SDC=$(abspath $(PAIR_SDC)) \
+  PAIR_NETLIST=$(abspath $(PAIR_BUILD)/gangway_pair.v) PAIR_THREADS=$(PAIR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+PAIR_COMMON = flow/pair_setup.tcl $(PAIR_SDC) $(VIEW_FILES)
+
+# pair stage NAME, run by SCRIPT with extra environment
+define run_pair_stage
+$(PAIR_ENV) $(3) $(PNR) $(2) > $(PAIR_BUILD)/$(1).log 2>&1 || (tail -20 $(PAIR_BUILD)/$(1).log; exit 1)
+endef
+
+.PHONY: views pair-floorplan pair-pdn pair-place pair-route pair-gds pair tm2-spacing lane-slack
+
+# block views
+# Each corner is written in a session of its own.
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/gangway_dcr_%.lib: $(BLOCK_DB) flow/views.tcl constraints/gangway_dcr.func.sdc
+	mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$* VIEWS_DIR=$(abspath $(VIEWS_DIR)) BLOCK_DB=$(abspath $(BLOCK_DB)) \
+	  VIEW_SDC=$(abspath constraints/gangway_dcr.func.sdc) BLOCK_SPEF=$(BLOCK_SPEF_$*) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PAIR_THREADS=$(PAIR_THREADS) \
+	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
+
+$(VIEWS_DIR)/gangway_dcr.lef: $(VIEWS_DIR)/gangway_dcr_slow.lib
+
+# pair netlist without the block's own module, which the views stand for
+$(PAIR_BUILD)/gangway_pair.v: $(PAIR_SYNTH)
+	mkdir -p $(PAIR_BUILD)
+	sed -n '/^module gangway_pair\b/,/^endmodule/p' $< > $@
+	grep -q '^module gangway_pair' $@
+
+pair-floorplan: $(PAIR_BUILD)/1_floorplan.odb
+pair-pdn: $(PAIR_BUILD)/2_pdn.odb
+pair-place: $(PAIR_BUILD)/3_place.odb
+pair-route: $(PAIR_BUILD)/6_final.odb
+pair-gds: $(PAIR_BUILD)/6_final.gds
+pair: $(PAIR_BUILD)/6_final.gds
+
+$(PAIR_BUILD)/1_floorplan.odb: $(PAIR_BUILD)/gangway_pair.v $(PAIR_COMMON) flow/pair_floorplan.tcl
+	$(call run_pair_stage,1_floorplan,flow/pair_floorplan.tcl)
+
+$(PAIR_BUILD)/2_pdn.odb: $(PAIR_BUILD)/1_floorplan.odb $(PAIR_COMMON) flow/pair_pdn.tcl
+	$(call run_pair_stage,2_pdn,flow/pair_pdn.tcl)
+
+$(PAIR_BUILD)/3_place.odb: $(PAIR_BUILD)/2_pdn.odb $(PAIR_COMMON) flow/pair_place.tcl
+	$(call run_pair_stage,3_place,flow/pair_place.tcl)
+
+$(PAIR_BUILD)/6_final.odb: $(PAIR_BUILD)/3_place.odb $(PAIR_COMMON) flow/pair_route.tcl
+	$(call run_pair_stage,6_final,flow/pair_route.tcl)
+
+$(PAIR_BUILD)/6_final.def $(PAIR_BUILD)/6_final.v $(PAIR_BUILD)/6_final.slow.spef $(PAIR_BUILD)/6_final.fast.spef: $(PAIR_BUILD)/6_final.odb
+
+# layout of the pair with the block's own GDS in place of its abstract
+KLAYOUT ?= klayout
+PAIR_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(abspath $(VIEWS_DIR)/gangway_dcr.lef)
+PAIR_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(abspath $(BLOCK_GDS))
+
+$(PAIR_BUILD)/6_final.gds: $(PAIR_BUILD)/6_final.def $(BLOCK_GDS) scripts/merge_gds.py
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$(PAIR_BUILD)/6_final.def -rd top=gangway_pair \
+	  -rd lefs="$(PAIR_LEFS)" -rd gds="$(PAIR_GDS)" -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd out=$@ \
+	  > $(PAIR_BUILD)/gds.log 2>&1 || (tail -20 $(PAIR_BUILD)/gds.log; exit 1)
+
+# TopMetal2 spacing of the pair's straps, in its own layout and with the
+# block's GDS merged in
+tm2-spacing: $(PAIR_BUILD)/6_final.def $(PAIR_BUILD)/6_final.gds
+	python3 scripts/tm2_spacing.py $^
+
+# lane paths from the views against flat timing of both blocks
+LANE_CORNERS = slow fast
+LANE_DIR = $(PAIR_BUILD)/lanes
+BLOCK_SPEF_DIR ?= $(VIEWS_DIR)
+LANE_REPORTS = $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/views_$(corner).txt $(LANE_DIR)/flat_$(corner).txt)
+
+lane-slack: $(LANE_REPORTS)
+	python3 scripts/lane_slack.py --limit 0.150 $(foreach corner,$(LANE_CORNERS),--corner $(corner) \
+	  $(LANE_DIR)/views_$(corner).txt $(LANE_DIR)/flat_$(corner).txt)
+
+$(LANE_DIR)/%.txt: $(PAIR_BUILD)/6_final.odb $(PAIR_SDC) $(VIEW_FILES) flow/lane_timing.tcl
+	mkdir -p $(LANE_DIR)
+	LANE_MODE=$(word 1,$(subst _, ,$*)) LANE_CORNER=$(word 2,$(subst _, ,$*)) LANE_REPORT=$(abspath $@) \
+	  PAIR_NETLIST=$(abspath $(PAIR_BUILD)/6_final.v) PAIR_SPEF=$(abspath $(PAIR_BUILD)/6_final.$(word 2,$(subst _, ,$*)).spef) \
+	  BLOCK_NETLIST=$(abspath $(BLOCK_NETLIST)) BLOCK_SPEF=$(abspath $(BLOCK_SPEF_DIR)/gangway_dcr_$(word 2,$(subst _, ,$*)).spef) \
+	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) PAIR_SDC=$(abspath $(PAIR_SDC)) PAIR_THREADS=$(PAIR_THREADS) \
+	  $(PNR) flow/lane_timing.tcl > $(LANE_DIR)/$*.log 2>&1 || (tail -20 $(LANE_DIR)/$*.log; exit 1)
