@@ -65,6 +65,7 @@
       "+test=random +seed=2",
       "+test=warp",
       "+test=margin",
+      "+test=order",
       "+test=admission",
       "+test=config",
       "+test=resets +seed=1",

@@ -181,6 +181,27 @@ def case_extremes(taps):
     return regs, coef_row, coef_col, frames
 
 
+def case_far(taps):
+    # one pass at a time lands far outside the frame, at each power of two from 64 to 8192 pixels,
+    # where only one bit of the sample index above bit 5 is set
+    generator = random.Random(701)
+    gain = 0x2004
+    base = 4096.5
+    regs = {"ROW_STEP": model.to_s114(1.03), "ROW_SHEAR": 0, "COL_SHEAR": 0, "COL_STEP": model.to_s114(0.97),
+            "SHIFT_X0": round(base * 65536), "SHIFT_Y0": round(base * 65536),
+            "GAIN_XX": gain, "GAIN_XY": 0, "GAIN_YX": 0, "GAIN_YY": gain}
+
+    def scan(pixels):
+        return round((pixels - base) * 65536 / gain)
+
+    near = scan(0.4)
+    headers = [(scan(2 ** k + 0.3), near) for k in range(6, 14)] + [(near, scan(2 ** k + 0.3)) for k in range(6, 14)]
+    coef_row = random_table(generator, taps, -4000, 12000)
+    coef_col = random_table(generator, taps, -4000, 12000)
+    frames = [(x, y, pixel_words(generator, random_image(generator), True)) for x, y in headers]
+    return regs, coef_row, coef_col, frames
+
+
 def case_pair0(taps):
     generator = random.Random(601)
     drift = (-2 / 128, 0.5 / 128, 1 / 128, 1.5 / 128)
@@ -206,6 +227,7 @@ CASES = {
     "random3": case_random3,
     "mirror": case_mirror,
     "extremes": case_extremes,
+    "far": case_far,
     "pair0": case_pair0,
     "pair1": case_pair1,
 }

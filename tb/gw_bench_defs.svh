@@ -2,7 +2,7 @@ localparam int FRAME_WORDS = 4098;
 localparam int FRAME_PIXELS = 4096;
 localparam int FRAME_BEATS = 4099;
 localparam int FRAME_INTERVAL = 4352;
-localparam int MAX_FRAMES = 6;
+localparam int MAX_FRAMES = 16;
 localparam int CFG_TIMEOUT = 200;
 
 // register map

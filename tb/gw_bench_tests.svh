@@ -88,16 +88,16 @@ task automatic test_random_frames();
   check_status(STATUS_STICKY, 0, "random frames");
 endtask
 
-// identity, mirrored and minifying rows, and terms at their limits, at full input rate
+// identity, mirrored and minifying rows, terms at their limits and positions far outside, at full input rate
 task automatic test_warp();
-  string names [3] = '{"identity", "mirror", "extremes"};
+  string names [4] = '{"identity", "mirror", "extremes", "far"};
   foreach (names[index]) begin
     reconfigure(names[index], 0);
     ctrl_write(CTRL_ENABLE);
     for (int frame = 0; frame < case_frame_count; frame++) send_frame(frame, 0, 0, 1);
-    // the header gap puts row 0 right behind scan y
+    // long header gaps put row 0 right behind scan y; odd and even ones move scan x against the descan steps
     if (names[index] == "mirror")
-      for (int frame = 0; frame < case_frame_count; frame++) send_frame(frame, 254, 0, 1);
+      for (int frame = 0; frame < case_frame_count; frame++) send_frame(frame, 253 + frame % 2, 0, 1);
     wait_drained(names[index]);
     check_counts(names[index]);
   end
@@ -151,6 +151,26 @@ task automatic test_margin();
 
   // three frames admitted above, so frame n now starts in the other buffer
   worst_pattern(STALL_MARGIN_CYCLES, 0);
+endtask
+
+// the output held after frame n has freed its buffer until n+1 and n+2 are both written, so that the
+// older of two written frames must leave first; done twice, so that the older one is once in each buffer
+task automatic test_order();
+  int tag;
+  reconfigure("workload", 0);
+  ctrl_write(CTRL_ENABLE);
+  tag = next_tag;
+  for (int frame = 0; frame < 3; frame++) send_frame(frame, 0, 0, 1);
+  for (int held = 0; held < 2; held++) begin
+    while (!(in_frame && current.tag == tag + held && beat >= FRAME_BEATS - 50)) @(posedge clk);
+    stall_left = 5000;
+    if (held == 1) send_frame(3, 0, 0, 0);
+    wait_cycles(4900);
+    check_status(STATUS_BUFFERS | 32'h2, STATUS_BUFFERS, $sformatf("two frames written behind held frame %0d", held));
+  end
+  wait_drained("two frames written behind a held one");
+  check_counts("two frames written behind a held one");
+  check_status(STATUS_STICKY, 0, "two frames written behind a held one");
 endtask
 
 // the rows of the frame admission table
@@ -254,6 +274,54 @@ task automatic test_admission();
   check_counts("malformed frames");
   cfg_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR_STATUS);
 
+  // a one-word frame in buffer 1 while buffer 0 is held, then a good frame on the next word, which takes buffer 1
+  ready_percent = 0;
+  send_frame(4, 0, 0, 1);
+  frames_in_model++;
+  drop_malformed_model++;
+  push_word(16'h0456, 1'b1, 1'b1, 1'b0);
+  send_frame(5, 0, 0, 1);
+  wait_lane_empty();
+  wait_cycles(200);
+  check_status(STATUS_BUFFERS | STATUS_STICKY, STATUS_BUFFERS | (32'h1 << STATUS_MALFORMED), "one-word frame beside a held one");
+  ready_percent = 100;
+  wait_drained("one-word frame beside a held one");
+  check_counts("one-word frame beside a held one");
+  cfg_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR_STATUS);
+
+  // the same with buffer 1 held, which the output stops on once the frame in buffer 0 has left
+  ready_percent = 100;
+  checked = frames_checked;
+  send_frame(2, 0, 0, 1);
+  send_frame(3, 0, 0, 1);
+  wait_frames_checked(checked + 1, "frame in buffer 0 out");
+  ready_percent = 0;
+  frames_in_model++;
+  drop_malformed_model++;
+  push_word(16'h0789, 1'b1, 1'b1, 1'b0);
+  send_frame(4, 0, 0, 1);
+  wait_lane_empty();
+  wait_cycles(200);
+  check_status(STATUS_BUFFERS | STATUS_STICKY, STATUS_BUFFERS | (32'h1 << STATUS_MALFORMED), "one-word frame beside buffer 1 held");
+  ready_percent = 100;
+  wait_drained("one-word frame beside buffer 1 held");
+  check_counts("one-word frame beside buffer 1 held");
+  cfg_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR_STATUS);
+
+  // a frame dropped from buffer 1 while buffer 0 is held frees buffer 1
+  ready_percent = 0;
+  send_frame(1, 0, 0, 1);
+  frames_in_model++;
+  drop_malformed_model++;
+  push_frame(2, 500, 499, 0, 0, length);
+  push_idle(100);
+  wait_lane_empty();
+  check_status(STATUS_BUFFERS | 32'h3, 32'h4, "frame dropped from buffer 1");
+  ready_percent = 100;
+  wait_drained("frame dropped from buffer 1");
+  check_counts("frame dropped from buffer 1");
+  cfg_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR_STATUS);
+
   // abort with no frame being received
   ctrl_write(CTRL_ENABLE | CTRL_ABORT);
   wait_cycles(100);
@@ -287,6 +355,27 @@ task automatic test_admission();
   wait_idle("abort");
   check_counts("abort");
   check_status(STATUS_STICKY | 32'h3, (32'h1 << STATUS_ABORTED) | 32'h1, "abort");
+
+  // ABORT on the last pixel of row 0 and on the cycles around it; each frame leaves the block idle
+  for (int delay = 0; delay < 10; delay++) begin
+    ctrl_write(CTRL_ENABLE);
+    frames_in_model++;
+    drop_abort_model++;
+    push_frame(delay % case_frame_count, 65, -1, 0, 0, length);
+    wait_lane_empty();
+    wait_cycles(20);
+    fork
+      ctrl_write(CTRL_ABORT);
+      begin
+        wait (cfg_req === 1'b1);
+        @(posedge cfg_clk);
+        repeat (delay) @(posedge clk);
+        push_word(case_frames[(delay % case_frame_count) * FRAME_WORDS + 65], 1'b0, 1'b0, 1'b0);
+      end
+    join
+    wait_idle($sformatf("abort %0d cycles after the request", delay));
+  end
+  check_counts("aborts around the end of row 0");
   reconfigure("identity", 0);
   ctrl_write(CTRL_ENABLE);
   send_frame(1, 0, 0, 1);
@@ -544,8 +633,9 @@ task automatic test_resets();
   ctrl_write(0);
   wait_idle("after both resets");
 
-  // each reset alone at its minimum length while idle
+  // each reset alone at its minimum length while idle, the configuration reset after a read that leaves rdata set
   cfg_write(REG_COEF_ADDR, 12);
+  expect_reg(REG_ID, {24'h4757_01, 8'(taps)}, "ID before a configuration reset");
   cfg_reset(40.0);
   access_after_reset(12, "configuration reset while idle");
   core_reset(60.0);

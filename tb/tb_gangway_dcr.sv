@@ -179,19 +179,32 @@ module tb_gangway_dcr;
     return {lane_n_valid[lane], lane_n_first[lane], lane_n_last[lane], lane_n_data[16 * lane +: 16]};
   endfunction
 
+  // a reset pin that moves on a clk edge may be seen on either side of it
+  realtime     rst_n_moved = -1.0;
+  realtime     last_clk_edge = -1.0;
+  bit          release_on_edge = 0;
+
   always @(posedge clk) begin
     logic [18:0] expected;
     logic [18:0] seen;
+    bit          pin_moved_now;
     if (rst_n !== 1'b1) core_reset_edges = 0;
     else if (core_reset_edges < 100) core_reset_edges++;
+    pin_moved_now = rst_n_moved > $realtime - 0.001;
+    if (core_reset_edges == 1) release_on_edge = pin_moved_now || rst_n_moved < last_clk_edge + 0.001;
     if (checks_on) begin
       for (int lane = 0; lane < 3; lane++) begin
         expected = south_before[19 * lane +: 19];
         seen = north_lane(lane);
-        // the core reset clears the north control bits and takes two or three edges to release
-        if (core_reset_edges < 5) begin
+        // the control bits clear at once and stay clear up to the third edge after the pin rises,
+        // since the release passes two synchronizer stages
+        if (pin_moved_now || (release_on_edge && core_reset_edges < 5)) begin
           if (seen[18:16] !== 3'b000 && seen[18:16] !== expected[18:16])
-            fail($sformatf("north lane %0d control %b during core reset, expected 000 or %b", lane, seen[18:16], expected[18:16]));
+            fail($sformatf("north lane %0d control %b around a core reset, expected 000 or %b", lane, seen[18:16], expected[18:16]));
+        end else if (core_reset_edges < 4) begin
+          if (seen[18:16] !== 3'b000)
+            fail($sformatf("north lane %0d control %b in core reset, %0d edges after the pin rose", lane, seen[18:16],
+                           core_reset_edges));
         end else if (seen !== expected) begin
           fail($sformatf("north lane %0d is %h, expected south lane %0d of the cycle before, %h", lane, seen, lane + 1, expected));
         end
@@ -199,6 +212,7 @@ module tb_gangway_dcr;
       if (north_lane(3) !== 19'd0) fail($sformatf("north lane 3 is %h, expected idle", north_lane(3)));
     end
     south_before <= {south_lane(3), south_lane(2), south_lane(1)};
+    last_clk_edge = $realtime;
   end
 
   // output ready: always, random, or held low for a counted stall
@@ -307,6 +321,14 @@ module tb_gangway_dcr;
       if (cfg_ack === 1'b0 && cfg_req !== 1'b0) fail("cfg_ack fell while cfg_req is high");
     end
     cfg_ack_before = cfg_ack;
+  end
+
+  // the configuration reset clears ack and rdata at once
+  realtime cfg_rst_n_moved = -1.0;
+
+  always @(posedge cfg_clk) begin
+    if (checks_on && cfg_rst_n === 1'b0 && $realtime - cfg_rst_n_moved > 0.001 && (cfg_ack !== 1'b0 || cfg_rdata !== 32'd0))
+      fail($sformatf("cfg_ack %b and cfg_rdata %h in configuration reset", cfg_ack, cfg_rdata));
   end
 
   // register master
@@ -655,15 +677,18 @@ module tb_gangway_dcr;
   // resets
   task automatic core_reset(input real length_ns);
     rst_n = 1'b0;
+    rst_n_moved = $realtime;
     lane0_queue.delete();
     #(length_ns);
     rst_n = 1'b1;
+    rst_n_moved = $realtime;
     enable_model = 0;
     clear_model_counts();
   endtask
 
   task automatic cfg_reset(input real length_ns);
     cfg_rst_n = 1'b0;
+    cfg_rst_n_moved = $realtime;
     cfg_req = 1'b0;
     master_reset = 1;
     #(length_ns);
@@ -695,11 +720,14 @@ module tb_gangway_dcr;
     lane_s_last = '0;
     #1;
     rst_n = 1'b0;
+    rst_n_moved = $realtime;
     cfg_rst_n = 1'b0;
+    cfg_rst_n_moved = $realtime;
     #50;
     checks_on = 1;
     #150;
     rst_n = 1'b1;
+    rst_n_moved = $realtime;
     cfg_rst_n = 1'b1;
     wait_cycles(10);
   endtask
@@ -745,7 +773,7 @@ module tb_gangway_dcr;
     start_up();
     read_id();
     $display("run %s, seed %0d, %0d taps, clk %0.3f ns", test_name, seed, taps, clk_period_ns);
-    if (!(test_name inside {"workload", "random", "warp", "margin", "admission", "config", "resets", "sweep"})) begin
+    if (!(test_name inside {"workload", "random", "warp", "margin", "order", "admission", "config", "resets", "sweep"})) begin
       fail({"unknown test ", test_name});
       finish_run();
     end
@@ -781,6 +809,14 @@ module tb_gangway_dcr;
     wait (started);
     if (test_name == "margin") begin
       test_margin();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "order") begin
+      test_order();
       finish_run();
     end
   end
