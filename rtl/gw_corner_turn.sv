@@ -73,8 +73,9 @@ module gw_corner_turn (
       if (take) begin
         read_buf <= ready_buf;
       end
-      if (wr_valid && wr_last && !written[!wr_buf]) begin
-        oldest <= wr_buf;
+      // the other buffer may hold an older frame that is still waiting
+      if (wr_valid && wr_last && state[wr_buf] == FILLING) begin
+        oldest <= written[!wr_buf] ? !wr_buf : wr_buf;
       end
     end
   end
