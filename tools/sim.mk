@@ -76,10 +76,13 @@ bench-block-verilator: $(SIM_DIR)/verilator/block/bench
 bench-pair-verilator: $(SIM_DIR)/verilator/pair/bench
 	@$(call run_all,$(PAIR_RUNS),$(SIM_DIR)/verilator/pair,$(SIM_DIR)/verilator/pair/bench +verilator+seed+1)
 
+# the pair runs even when a block run fails
 bench-poppy:
 	@mkdir -p $(SIM_DIR)/poppy/block $(SIM_DIR)/poppy/pair
-	@$(call run_all,$(BENCH_RUNS),$(SIM_DIR)/poppy/block,poppy sim $(POPPY_FLAGS) --top $(BENCH_TOP) $(SIM_MODELS) $(BENCH_RTL) $(BENCH_FILES))
-	@$(call run_all,$(PAIR_RUNS),$(SIM_DIR)/poppy/pair,poppy sim $(POPPY_FLAGS) --top $(PAIR_TOP) $(SIM_MODELS) $(PAIR_RTL) $(PAIR_FILES))
+	@failed=0; \
+	( $(call run_all,$(BENCH_RUNS),$(SIM_DIR)/poppy/block,poppy sim $(POPPY_FLAGS) --top $(BENCH_TOP) $(SIM_MODELS) $(BENCH_RTL) $(BENCH_FILES)) ) || failed=1; \
+	( $(call run_all,$(PAIR_RUNS),$(SIM_DIR)/poppy/pair,poppy sim $(POPPY_FLAGS) --top $(PAIR_TOP) $(SIM_MODELS) $(PAIR_RTL) $(PAIR_FILES)) ) || failed=1; \
+	exit $$failed
 
 # the block starts from a random two-state value in every flop and memory
 bench-random-start:
@@ -105,3 +108,13 @@ scan-flush:
 	if [ $$traced -eq 0 ] && [ $$simulated -eq 0 ] && grep -q '^SCAN FLUSH PASS' $(SCAN_DIR)/sim.log; \
 	then echo "scan flush passed on $(SCAN_NETLIST)"; \
 	else echo "scan flush FAILED on $(SCAN_NETLIST) (trace exit $$traced, simulator exit $$simulated), logs in $(SCAN_DIR)"; exit 1; fi
+
+# four-state run from unknown flops and memories: no control output is unknown after each reset
+RESET_CHECK_RTL ?= $(BENCH_RTL)
+
+.PHONY: bench-reset-known
+
+bench-reset-known:
+	@mkdir -p $(SIM_DIR)/poppy/reset_known
+	@$(call run_all,+test=reset_known,$(SIM_DIR)/poppy/reset_known,poppy sim $(POPPY_FLAGS) --top tb_reset_known \
+	  $(SIM_MODELS) $(RESET_CHECK_RTL) tb/tb_reset_known.sv)
