@@ -10,6 +10,7 @@ CHAINS = 8
 FLOPS = re.compile(r"sg13g2_s?df")
 SCAN_FLOPS = re.compile(r"sg13g2_sdf")
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate)")
+INVERTERS = re.compile(r"sg13g2_inv_")
 
 TOKEN = re.compile(r"""\s*(?:
     \\(?P<escaped>\S+)
@@ -127,22 +128,25 @@ class Netlist:
             self.alias[first] = second
 
     def reached(self, net):
-        """Nets and scan data pins reached from a net through buffers and delay cells."""
+        """Nets and scan data pins reached from a net through buffers, delay cells and inverter pairs."""
         nets = set()
         flops = []
-        pending = [self.find(net)]
+        inverted = []
+        pending = [(self.find(net), 0)]
         while pending:
-            current = pending.pop()
-            if current in nets:
+            current, parity = pending.pop()
+            if (current, parity) in nets:
                 continue
-            nets.add(current)
+            nets.add((current, parity))
             for inst, pin in self.loads[current]:
                 master = self.masters[inst]
                 if SCAN_FLOPS.match(master) and pin == "SCD":
-                    flops.append(inst)
+                    (inverted if parity else flops).append(inst)
                 elif BUFFERS.match(master) and pin == "A" and "X" in self.pins[inst]:
-                    pending.append(self.pins[inst]["X"])
-        return nets, flops
+                    pending.append((self.find(self.pins[inst]["X"]), parity))
+                elif INVERTERS.match(master) and pin == "A" and "Y" in self.pins[inst]:
+                    pending.append((self.find(self.pins[inst]["Y"]), 1 - parity))
+        return {name for name, parity in nets if parity == 0}, flops, inverted
 
 
 def trace(netlist, chain):
@@ -153,8 +157,10 @@ def trace(netlist, chain):
     order = []
     net = f"scan_in[{chain}]"
     while True:
-        nets, flops = netlist.reached(net)
+        nets, flops, inverted = netlist.reached(net)
         last = order[-1] if order else f"scan_in[{chain}]"
+        if inverted:
+            return order, f"inverts after {last} into {', '.join(inverted[:3])}"
         if len(flops) > 1:
             return order, f"forks after {last} into {', '.join(flops[:3])}"
         if end in nets:
