@@ -93,7 +93,7 @@ bench-random-start:
 	done
 
 # scan shift simulation through every chain of a placed netlist, from X with the kit's cell models
-SCAN_NETLIST ?= $(FLOW_BUILD)/3_place.v
+SCAN_NETLIST ?= $(FLOW_BUILD)/6_dpl.v
 SCAN_DIR ?= build/scanflush/run
 
 .PHONY: scan-flush
