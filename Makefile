@@ -13,11 +13,15 @@ include flow/flow.mk
 include flow/route.mk
 include flow/pair.mk
 
-.PHONY: check synth synth-pair cells equivalence FORCE
+.PHONY: check signoff synth synth-pair cells equivalence FORCE
 
 # the checks that every change must pass
 check:
 	bash scripts/check.sh
+
+# both levels to GDS, the sign-off command and the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 synth: $(SYNTH_DIR)/gangway_dcr.synth.v
 

@@ -51,13 +51,15 @@ step model-tests python3 -m pytest -q model/test_model.py tests/test_check_floor
 step cases-current python3 model/gen_cases.py --check
 step function-block signoff_only signoff/gangway_dcr.toml lock,design,bench build/ci/function_block
 step function-pair signoff_only signoff/gangway_pair.toml lock,design,bench build/ci/function_pair
-step mutants signoff_only signoff/gangway_dcr.toml mutants build/ci/mutants
+step mutants-coverage signoff_only signoff/gangway_dcr.toml mutants,coverage build/ci/mutants
+step reset-known make bench-reset-known SIM_THREADS=$THREADS
 step synthesis make synth synth-pair SYNTH_THREADS=$THREADS
 step placement make dpl timing
 step equivalence make equivalence EQUIV_NETLIST=build/flow/gangway_dcr/6_dpl.v
 step early-block signoff_early signoff/gangway_dcr.toml build/flow/gangway_dcr/6_dpl.def build/ci/early_block
 step early-pair signoff_early signoff/gangway_pair.toml build/synth/gangway_pair.synth.v build/ci/early_pair
 step floorplan make check-floorplan
+step scan-flush make scan-flush
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
