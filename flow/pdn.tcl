@@ -13,16 +13,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# The rails run parallel to the Metal5 straps, so they join the grid through
-# via stacks under the TopMetal1 straps. Each Metal5 strap lies on a rail of
-# its own net (rows 5 and 14 of every 20), since one beside a rail of the
-# other net blocks that rail's stacks. The TopMetal1 straps are the block's
-# supply pins. TopMetal2 stays free for
-# the chip's own straps, which join these at every crossing.
+# Every Metal5 strap lies in the middle of a row, clear of the rails, and the
+# rails join the grid only through via stacks under the TopMetal1 straps. A
+# strap on top of a rail would take a via array along its whole length, which
+# closes Metal2 to Metal4 to routing under it. The TopMetal1 straps are the
+# block's supply pins. TopMetal2 stays free for the chip's own straps.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-set metal5_offset [expr {5 * $row_height - $metal5_strap_width / 2}]
-set metal5_spacing [expr {9 * $row_height - $metal5_strap_width}]
+set metal5_offset [expr {4.5 * $row_height}]
+set metal5_spacing [expr {$metal5_strap_pitch / 2 - $metal5_strap_width}]
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch \
   -offset $metal5_offset -spacing $metal5_spacing
 
@@ -49,7 +48,6 @@ puts "TopMetal1 straps: pitch $topmetal1_pitch um, offset $topmetal1_offset um"
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_pitch \
   -offset $topmetal1_offset -spacing $pair_spacing
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # sram grids
@@ -118,5 +116,33 @@ foreach inst [sram_instances] {
 if {$missing > 0} {
   error "$missing sram supply bands have no Metal5 strap"
 }
+
+# feed points
+# The block is fed where a chip's TopMetal2 straps cross its TopMetal1 pins.
+# Those straps run east to west in pairs, one pair for each chip_strap_pitch,
+# VDD a quarter pitch above the core's south edge and VSS three quarters.
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set out [open $build_dir/feed_points.toml w]
+puts $out "\[power\]"
+foreach net_name {VDD VSS} quarter {0.25 0.75} {
+  set strap_x {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] == "TopMetal1"} {
+        lappend strap_x [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  set points {}
+  foreach x [lsort -real -unique $strap_x] {
+    for {set y [expr {$core_y0 + $quarter * $chip_strap_pitch}]} {$y < $core_y1} {set y [expr {$y + $chip_strap_pitch}]} {
+      lappend points [format {["TopMetal1", %.2f, %.2f]} $x $y]
+    }
+  }
+  puts $out "sources.$net_name = \[[join $points {, }]\]"
+  puts "feed points of $net_name: [llength $points]"
+}
+close $out
 
 save_stage 2_pdn

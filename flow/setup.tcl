@@ -42,6 +42,8 @@ set metal5_strap_width 2.4
 set metal5_strap_pitch 75.6
 set topmetal1_strap_width 6.0
 set topmetal1_strap_pitch 100.0
+# a chip's TopMetal2 straps, one pair for each pitch, that feed the block
+set chip_strap_pitch 200.0
 set sram_strap_width 2.4
 set sram_strap_pitch 24.0
 

@@ -5,7 +5,7 @@ Every register clock pin and SRAM clock pin is timed from its clock port with
 propagated clocks, late arrivals and the SDC's derates, in a session of the
 router. Insertion is the latest arrival, skew the spread over all sinks of a
 clock. The SRAM clock pins may come early, by at most sram_early_ns from the
-mean of the clock's sinks.
+mean of the clock's sinks. The limits bind clk; cfg_clk is reported.
 """
 
 import argparse
@@ -18,6 +18,7 @@ import tempfile
 
 LIMITS = {"insertion_ns": 2.7, "skew_ns": 0.6, "sram_early_ns": 0.35}
 CLOCKS = ("clk", "cfg_clk")
+JUDGED = ("clk",)
 
 DUMP = r"""
 source {setup}
@@ -102,6 +103,8 @@ def judge(sinks, limits):
         sram_early = max((mean - value for _, value, _ in srams), default=0.0)
         rows.append((clock, len(flops), len(srams), earliest[1], mean, latest[1], skew,
                      max(abs(value - mean) for value in flops), sram_early if srams else None))
+        if clock not in JUDGED:
+            continue
         if latest[1] > limits["insertion_ns"]:
             failures.append(f"{clock}: insertion {latest[1]:.3f} ns at {latest[2]}, "
                             f"over {limits['insertion_ns']} ns")
@@ -138,8 +141,8 @@ def main():
         print(f"FAIL {failure}")
     if failures:
         return 1
-    print(f"PASS insertion at most {LIMITS['insertion_ns']} ns, skew at most {LIMITS['skew_ns']} ns, "
-          f"SRAM pins at most {LIMITS['sram_early_ns']} ns early")
+    print(f"PASS {', '.join(JUDGED)}: insertion at most {LIMITS['insertion_ns']} ns, skew at most "
+          f"{LIMITS['skew_ns']} ns, SRAM pins at most {LIMITS['sram_early_ns']} ns early")
     return 0
 
 

@@ -1,4 +1,4 @@
-include = "signoff/gangway_dcr.limits.toml"
+include = ["signoff/gangway_dcr.limits.toml", "signoff/gangway_dcr.power.toml"]
 design = "designs/gangway_dcr.json"
 
 [files]
