@@ -184,7 +184,7 @@ module gw_col_pass #(
   // double column buffer, each half split at row 32. Words of a region
   // arrive in row order, so a region shifts by eight rows a word and needs
   // no write decoder.
-  logic [32*16-1:0] region_rows [2][2];
+  logic [1:0][1:0][32*16-1:0] region_rows;
 
   for (genvar half = 0; half < 2; half++) begin : g_half
     for (genvar region = 0; region < 2; region++) begin : g_region
@@ -197,9 +197,13 @@ module gw_col_pass #(
         .gated_clk   (region_clk)
       );
 
+      logic [32*16-1:0] rows;
+
       always_ff @(posedge region_clk) begin
-        region_rows[half][region] <= {ct_rd_data, region_rows[half][region][32*16-1:128]};
+        rows <= {ct_rd_data, rows[32*16-1:128]};
       end
+
+      assign region_rows[half][region] = rows;
     end
   end
 

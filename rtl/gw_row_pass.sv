@@ -40,7 +40,7 @@ module gw_row_pass #(
 
   // triple row buffer
   logic [1:0]       write_slot;
-  logic [64*12-1:0] slot_pixels [3];
+  logic [2:0][64*12-1:0] slot_pixels;
   logic             push;
 
   assign push = pix_valid && pix_x == 6'd63 && !(drop && drop_buf == pix_buf);
@@ -65,9 +65,13 @@ module gw_row_pass #(
       .gated_clk   (slot_clk)
     );
 
+    logic [64*12-1:0] pixels;
+
     always_ff @(posedge slot_clk) begin
-      slot_pixels[s] <= {pix_data, slot_pixels[s][64*12-1:12]};
+      pixels <= {pix_data, pixels[64*12-1:12]};
     end
+
+    assign slot_pixels[s] = pixels;
   end
 
   // completed row waiting for its turn
