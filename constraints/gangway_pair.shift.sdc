@@ -19,6 +19,25 @@ if {$clock_tree_built} {
 # the tester holds scan_en and scan_mode high while it shifts
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
 
+# idle north lane 3
+# The blocks sit here as their views or as their netlists. Each block drives
+# its north lane 3 low from one tie cell, and its view shows those pins with
+# no arc, so the constant is stated on them where the blocks are views.
+set block_views [get_cells -quiet -filter "is_hierarchical == 0" {u_lane0 u_lane1}]
+if {[llength $block_views] == 2} {
+  set idle_pins {}
+  foreach block {u_lane0 u_lane1} {
+    for {set bit 48} {$bit < 64} {incr bit} {
+      lappend idle_pins "$block/lane_n_data\[$bit\]"
+    }
+    foreach name {valid first last} {
+      lappend idle_pins "$block/lane_n_$name\[3\]"
+    }
+  }
+  # north lane 3 carries no data, so u_lane1's lane 3 inputs and the pair's lane 3 outputs stay low
+  set_case_analysis 0 [get_pins $idle_pins]
+}
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -72,11 +91,15 @@ set_max_delay $cfg_clk_period -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # crossings between clk and cfg_clk
-# no chain mixes the clocks, so only functional crossings remain, and they are bounded as in functional mode
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-# the same bound on the way back
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-# the tester clocks have no phase relation that the design relies on, so hold across the crossing is not checked
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-# likewise no hold check from clk into cfg_clk
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+# Every crossing lies inside a block. With the blocks as views no path joins
+# the two clocks at the pair, so the bounds apply only to the blocks' netlists.
+if {[llength $block_views] == 0} {
+  # no chain mixes the clocks, so only functional crossings remain, and they are bounded as in functional mode
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+  # the same bound on the way back
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+  # the tester clocks have no phase relation that the design relies on, so hold across the crossing is not checked
+  set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+  # likewise no hold check from clk into cfg_clk
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+}

@@ -4,10 +4,8 @@ BLOCK_STAGE ?= 10_final
 BLOCK_DB = $(BLOCK_BUILD)/$(BLOCK_STAGE).odb
 BLOCK_NETLIST = $(BLOCK_BUILD)/$(BLOCK_STAGE).v
 BLOCK_GDS ?= $(BLOCK_BUILD)/gangway_dcr.gds
-# the block's own extraction at each corner, where the block flow wrote one
-BLOCK_SPEF_slow ?= $(wildcard $(BLOCK_BUILD)/$(BLOCK_STAGE).slow.spef)
-BLOCK_SPEF_typ ?= $(wildcard $(BLOCK_BUILD)/$(BLOCK_STAGE).typ.spef)
-BLOCK_SPEF_fast ?= $(wildcard $(BLOCK_BUILD)/$(BLOCK_STAGE).fast.spef)
+# the block's one extraction, which every corner reads; empty for a placed block
+BLOCK_SPEF ?= $(wildcard $(BLOCK_BUILD)/$(BLOCK_STAGE).spef)
 VIEWS_DIR ?= build/views
 PAIR_BUILD ?= build/flow/gangway_pair
 PAIR_SYNTH ?= build/synth/gangway_pair.synth.v
@@ -26,16 +24,16 @@ define run_pair_stage
 $(PAIR_ENV) $(3) $(PNR) $(2) > $(PAIR_BUILD)/$(1).log 2>&1 || (tail -20 $(PAIR_BUILD)/$(1).log; exit 1)
 endef
 
-.PHONY: views pair-floorplan pair-pdn pair-place pair-route pair-gds pair tm2-spacing lane-slack
+.PHONY: views pair-floorplan pair-pdn pair-place pair-route pair-gds pair pair-image tm2-spacing lane-slack
 
 # block views
 # Each corner is written in a session of its own.
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/gangway_dcr_%.lib: $(BLOCK_DB) flow/views.tcl constraints/gangway_dcr.func.sdc
+$(VIEWS_DIR)/gangway_dcr_%.lib: $(BLOCK_DB) $(BLOCK_SPEF) flow/views.tcl constraints/gangway_dcr.func.sdc
 	mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=$* VIEWS_DIR=$(abspath $(VIEWS_DIR)) BLOCK_DB=$(abspath $(BLOCK_DB)) \
-	  VIEW_SDC=$(abspath constraints/gangway_dcr.func.sdc) BLOCK_SPEF=$(BLOCK_SPEF_$*) \
+	  VIEW_SDC=$(abspath constraints/gangway_dcr.func.sdc) BLOCK_SPEF=$(if $(BLOCK_SPEF),$(abspath $(BLOCK_SPEF))) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PAIR_THREADS=$(PAIR_THREADS) \
 	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
 
@@ -66,7 +64,7 @@ $(PAIR_BUILD)/3_place.odb: $(PAIR_BUILD)/2_pdn.odb $(PAIR_COMMON) flow/pair_plac
 $(PAIR_BUILD)/6_final.odb: $(PAIR_BUILD)/3_place.odb $(PAIR_COMMON) flow/pair_route.tcl
 	$(call run_pair_stage,6_final,flow/pair_route.tcl)
 
-$(PAIR_BUILD)/6_final.def $(PAIR_BUILD)/6_final.v $(PAIR_BUILD)/6_final.slow.spef $(PAIR_BUILD)/6_final.fast.spef: $(PAIR_BUILD)/6_final.odb
+$(PAIR_BUILD)/6_final.def $(PAIR_BUILD)/6_final.v $(PAIR_BUILD)/6_final.slow.spef $(PAIR_BUILD)/6_final.fast.spef: $(PAIR_BUILD)/6_final.odb ;
 
 # layout of the pair with the block's own GDS in place of its abstract
 KLAYOUT ?= klayout
@@ -77,6 +75,12 @@ $(PAIR_BUILD)/6_final.gds: $(PAIR_BUILD)/6_final.def $(BLOCK_GDS) scripts/merge_
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$(PAIR_BUILD)/6_final.def -rd top=gangway_pair \
 	  -rd lefs="$(PAIR_LEFS)" -rd gds="$(PAIR_GDS)" -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd out=$@ \
 	  > $(PAIR_BUILD)/gds.log 2>&1 || (tail -20 $(PAIR_BUILD)/gds.log; exit 1)
+
+# picture of the routed pair
+pair-image: $(PAIR_BUILD)/6_final.png
+
+$(PAIR_BUILD)/6_final.png: $(PAIR_BUILD)/6_final.def $(VIEWS_DIR)/gangway_dcr.lef flow/pair_image.tcl
+	$(PAIR_ENV) $(IMAGE_RUN) flow/pair_image.tcl > $(PAIR_BUILD)/image.log 2>&1 || (tail -20 $(PAIR_BUILD)/image.log; exit 1)
 
 # TopMetal2 spacing of the pair's straps, in its own layout and with the
 # block's GDS merged in

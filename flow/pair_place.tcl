@@ -35,7 +35,8 @@ proc add_buffer {name master x y input_net} {
   place_cell $inst $x $y
   $inst setPlacementStatus FIRM
   [$inst findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $block $name]
+  # A net named as its driver would read as that cell's pins in the SPEF.
+  set output_net [odb::dbNet_create $block ${name}_output]
   [$inst findITerm X] connect $output_net
   return $inst
 }

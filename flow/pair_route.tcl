@@ -29,20 +29,60 @@ detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer Metal2
   -droute_end_iter 64
 check_supplies
 
+# lane joints
+# Each abutted lane net gets a wire from the middle of the one pin to the
+# middle of the other, inside the two touching pin shapes, so that
+# extraction and the timer see the net as connected.
+foreach net $abutted {
+  $net clearSpecial
+  set ends [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} [$net getITerms]]
+  set layer ""
+  foreach mpin [[[lindex $ends 0] getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set layer [$shape getTechLayer]
+    }
+  }
+  set points {}
+  foreach iterm $ends {
+    set box [$iterm getBBox]
+    lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  lassign $points south_x south_y north_x north_y
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath $layer ROUTED
+  $encoder addPoint $south_x $south_y
+  $encoder addITerm [lindex $ends 0]
+  $encoder addPoint $north_x $north_y
+  $encoder addITerm [lindex $ends 1]
+  $encoder end
+}
+
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build_dir/6_final.v
 
-# extraction and timing
-# The kit's extraction rules for the router lie about 11% from nominal: max
-# for the slow corner, min for the fast one. The clocks are propagated
-# through the pair's own buffers, and the blocks' clock pins count from
-# there by their views.
-set rules_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-foreach {corner rules} {slow max typ nom fast min} {
-  extract_parasitics -ext_model_file $rules_dir/ihp-sg13g2.$rules.magic.rules
-  write_spef $build_dir/6_final.$corner.spef
+# extraction
+# One extraction with the kit's nominal rules, as for the block. Each corner
+# gets a copy with the capacitance scaled by the spread of the kit's max and
+# min rule sets, as sign-off and the block's views take it.
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+set source [open $build_dir/6_final.spef]
+set text [read $source]
+close $source
+foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
+  if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled] != 1} {
+    error "6_final.spef has no capacitance unit of 1 PF"
+  }
+  set target [open $build_dir/6_final.$corner.spef w]
+  puts -nonewline $target $scaled
+  close $target
 }
+
+# timing
+# The clocks are propagated through the pair's own buffers, and the blocks'
+# clock pins count from there by their views.
 set ::clock_tree_built 1
 read_constraints
 read_spef $build_dir/6_final.slow.spef

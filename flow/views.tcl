@@ -28,6 +28,10 @@ read_sdc $::env(VIEW_SDC)
 if {[llength [all_clocks]] != 2} {
   error "expected clk and cfg_clk, found [get_name [all_clocks]]"
 }
+# The views serve the pair in both modes. The functional false path from the
+# scan inputs would drop their setup arcs, which scan shift times, so it is
+# taken off here and the pair's own functional constraints cut it again.
+unset_path_exceptions -setup -from [get_ports scan_in*]
 
 # parasitics
 set routed 0
@@ -40,8 +44,21 @@ foreach net [$block getNets] {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set spef $views_dir/gangway_dcr_$corner.spef
 if {[info exists ::env(BLOCK_SPEF)] && $::env(BLOCK_SPEF) ne ""} {
-  read_spef $::env(BLOCK_SPEF)
-  file copy -force $::env(BLOCK_SPEF) $spef
+  # The block is extracted once with the kit's nominal rules. Sign-off scales
+  # that capacitance by the spread of the kit's max and min rule sets at the
+  # slow and fast corners, and the views take the same scaled copy.
+  set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+  set source [open $::env(BLOCK_SPEF)]
+  set text [read $source]
+  close $source
+  if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text] != 1} {
+    error "$::env(BLOCK_SPEF) has no capacitance unit of 1 PF"
+  }
+  set target [open $spef w]
+  puts -nonewline $target $text
+  close $target
+  unset text
+  read_spef $spef
 } elseif {$routed} {
   set rules [dict get {slow max typ nom fast min} $corner]
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.$rules.magic.rules

@@ -1,0 +1,13 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN short ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 200000 200000 ) ;
+SPECIALNETS 2 ;
+- VDD ( * VDD ) + USE POWER
+  + ROUTED TopMetal2 10000 + SHAPE STRIPE ( 20000 50000 ) ( 150000 50000 ) ;
+- VSS ( * VSS ) + USE GROUND
+  + ROUTED TopMetal2 10000 + SHAPE STRIPE ( 110000 63000 ) ( 150000 63000 ) ;
+END SPECIALNETS
+END DESIGN
