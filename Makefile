@@ -13,7 +13,9 @@ include flow/flow.mk
 include flow/route.mk
 include flow/pair.mk
 
-.PHONY: check signoff synth synth-pair cells equivalence FORCE
+HANDOFF_DIR ?= build/handoff
+
+.PHONY: check signoff handoff synth synth-pair cells equivalence FORCE
 
 # the checks that every change must pass
 check:
@@ -22,6 +24,15 @@ check:
 # both levels to GDS, the sign-off command and the project's own checks
 signoff:
 	bash scripts/signoff.sh
+
+# what goes to chip integration: GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of each mode
+handoff: gds views
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_BUILD)/gangway_dcr.gds $(FLOW_BUILD)/10_final.v $(HANDOFF_DIR)/
+	mv $(HANDOFF_DIR)/10_final.v $(HANDOFF_DIR)/gangway_dcr.v
+	cp $(VIEWS_DIR)/gangway_dcr.lef $(foreach corner,slow typ fast,$(VIEWS_DIR)/gangway_dcr_$(corner).lib $(VIEWS_DIR)/gangway_dcr_$(corner).spef) $(HANDOFF_DIR)/
+	cp constraints/gangway_dcr.func.sdc constraints/gangway_dcr.shift.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
 
 synth: $(SYNTH_DIR)/gangway_dcr.synth.v
 

@@ -43,6 +43,7 @@ run_signoff() {
 run_check build_block make gds final-image SYNTH_THREADS="$JOBS"
 run_check build_views make views
 run_check build_pair make pair synth-pair
+run_check handoff make handoff
 
 # own checks
 run_check scan_flush make scan-flush SCAN_NETLIST=$BLOCK/10_final.v SCAN_DIR=build/scanflush/final
