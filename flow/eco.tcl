@@ -86,7 +86,9 @@ report_worst_slack -min -digits 3
 remove_fillers
 set before [cell_places]
 global_route -start_incremental
-repair_design
+# Sign-off times the slow corner with 1.12 times the extracted capacitance,
+# so slew and capacitance are repaired with that much margin.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup
 repair_timing -hold
 route_edits $before
