@@ -61,7 +61,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=pair"
+      "+test=pair",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=stalls",
+      "+test=admission",
+      "+test=config",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=sustained"
     ]
   },
   "spec": "doc/interface.rst",

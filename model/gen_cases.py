@@ -219,6 +219,25 @@ def case_pair1(taps):
     return regs, model.windowed_sinc_table(taps, window="lanczos"), model.windowed_sinc_table(taps, window="blackman"), frames
 
 
+def pair_random(seed, taps):
+    generator = random.Random(seed)
+    regs = random_registers(generator, 300)
+    coef_row = random_table(generator, taps, -8000, 16000)
+    coef_col = disturbed_table(generator, taps, 4096)
+    headers = [tuple(integers(generator, -2048, 2048, 2)) for _ in range(3)]
+    frames = [(x, y, pixel_words(generator, random_image(generator), True)) for x, y in headers]
+    return regs, coef_row, coef_col, frames
+
+
+def case_pair2(taps):
+    return pair_random(603, taps)
+
+
+def case_pair3(taps):
+    # odd COL_STEP, and ty with bit 2 clear in two of the frames
+    return pair_random(605, taps)
+
+
 CASES = {
     "identity": case_identity,
     "workload": case_workload,
@@ -230,6 +249,8 @@ CASES = {
     "far": case_far,
     "pair0": case_pair0,
     "pair1": case_pair1,
+    "pair2": case_pair2,
+    "pair3": case_pair3,
 }
 
 
