@@ -250,31 +250,49 @@ east edge                 2.7
 Clocking
 --------
 
-``clk`` enters at mid-height of the west edge. The tree is a buffered trunk
-along the middle band to the center of the die, with a double-width and
-double-spacing rule, and branches in the channels, since Metal1 to Metal4 are
-blocked over the SRAMs and TopMetal1 carries power. Each clock gate is placed
-among its own flops and fed from the nearest trunk buffer, and the subtrees
-below the branches and gates are balanced against each other with delay cells.
+``clk`` enters at mid-height of the west edge. Before the tree is built,
+every clock gate is moved to the middle of its own flops, because the placer
+leaves a gate near its enable logic (for the column buffer about 600 um from
+most of its loads), and the corner-turn capture registers are moved next to
+the SRAM output pins that they sample. One tree is then built for each clock
+and balanced across the clock gates, with clusters of at most eight sinks
+because of the kit's fanout limit, and every clock net above the leaves gets a
+double-width and double-spacing rule. After global routing the trees are
+balanced again on the routed parasitics. A hand-built trunk along the middle
+band was tried first; on the same estimates it gave 2.90 ns of insertion
+against 1.98 ns for the tree builder's own tree, and was dropped (run R1).
+
 The targets are an insertion delay of at most 2.7 ns from the ``clk`` pin to
 every flop and SRAM clock pin at the slow corner, a skew within 0.6 ns over all
 of them, and SRAM clock pins no more than 0.35 ns ahead of the mean. They are
-measured by ``scripts/clock_tree.py`` over all sinks. ``cfg_clk`` drives only
-the configuration port and its synchronizers and gets a small tree of its own.
+measured by ``scripts/clock_tree.py`` over all sinks on the routed layout.
+``cfg_clk`` drives only the configuration port and its synchronizers (84
+flops) and gets a small tree of its own.
 
 Power grid
 ----------
 
-The standard-cell rails are on Metal1, horizontal straps on Metal5 and vertical
-straps on TopMetal1, which are the block's supply pins. TopMetal2 carries
-nothing, since it belongs to the chip. Each SRAM has a macro grid of Metal5
-straps 2.4 um wide at a 24 um pitch across its Metal4 supply pins (``VDD!``,
-``VDDARRAY!``, ``VSS!``). ``VDDARRAY!`` of the 64 x 64 SRAM spans only 18.9 um
-of its height, so each macro grid starts from the middle of that band in its
-own orientation, and the power grid stage counts the straps over every supply
-band of every SRAM. The static drop is limited to 1.5% per rail in the block,
-with the feed points where a chip's TopMetal2 straps cross the block's
-TopMetal1 straps.
+The standard-cell rails are on Metal1, horizontal straps 2.4 um wide on Metal5
+at a 75.6 um pitch, and vertical straps 6 um wide on TopMetal1, which are the
+block's supply pins. TopMetal2 carries nothing, since it belongs to the chip.
+The Metal5 straps lie in the middle of a row, between rails, and are not joined
+to the rails: a strap on a rail would be joined along its whole length by a
+via array that walls off Metal2 to Metal4 (global routing failed that way with
+29,738 overflowed edges, run R1). The rails join the grid through the stacks
+under the TopMetal1 straps, whose pitch is trimmed so that a pair lies in the
+center channel and one at the east edge.
+
+Each SRAM has a macro grid of Metal5 straps 2.4 um wide at a 24 um pitch across
+its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). ``VDDARRAY!`` of
+the 64 x 64 SRAM spans only 18.9 um of its height, so each macro grid starts
+from the middle of that band in its own orientation, and the power grid stage
+counts the straps over every supply band of every SRAM.
+
+The static drop is limited to 1.5% per rail in the block. It is analysed with
+the feed points where a chip's TopMetal2 straps would cross the TopMetal1
+straps: VDD and VSS pairs every 200 um, 150 points for each net
+(``signoff/gangway_dcr.power.toml``). At the workload's 43.3 mW the drop is
+0.06% on VDD and 0.07% on VSS (run R1).
 
 Scan and clock gating
 ---------------------

@@ -3,6 +3,9 @@ Runs
 
 Each run that decided something has a record beside this file, named after the
 run. Layout figures are at the slow corner unless the note says otherwise.
+The RTL is frozen at commit ``8e6e029`` (run R2). ``signoff.csv`` holds the
+figures of the last recorded sign-off run of each level, written by
+``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -47,3 +50,33 @@ run. Layout figures are at the slow corner unless the note says otherwise.
      - n/a
      - die 2.896 mm2
      - ideal clocks, utilization 53.8%
+   * - B2
+     - 0e21a5d
+     - mutants and coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - frame order fault found and fixed; 26 of 30 and 17 of 20 caught
+   * - R1
+     - b86f8c6
+     - routed, GDS, full sign-off
+     - +1.041
+     - 0.000
+     - +0.047 (fast)
+     - 0
+     - 0
+     - die 2.896 mm2
+     - FAIL on rtl, structure, crossings, record; layout checks pass
+   * - R2
+     - 07c3e0e
+     - routed, GDS, full sign-off
+     - +1.168
+     - 0.000
+     - +0.043 (fast)
+     - 0
+     - 0
+     - die 2.896 mm2
+     - SIGNOFF PASS for ``gangway_dcr``; RTL freeze

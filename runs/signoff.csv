@@ -1,0 +1,16 @@
+name,figure,value
+gangway_dcr,bench_frame_cycles,4352
+gangway_dcr,bench_latency_cycles,4191
+gangway_dcr,cell_area_um2,764002
+gangway_dcr,core_area_um2,2.81784e+06
+gangway_dcr,die_area_um2,2.89607e+06
+gangway_dcr,excepted_endpoints,2492
+gangway_dcr,exceptions,20
+gangway_dcr,hold_slack_ns,0.042572
+gangway_dcr,max_delays_ns,68.695
+gangway_dcr,period_ns,8.695
+gangway_dcr,power_mw,42.8846
+gangway_dcr,setup_slack_ns,1.16768
+gangway_dcr,synth_cells,34156
+gangway_dcr,timed_endpoints,30470
+gangway_dcr,wire_length_um,2.89721e+06
