@@ -80,3 +80,13 @@ figures of the last recorded sign-off run of each level, written by
      - 0
      - die 2.896 mm2
      - SIGNOFF PASS for ``gangway_dcr``; RTL freeze
+   * - R3
+     - 07c3e0e
+     - ``gangway_pair`` routed, full sign-off
+     - +0.538
+     - 0.000
+     - -1.390 (inputs)
+     - 0
+     - 0
+     - die 6.193 mm2
+     - SIGNOFF OPEN: input hold against the pin clock; lane slack within 6 ps

@@ -14,3 +14,16 @@ gangway_dcr,setup_slack_ns,1.16768
 gangway_dcr,synth_cells,34156
 gangway_dcr,timed_endpoints,30470
 gangway_dcr,wire_length_um,2.89721e+06
+gangway_pair,cell_area_um2,7827.32
+gangway_pair,core_area_um2,6.17194e+06
+gangway_pair,die_area_um2,6.19304e+06
+gangway_pair,excepted_endpoints,64
+gangway_pair,exceptions,14
+gangway_pair,hold_slack_ns,-1.39017
+gangway_pair,max_delays_ns,68.695
+gangway_pair,period_ns,8.695
+gangway_pair,power_mw,86.1238
+gangway_pair,setup_slack_ns,0.537753
+gangway_pair,synth_cells,2
+gangway_pair,timed_endpoints,808
+gangway_pair,wire_length_um,40774.9
