@@ -107,27 +107,29 @@ First round
      - high
      - The column buffer is split by rows over two bands with a 32:1 stage in
        each and the final 2:1 select at the center channel.
-     - placement run: utilization of each region from the placed database
-       (``scripts/utilization.py``).
+     - placement runs P1 and R2: utilization of each region from the placed
+       database (``scripts/utilization.py``), middle bands 49 to 53%.
    * - 11
      - The multiplier channels are too small for the filter.
      - high
      - Multiplier channels of about 240 um; corner-turn channels hold only
        capture and bank input registers.
-     - placement run: utilization of each channel (``scripts/utilization.py``).
+     - placement runs P1 and R2: multiplier channels 30 to 37%, corner-turn
+       channels 52 to 55% (``scripts/utilization.py``).
    * - 12
      - Advancing the SRAM clocks by the whole skew limit breaks the limit.
      - medium
      - All sinks within 0.6 ns; no advance is required.
-     - clock-tree insertion and skew measurement over all sinks at the slow
-       corner (not run yet: needs the clock tree).
+     - ``scripts/clock_tree.py`` over all flop and SRAM clock pins of the
+       routed block at the slow corner: 1.576 to 1.807 ns, skew 0.231 ns,
+       no SRAM pin more than 0.35 ns early (run R2).
    * - 13
      - A uniform Metal5 strap pitch misses ``VDDARRAY!`` of one 64 x 64 SRAM in
        each pair.
      - medium
      - A macro grid for each SRAM with a strap inside its ``VDDARRAY!`` band.
      - power grid stage: its count of straps over each band; the sign-off
-       grid and macros checks (not run yet: need the routed block).
+       grid and macros checks pass on the routed block (run R2).
 
 Second round
 ------------
