@@ -90,3 +90,13 @@ figures of the last recorded sign-off run of each level, written by
      - 0
      - die 6.193 mm2
      - SIGNOFF OPEN: input hold against the pin clock; lane slack within 6 ps
+   * - R4
+     - 33e1434
+     - ``make signoff`` from a clean checkout
+     - +1.168
+     - 0.000
+     - +0.043 (fast)
+     - 0
+     - 0
+     - die 2.896 mm2
+     - block PASS, figures equal to R2; pair fails ``record`` (row committed later)
