@@ -96,3 +96,9 @@ max = 4352
 [[goal]]
 figure = "bench_latency_cycles"
 max = 4500
+
+# outline at RTL freeze: a die twice as wide as tall around the frozen core
+# at 53% starting utilization, 2,419.20 x 1,209.60 um at most
+[[goal]]
+figure = "die_area_um2"
+max = 2926265
