@@ -28,6 +28,8 @@ CLOCK_GATES = re.compile(r"^sg13g2_s?lgcp")
 SINGLE_INPUT = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 SYNC_FIRST_STAGE = "*.stage1*"
 MAX_SCAN_ENABLE_FANOUT = 16
+# the outline is the die, which chip integration places and abuts
+MANUFACTURING_GRID = 0.005
 
 # each SRAM slot: column and position in the column, south to north
 SRAM_SLOTS = {
@@ -103,6 +105,20 @@ def check_utilization(check, layout, floorplan, sizes):
     width = core[2] - core[0]
     height = core[3] - core[1]
     check.expect(abs(width / height - 2.0) < 0.02, f"core {width:.1f} x {height:.1f} um is not twice as wide as tall")
+
+
+def check_die(check, layout):
+    """The die, the outline that chip integration abuts, is exactly twice as wide as tall."""
+    die = layout["die"]
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    check.expect(abs(width - 2.0 * height) <= MANUFACTURING_GRID + 1e-9,
+                 f"die {width:.3f} x {height:.3f} um is not twice as wide as tall "
+                 f"(width off by {width - 2.0 * height:+.3f} um, allowed {MANUFACTURING_GRID} um)")
+    for name, value in (("width", width), ("height", height)):
+        steps = value / MANUFACTURING_GRID
+        check.expect(abs(steps - round(steps)) < 1e-6,
+                     f"die {name} {value} um is off the {MANUFACTURING_GRID} um manufacturing grid")
 
 
 def check_macros(check, layout, floorplan, sizes):
@@ -342,6 +358,7 @@ def main():
         sizes = read_lef_sizes()
         check_settings(check, read_settings(args.settings))
         check_utilization(check, layout, floorplan, sizes)
+        check_die(check, layout)
         check_macros(check, layout, floorplan, sizes)
         check_pins(check, layout, floorplan)
         check_scan(check, layout)

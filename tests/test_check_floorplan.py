@@ -18,6 +18,7 @@ def test_bad_layout_fails():
     assert result.returncode == 1, result.stdout + result.stderr
     expected = [
         "settings: macro_halo 10.0 is under 20.0",
+        "die 2235.360 x 1130.220 um is not twice as wide as tall",
         "settings: signal layers Metal2-TopMetal2 do not end on Metal5",
         "u_coef_row_hi.u_macro has orientation FS, expected N",
         "cells lie inside the halo of u_row_pass.u_coef_mem.u_coef_row_hi.u_macro",
