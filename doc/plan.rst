@@ -171,9 +171,22 @@ the eight SRAMs, over the core area. The first synthesis at ``TAPS`` = 4 gives
 the SRAMs take 802,366 um2. At 53% the core needs 2,809,600 um2, which on a 2:1
 outline is 2,370 x 1,185 um. Rounded up to whole sites (0.48 um) and rows
 (3.78 um) the core is 2,374.08 x 1,186.92 um (4,946 sites, 314 rows), 52.8% at
-the floorplan. With margins of 10.08 um and 11.34 um the die is 2,394.24 x
-1,209.60 um, or 2.896 mm2. Repair buffers and the scan enable tree raise the
-placed utilization to 53.8%.
+the floorplan.
+
+The die is the outline that chip integration places and abuts, so it is held
+to exactly 2:1 and not only the core. The north and south margins are three
+rows (11.34 um), which keeps the die height at 1,209.60 um, and that height is
+the abutment pitch of the stack. The die is then 2 x 1,209.60 = 2,419.20 um
+wide, and the 45.12 um left beside the core give east and west margins of
+22.56 um each (47 sites), so the core stays on the site grid and the tracks.
+A shorter die was not chosen. The smallest 2:1 die around the frozen core on
+the site and track grids is 2,378.88 x 1,189.44 um, with north and south
+margins of 1.26 um, so that abutted copies would have their cell rows and
+wells 2.5 um apart across the joint. Every die between that one and the chosen
+one also changes the stack's pitch. The die is 2,419.20 x 1,209.60 um, or
+2.926 mm2, against the goal of at most 2,926,265 um2. The wider margins hold
+only the west and east pin escapes and no cells. Repair buffers and the scan
+enable tree raise the placed utilization to 53.9%.
 
 Regions
 ~~~~~~~

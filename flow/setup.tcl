@@ -25,8 +25,9 @@ set site_width 0.48
 set row_height 3.78
 set core_utilization 0.53
 set core_aspect 0.5
-# margins are whole sites in x and whole rows in y
-set core_margin {10.08 11.34}
+# margins are whole sites in x and whole rows in y; the east and west ones
+# make the die exactly twice as wide as tall around the core (see the plan)
+set core_margin {22.56 11.34}
 set macro_halo 20.0
 set west_interface_width 100.0
 set lane_corridor {100.0 280.0}
