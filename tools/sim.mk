@@ -66,7 +66,7 @@ $(SIM_DIR)/verilator/pair/bench: $(PAIR_RTL) $(PAIR_FILES) $(wildcard tb/*.svh)
 	  $(SIM_MODELS) $(PAIR_RTL) $(PAIR_FILES) > $(SIM_DIR)/verilator/pair/build.log 2>&1 \
 	  || { grep '%Error' $(SIM_DIR)/verilator/pair/build.log | head -20; exit 1; }
 
-.PHONY: bench-verilator bench-block-verilator bench-pair-verilator bench-poppy bench-random-start
+.PHONY: bench-verilator bench-block-verilator bench-pair-verilator bench-four-state bench-random-start
 
 bench-verilator: bench-block-verilator bench-pair-verilator
 
@@ -77,7 +77,7 @@ bench-pair-verilator: $(SIM_DIR)/verilator/pair/bench
 	@$(call run_all,$(PAIR_RUNS),$(SIM_DIR)/verilator/pair,$(SIM_DIR)/verilator/pair/bench +verilator+seed+1)
 
 # the pair runs even when a block run fails
-bench-poppy:
+bench-four-state:
 	@mkdir -p $(SIM_DIR)/poppy/block $(SIM_DIR)/poppy/pair
 	@failed=0; \
 	( $(call run_all,$(BENCH_RUNS),$(SIM_DIR)/poppy/block,poppy sim $(POPPY_FLAGS) --top $(BENCH_TOP) $(SIM_MODELS) $(BENCH_RTL) $(BENCH_FILES)) ) || failed=1; \
