@@ -60,7 +60,7 @@ before row 0 (103), and the coefficient address is held during the access
 memories that it cannot model, so these remain survivors rather than proved
 equivalent.
 
-The same bench passes in poppy (``make bench-poppy``), and the reset runs pass
+The same bench passes in the four-state simulator (``make bench-four-state``), and the reset runs pass
 from three random two-state starts (``make bench-random-start``). The new
 four-state check ``make bench-reset-known`` passes on the RTL and fails on two
 copies of it without the reset of ``cfg_ack`` and of ``m_axis_tvalid``.
