@@ -55,10 +55,21 @@ set core [at_mean_arrival clk]
 set config [at_mean_arrival cfg_clk]
 
 # lanes, south in and north out
-set_input_delay {*}$core -max 4.35 [get_ports lane_s_*]
-set_input_delay {*}$core -min 0.0 [get_ports lane_s_*]
-set_output_delay {*}$core -max 4.35 [get_ports lane_n_*]
-set_output_delay {*}$core -min 0.0 [get_ports lane_n_*]
+if {[info exists ::lane_clock_arrival]} {
+  # The comparison of the views against flat timing gives both runs the
+  # blocks' mean register arrival on clk (ns, measured flat), because the views
+  # hide those registers from at_mean_arrival. The lane budgets then count
+  # from that time in both runs.
+  set_input_delay -clock clk -max [expr {4.35 + $::lane_clock_arrival}] [get_ports lane_s_*]
+  set_input_delay -clock clk -min [expr {0.0 + $::lane_clock_arrival}] [get_ports lane_s_*]
+  set_output_delay -clock clk -max [expr {4.35 - $::lane_clock_arrival}] [get_ports lane_n_*]
+  set_output_delay -clock clk -min [expr {0.0 - $::lane_clock_arrival}] [get_ports lane_n_*]
+} else {
+  set_input_delay {*}$core -max 4.35 [get_ports lane_s_*]
+  set_input_delay {*}$core -min 0.0 [get_ports lane_s_*]
+  set_output_delay {*}$core -max 4.35 [get_ports lane_n_*]
+  set_output_delay {*}$core -min 0.0 [get_ports lane_n_*]
+}
 
 # output stream
 set_input_delay {*}$core -max 3.9 [get_ports m_axis_tready]

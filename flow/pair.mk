@@ -2,7 +2,6 @@
 BLOCK_BUILD ?= build/flow/gangway_dcr
 BLOCK_STAGE ?= 10_final
 BLOCK_DB = $(BLOCK_BUILD)/$(BLOCK_STAGE).odb
-BLOCK_NETLIST = $(BLOCK_BUILD)/$(BLOCK_STAGE).v
 BLOCK_GDS ?= $(BLOCK_BUILD)/gangway_dcr.gds
 # the block's one extraction, which every corner reads; empty for a placed block
 BLOCK_SPEF ?= $(wildcard $(BLOCK_BUILD)/$(BLOCK_STAGE).spef)
@@ -24,7 +23,7 @@ define run_pair_stage
 $(PAIR_ENV) $(3) $(PNR) $(2) > $(PAIR_BUILD)/$(1).log 2>&1 || (tail -20 $(PAIR_BUILD)/$(1).log; exit 1)
 endef
 
-.PHONY: views pair-floorplan pair-pdn pair-place pair-route pair-gds pair pair-image tm2-spacing lane-slack
+.PHONY: views pair-floorplan pair-pdn pair-place pair-route pair-gds pair pair-image tm2-spacing pair-flat lane-slack
 
 # block views
 # Each corner is written in a session of its own.
@@ -87,20 +86,54 @@ $(PAIR_BUILD)/6_final.png: $(PAIR_BUILD)/6_final.def $(VIEWS_DIR)/gangway_dcr.le
 tm2-spacing: $(PAIR_BUILD)/6_final.def $(PAIR_BUILD)/6_final.gds
 	python3 scripts/tm2_spacing.py $^
 
-# lane paths from the views against flat timing of both blocks
+# flat timing of the pair from the sign-off command's own outputs, with both
+# blocks' final netlists and parasitics under the pair's, one mode and corner
+# a session
+SIGNOFF_BLOCK ?= build/signoff/gangway_dcr
+SIGNOFF_PAIR ?= build/signoff/gangway_pair
+PAIR_FLAT_DIR ?= $(PAIR_BUILD)/flat
+FLAT_MODES = func shift
+FLAT_CORNERS = slow typ fast
+FLAT_CORNER_NAMES = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+FLAT_INPUTS = $(foreach out,$(SIGNOFF_BLOCK) $(SIGNOFF_PAIR),$(out)/layout/final.v \
+  $(foreach name,$(FLAT_CORNER_NAMES),$(out)/parasitics/$(name).spef))
+FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(PAIR_FLAT_DIR)/$(mode)_$(corner).txt))
+FLAT_ENV = BLOCK_OUT=$(abspath $(SIGNOFF_BLOCK)) PAIR_OUT=$(abspath $(SIGNOFF_PAIR)) PAIR_THREADS=$(PAIR_THREADS)
+
+pair-flat: $(FLAT_REPORTS)
+	python3 scripts/pair_flat.py --block $(SIGNOFF_BLOCK) --pair $(SIGNOFF_PAIR) \
+	  --summary $(PAIR_FLAT_DIR)/summary.txt $(FLAT_REPORTS)
+
+$(FLAT_REPORTS): $(PAIR_FLAT_DIR)/%.txt: flow/pair_flat.tcl constraints/gangway_pair.func.sdc \
+  constraints/gangway_pair.shift.sdc $(FLAT_INPUTS)
+	mkdir -p $(PAIR_FLAT_DIR)
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$(abspath $@) \
+	  FLAT_SDC=$(abspath constraints/gangway_pair.$(word 1,$(subst _, ,$*)).sdc) $(FLAT_ENV) \
+	  $(PNR) flow/pair_flat.tcl > $(PAIR_FLAT_DIR)/$*.log 2>&1 || (tail -20 $(PAIR_FLAT_DIR)/$*.log; exit 1)
+
+# lane paths from the views against flat timing of both blocks, on the same
+# pair netlist and parasitics. Both runs count the lane budgets from the
+# blocks' mean register arrival, measured flat at that corner.
 LANE_CORNERS = slow fast
-LANE_DIR = $(PAIR_BUILD)/lanes
-BLOCK_SPEF_DIR ?= $(VIEWS_DIR)
-LANE_REPORTS = $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/views_$(corner).txt $(LANE_DIR)/flat_$(corner).txt)
+LANE_DIR ?= $(PAIR_FLAT_DIR)/lanes
+LANE_VIEWS = $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/views_$(corner).txt)
+LANE_FLAT = $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/flat_$(corner).txt)
 
-lane-slack: $(LANE_REPORTS)
-	python3 scripts/lane_slack.py --limit 0.150 $(foreach corner,$(LANE_CORNERS),--corner $(corner) \
-	  $(LANE_DIR)/views_$(corner).txt $(LANE_DIR)/flat_$(corner).txt)
+lane-slack: $(LANE_VIEWS) $(LANE_FLAT)
+	python3 scripts/lane_slack.py --limit 0.150 --summary $(LANE_DIR)/summary.txt \
+	  $(foreach corner,$(LANE_CORNERS),--corner $(corner) $(LANE_DIR)/views_$(corner).txt $(LANE_DIR)/flat_$(corner).txt)
 
-$(LANE_DIR)/%.txt: $(PAIR_BUILD)/6_final.odb $(PAIR_SDC) $(VIEW_FILES) flow/lane_timing.tcl
-	mkdir -p $(LANE_DIR)
-	LANE_MODE=$(word 1,$(subst _, ,$*)) LANE_CORNER=$(word 2,$(subst _, ,$*)) LANE_REPORT=$(abspath $@) \
-	  PAIR_NETLIST=$(abspath $(PAIR_BUILD)/6_final.v) PAIR_SPEF=$(abspath $(PAIR_BUILD)/6_final.$(word 2,$(subst _, ,$*)).spef) \
-	  BLOCK_NETLIST=$(abspath $(BLOCK_NETLIST)) BLOCK_SPEF=$(abspath $(BLOCK_SPEF_DIR)/gangway_dcr_$(word 2,$(subst _, ,$*)).spef) \
-	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) PAIR_SDC=$(abspath $(PAIR_SDC)) PAIR_THREADS=$(PAIR_THREADS) \
-	  $(PNR) flow/lane_timing.tcl > $(LANE_DIR)/$*.log 2>&1 || (tail -20 $(LANE_DIR)/$*.log; exit 1)
+# lane report of MODE at CORNER
+define run_lane_timing
+mkdir -p $(LANE_DIR)
+LANE_MODE=$(1) LANE_CORNER=$(2) LANE_REPORT=$(abspath $@) LANE_ARRIVAL_REPORT=$(abspath $(PAIR_FLAT_DIR)/func_$(2).txt) \
+  VIEWS_DIR=$(abspath $(VIEWS_DIR)) PAIR_SDC=$(abspath $(PAIR_SDC)) $(FLAT_ENV) \
+  $(PNR) flow/lane_timing.tcl > $(LANE_DIR)/$(1)_$(2).log 2>&1 || (tail -20 $(LANE_DIR)/$(1)_$(2).log; exit 1)
+endef
+
+$(LANE_VIEWS): $(LANE_DIR)/views_%.txt: $(PAIR_FLAT_DIR)/func_%.txt $(PAIR_SDC) $(VIEW_FILES) $(FLAT_INPUTS) \
+  flow/lane_timing.tcl
+	$(call run_lane_timing,views,$*)
+
+$(LANE_FLAT): $(LANE_DIR)/flat_%.txt: $(PAIR_FLAT_DIR)/func_%.txt $(PAIR_SDC) $(FLAT_INPUTS) flow/lane_timing.tcl
+	$(call run_lane_timing,flat,$*)

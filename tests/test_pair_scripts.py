@@ -7,6 +7,7 @@ import klayout.db as db
 ROOT = Path(__file__).resolve().parent.parent
 SPACING_CASES = ROOT / "tests" / "cases" / "tm2_spacing"
 LANE_CASES = ROOT / "tests" / "cases" / "lane_slack"
+FLAT_CASES = ROOT / "tests" / "cases" / "pair_flat"
 
 
 def run_script(name, *arguments):
@@ -80,10 +81,23 @@ def test_bad_lane_reports_fail():
     result = lane_slack(("slow", LANE_CASES / "views_slow.txt", LANE_CASES / "flat_slow.txt"),
                         ("fast", LANE_CASES / "views_fast.txt", LANE_CASES / "flat_fast.txt"))
     assert result.returncode == 1, result.stdout + result.stderr
-    for message in ("slow hold lane_n_data[1]: flat slack -0.020 ns",
-                    "slow setup lane_n_data[2]: views 5.400 ns, flat 5.150 ns, +250 ps",
-                    "fast hold lane_n_data[2]: a path in one report only"):
+    for message in ("slow joint hold u_lane0/lane_n_data[1]: flat slack -0.020 ns",
+                    "slow joint setup u_lane0/lane_n_data[2]: views 5.400 ns, flat 5.150 ns, +250 ps",
+                    "fast joint hold u_lane0/lane_n_data[2]: a path in one report only"):
         assert message in result.stdout, message
+    assert "slow    1.8705          input   2" in result.stdout
+
+
+def test_matching_lane_reports_pass(tmp_path):
+    flat = tmp_path / "flat_fast.txt"
+    flat.write_text((LANE_CASES / "views_fast.txt").read_text().replace(", views,", ", flat,"))
+    summary = tmp_path / "summary.txt"
+    result = run_script("lane_slack.py", "--summary", summary, "--corner", "fast", LANE_CASES / "views_fast.txt", flat)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS every lane path within 150 ps" in result.stdout
+    assert summary.read_text() == result.stdout
+    for path in ("input", "joint", "output"):
+        assert f"fast    0.8554          {path}" in result.stdout, path
 
 
 def test_reports_of_another_corner_fail():
@@ -92,21 +106,154 @@ def test_reports_of_another_corner_fail():
     assert "holds views timing at slow, not views at fast" in result.stdout
 
 
-def test_unread_line_fails(tmp_path):
+def test_reports_from_other_arrivals_fail(tmp_path):
     flat = tmp_path / "flat_fast.txt"
-    flat.write_text((LANE_CASES / "flat_fast.txt").read_text() + "lane_n_data[3] 7.31 slack\n")
+    flat.write_text((LANE_CASES / "flat_fast.txt").read_text().replace("arrival 0.8554", "arrival 0.9000"))
     result = lane_slack(("fast", LANE_CASES / "views_fast.txt", flat))
     assert result.returncode == 1
-    assert "cannot read 'lane_n_data[3] 7.31 slack'" in result.stdout
+    assert "fast: views count from clk at 0.8554 ns, flat from 0.9000 ns" in result.stdout
 
 
-def test_reports_without_paths_fail(tmp_path):
+def test_report_without_arrival_fails(tmp_path):
+    flat = tmp_path / "flat_fast.txt"
+    flat.write_text((LANE_CASES / "flat_fast.txt").read_text().replace(", clk arrival 0.8554 ns", ""))
+    result = lane_slack(("fast", LANE_CASES / "views_fast.txt", flat))
+    assert result.returncode == 1
+    assert "no header line" in result.stdout
+
+
+def test_unread_line_fails(tmp_path):
+    flat = tmp_path / "flat_fast.txt"
+    flat.write_text((LANE_CASES / "flat_fast.txt").read_text() + "joint u_lane0/lane_n_data[3] 7.31 slack\n")
+    result = lane_slack(("fast", LANE_CASES / "views_fast.txt", flat))
+    assert result.returncode == 1
+    assert "cannot read 'joint u_lane0/lane_n_data[3] 7.31 slack'" in result.stdout
+
+
+def test_reports_without_output_paths_fail(tmp_path):
     reports = []
     for mode in ("views", "flat"):
         path = tmp_path / f"{mode}_fast.txt"
-        path.write_text(f"# lane paths of gangway_pair, {mode}, fast corner: pin setup_slack_ns hold_slack_ns\n"
-                        "lane_n_data[48] none none\n")
+        text = (LANE_CASES / "views_fast.txt").read_text().replace(", views,", f", {mode},")
+        path.write_text(text.replace("output lane_n_data[0] 3.5110 0.2180", "output lane_n_data[48] none none"))
         reports.append(path)
     result = lane_slack(("fast", *reports))
     assert result.returncode == 1
-    assert "fast: no lane path in either report" in result.stdout
+    assert "fast: no output lane path timed for both setup and hold" in result.stdout
+
+
+# flat timing of the pair
+
+FLAT_NAMES = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+
+
+def flat_case(folder):
+    """Sign-off outputs of both levels as empty files, and one passing report for each mode and corner."""
+    outputs = {}
+    for level in ("block", "pair"):
+        out = folder / level
+        (out / "layout").mkdir(parents=True)
+        (out / "parasitics").mkdir()
+        (out / "layout" / "final.v").write_text("")
+        for name in FLAT_NAMES.values():
+            (out / "parasitics" / f"{name}.spef").write_text("")
+        outputs[level] = out
+    template = (FLAT_CASES / "report.txt").read_text()
+    reports = {}
+    for mode in ("func", "shift"):
+        for corner, name in FLAT_NAMES.items():
+            path = folder / f"{mode}_{corner}.txt"
+            path.write_text(template.replace("MODE", mode).replace("CORNER", corner).replace("NAME", name)
+                            .replace("BLOCK", str(outputs["block"])).replace("PAIR", str(outputs["pair"])))
+            reports[(mode, corner)] = path
+    return outputs, reports
+
+
+def pair_flat(outputs, reports, *extra):
+    return run_script("pair_flat.py", "--block", outputs["block"], "--pair", outputs["pair"], *extra,
+                      *reports.values())
+
+
+def edit(path, old, new):
+    text = path.read_text()
+    assert old in text
+    path.write_text(text.replace(old, new))
+
+
+def test_flat_reports_pass(tmp_path):
+    outputs, reports = flat_case(tmp_path)
+    summary = tmp_path / "summary.txt"
+    result = pair_flat(outputs, reports, "--summary", summary)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS every endpoint of both modes met at slow, typical and fast" in result.stdout
+    assert summary.read_text() == result.stdout
+    assert "shift  fast    1.052  0.146  3.306     none     0.402       29418/29052/966/0    1.8705       0.7325" \
+        in result.stdout
+
+
+def test_flat_hold_violation_fails(tmp_path):
+    outputs, reports = flat_case(tmp_path)
+    edit(reports[("shift", "fast")], "hold endpoints 29052 failing 0 worst 0.1456",
+         "hold endpoints 29052 failing 3 worst -0.0120")
+    result = pair_flat(outputs, reports)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "shift fast hold: 3 of 29052 endpoints fail, worst -0.012 ns at u_lane0/u_row_pass" in result.stdout
+
+
+def test_unannotated_nets_fail(tmp_path):
+    outputs, reports = flat_case(tmp_path)
+    edit(reports[("func", "typ")], "unannotated 0 partial 0", "unannotated 5 partial 0")
+    result = pair_flat(outputs, reports)
+    assert result.returncode == 1
+    assert "func typ: 5 drivers without parasitics and 0 with part of them" in result.stdout
+
+
+def test_missing_parasitics_fail(tmp_path):
+    outputs, reports = flat_case(tmp_path)
+    missing = outputs["pair"] / "parasitics" / "typ_1p20V_25C.spef"
+    missing.unlink()
+    result = pair_flat(outputs, reports)
+    assert result.returncode == 1
+    assert f"{missing}: no such file" in result.stdout
+
+
+def test_parasitics_of_another_corner_fail(tmp_path):
+    outputs, reports = flat_case(tmp_path)
+    edit(reports[("func", "fast")], "u_lane1 " + str(outputs["block"] / "parasitics" / "fast_1p32V_m40C.spef"),
+         "u_lane1 " + str(outputs["block"] / "parasitics" / "slow_1p08V_125C.spef"))
+    result = pair_flat(outputs, reports)
+    assert result.returncode == 1
+    assert "func fast: parasitics of u_lane1 read from" in result.stdout
+
+
+def test_missing_report_fails(tmp_path):
+    outputs, reports = flat_case(tmp_path)
+    reports[("shift", "fast")].unlink()
+    result = pair_flat(outputs, reports)
+    assert result.returncode == 1
+    assert "No such file or directory" in result.stdout
+    assert "shift fast: no report" in result.stdout
+
+
+def test_unread_flat_line_fails(tmp_path):
+    outputs, reports = flat_case(tmp_path)
+    edit(reports[("func", "slow")], "seconds 4", "check setup slack 1.0524\nseconds 4")
+    result = pair_flat(outputs, reports)
+    assert result.returncode == 1
+    assert "cannot read 'check setup slack 1.0524'" in result.stdout
+
+
+def test_cut_flat_report_fails(tmp_path):
+    outputs, reports = flat_case(tmp_path)
+    edit(reports[("func", "slow")], "seconds 4\nend\n", "")
+    result = pair_flat(outputs, reports)
+    assert result.returncode == 1
+    assert "no end line, the run stopped early" in result.stdout
+
+
+def test_flat_report_without_arrival_fails(tmp_path):
+    outputs, reports = flat_case(tmp_path)
+    edit(reports[("shift", "typ")], "arrival clk 1.8705\n", "")
+    result = pair_flat(outputs, reports)
+    assert result.returncode == 1
+    assert "shift typ: no mean arrival of clk" in result.stdout
