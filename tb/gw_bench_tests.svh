@@ -376,6 +376,31 @@ task automatic test_admission();
     wait_idle($sformatf("abort %0d cycles after the request", delay));
   end
   check_counts("aborts around the end of row 0");
+
+  // ABORT on the scan y word and the cycles around it; the next frame takes the freed buffer at once
+  // and sends its scan y late, and must still leave with its own header and terms
+  ctrl_write(CTRL_ENABLE);
+  for (int delay = 0; delay < 10; delay++) begin
+    frames_in_model++;
+    drop_abort_model++;
+    push_word(case_frames[(delay % case_frame_count) * FRAME_WORDS], 1'b1, 1'b0, 1'b0);
+    wait_lane_empty();
+    wait_cycles(20);
+    fork
+      ctrl_write(CTRL_ENABLE | CTRL_ABORT);
+      begin
+        wait (cfg_req === 1'b1);
+        @(posedge cfg_clk);
+        repeat (delay) @(posedge clk);
+        push_word(case_frames[(delay % case_frame_count) * FRAME_WORDS + 1], 1'b0, 1'b0, 1'b0);
+        push_idle(3);
+        send_frame((delay + 1) % case_frame_count, 40, 0, 1);
+      end
+    join
+    wait_drained($sformatf("abort %0d cycles after the request, near scan y", delay));
+  end
+  check_counts("aborts around scan y");
+
   reconfigure("identity", 0);
   ctrl_write(CTRL_ENABLE);
   send_frame(1, 0, 0, 1);
