@@ -74,14 +74,17 @@ foreach {corner cells srams} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p3
     read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$srams.lib
   }
 }
-read_db $build_dir/9_route.odb
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+read_db $build_dir/$input.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/9_route.spef
+  read_spef -corner $corner $build_dir/$input.spef
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators
 
 remove_fillers
 set before [cell_places]
@@ -89,8 +92,12 @@ global_route -start_incremental
 # Sign-off times the slow corner with 1.12 times the extracted capacitance,
 # so slew and capacitance are repaired with that much margin.
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup
-repair_timing -hold
+# The first round's routing can detour nets that it did not touch, so a
+# second round on the new extraction repairs slew and capacitance alone.
+if {$step == "repair"} {
+  repair_timing -setup
+  repair_timing -hold
+}
 route_edits $before
-write_db $build_dir/9_eco.odb
-write_def $build_dir/9_eco.def
+write_db $build_dir/$output.odb
+write_def $build_dir/$output.def

@@ -36,12 +36,15 @@ $(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/8_grt.odb $(FLOW_COMMON) $(LAYOUT_HOOKS
 
 # ECO on the routed layout from its extracted parasitics at both corners
 define run_eco
-$(ROUTE_ENV) ECO_STEP=$(1) $(2) $(PNR) flow/eco.tcl > $(FLOW_BUILD)/9_eco_$(1).log 2>&1 || (tail -20 $(FLOW_BUILD)/9_eco_$(1).log; exit 1)
+$(ROUTE_ENV) ECO_STEP=$(1) $(3) $(PNR) flow/eco.tcl > $(FLOW_BUILD)/$(2).log 2>&1 || (tail -20 $(FLOW_BUILD)/$(2).log; exit 1)
 endef
 
+# two rounds: timing and limits, then limits again on the new extraction
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/9_route.odb $(FLOW_COMMON) flow/eco.tcl
-	$(call run_eco,extract,ECO_STAGE=9_route)
-	$(call run_eco,repair)
+	$(call run_eco,extract,9_route_extract,ECO_STAGE=9_route)
+	$(call run_eco,repair,9_eco_1,ECO_INPUT=9_route ECO_OUTPUT=9_eco_1)
+	$(call run_eco,extract,9_eco_1_extract,ECO_STAGE=9_eco_1)
+	$(call run_eco,design,9_eco,ECO_INPUT=9_eco_1 ECO_OUTPUT=9_eco)
 
 # views and the slow corner in one session, the fast corner in another
 $(FLOW_BUILD)/10_final.odb: $(FLOW_BUILD)/9_eco.odb $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/finish.tcl
