@@ -15,7 +15,7 @@ include flow/pair.mk
 
 HANDOFF_DIR ?= build/handoff
 
-.PHONY: check signoff handoff synth synth-pair cells equivalence FORCE
+.PHONY: check signoff handoff handoff-check synth synth-pair cells equivalence FORCE
 
 # the checks that every change must pass
 check:
@@ -25,14 +25,29 @@ check:
 signoff:
 	bash scripts/signoff.sh
 
-# what goes to chip integration: GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of each mode
-handoff: gds views
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_BUILD)/gangway_dcr.gds $(FLOW_BUILD)/10_final.v $(HANDOFF_DIR)/
-	mv $(HANDOFF_DIR)/10_final.v $(HANDOFF_DIR)/gangway_dcr.v
-	cp $(VIEWS_DIR)/gangway_dcr.lef $(foreach corner,slow typ fast,$(VIEWS_DIR)/gangway_dcr_$(corner).lib $(VIEWS_DIR)/gangway_dcr_$(corner).spef) $(HANDOFF_DIR)/
-	cp constraints/gangway_dcr.func.sdc constraints/gangway_dcr.shift.sdc $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+# what goes to chip integration, from a signed-off run (make handoff RUN_NAME=R5)
+# The package never rebuilds the layout, since a rebuilt one would not be the
+# one that was signed off.
+RUN_NAME ?=
+HANDOFF_GDS ?= $(FLOW_BUILD)/gangway_dcr.gds
+SIGNOFF_DIR ?= build/signoff
+BLOCK_REPORT ?= $(SIGNOFF_DIR)/gangway_dcr/report.json
+PAIR_REPORT ?= $(SIGNOFF_DIR)/gangway_pair/report.json
+PAIR_FLAT_DIR ?= $(PAIR_BUILD)/flat
+HANDOFF_PAIR_DEF ?= $(PAIR_BUILD)/6_final.def
+HANDOFF_PAIR_GDS ?= $(PAIR_BUILD)/6_final.gds
+HANDOFF_JOBS ?= 3
+
+handoff:
+	$(PYTHON) scripts/handoff.py package --out $(HANDOFF_DIR) --run '$(RUN_NAME)' \
+	  --flow $(FLOW_BUILD) --gds $(HANDOFF_GDS) --views $(VIEWS_DIR) \
+	  --block-report $(BLOCK_REPORT) --pair-report $(PAIR_REPORT) \
+	  --lanes $(LANE_DIR) --pair-flat $(PAIR_FLAT_DIR) --pair-def $(HANDOFF_PAIR_DEF) --pair-gds $(HANDOFF_PAIR_GDS) \
+	  --jobs $(HANDOFF_JOBS)
+
+# the package read back with standard tools against the final layout
+handoff-check:
+	$(PYTHON) scripts/handoff_check.py --package $(HANDOFF_DIR) --def $(FLOW_BUILD)/10_final.def
 
 synth: $(SYNTH_DIR)/gangway_dcr.synth.v
 
