@@ -3,8 +3,12 @@ BLOCK_BUILD ?= build/flow/gangway_dcr
 BLOCK_STAGE ?= 10_final
 BLOCK_DB = $(BLOCK_BUILD)/$(BLOCK_STAGE).odb
 BLOCK_GDS ?= $(BLOCK_BUILD)/gangway_dcr.gds
-# the block's one extraction, which every corner reads; empty for a placed block
-BLOCK_SPEF ?= $(wildcard $(BLOCK_BUILD)/$(BLOCK_STAGE).spef)
+# sign-off runs of both levels, whose extractions the views and flat timing read
+SIGNOFF_BLOCK ?= build/signoff/gangway_dcr
+SIGNOFF_PAIR ?= build/signoff/gangway_pair
+# the routed block's views take its sign-off extraction at each corner; a
+# placed block has none
+VIEW_SPEF_DIR ?= $(if $(filter 10_final,$(BLOCK_STAGE)),$(SIGNOFF_BLOCK)/parasitics)
 VIEWS_DIR ?= build/views
 PAIR_BUILD ?= build/flow/gangway_pair
 PAIR_SYNTH ?= build/synth/gangway_pair.synth.v
@@ -29,12 +33,21 @@ endef
 # Each corner is written in a session of its own.
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/gangway_dcr_%.lib: $(BLOCK_DB) $(BLOCK_SPEF) flow/views.tcl constraints/gangway_dcr.func.sdc
+CORNER_NAME_slow = slow_1p08V_125C
+CORNER_NAME_typ = typ_1p20V_25C
+CORNER_NAME_fast = fast_1p32V_m40C
+view_spef = $(if $(VIEW_SPEF_DIR),$(VIEW_SPEF_DIR)/$(CORNER_NAME_$(1)).spef)
+
+# view of CORNER
+define view_rule
+$(VIEWS_DIR)/gangway_dcr_$(1).lib: $(BLOCK_DB) $(call view_spef,$(1)) flow/views.tcl constraints/gangway_dcr.func.sdc
 	mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=$* VIEWS_DIR=$(abspath $(VIEWS_DIR)) BLOCK_DB=$(abspath $(BLOCK_DB)) \
-	  VIEW_SDC=$(abspath constraints/gangway_dcr.func.sdc) BLOCK_SPEF=$(if $(BLOCK_SPEF),$(abspath $(BLOCK_SPEF))) \
+	VIEW_CORNER=$(1) VIEWS_DIR=$(abspath $(VIEWS_DIR)) BLOCK_DB=$(abspath $(BLOCK_DB)) \
+	  VIEW_SDC=$(abspath constraints/gangway_dcr.func.sdc) VIEW_SPEF=$(if $(VIEW_SPEF_DIR),$(abspath $(call view_spef,$(1)))) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PAIR_THREADS=$(PAIR_THREADS) \
-	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
+	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$(1).log 2>&1 || (tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
 
 $(VIEWS_DIR)/gangway_dcr.lef: $(VIEWS_DIR)/gangway_dcr_slow.lib
 
@@ -89,8 +102,6 @@ tm2-spacing: $(PAIR_BUILD)/6_final.def $(PAIR_BUILD)/6_final.gds
 # flat timing of the pair from the sign-off command's own outputs, with both
 # blocks' final netlists and parasitics under the pair's, one mode and corner
 # a session
-SIGNOFF_BLOCK ?= build/signoff/gangway_dcr
-SIGNOFF_PAIR ?= build/signoff/gangway_pair
 PAIR_FLAT_DIR ?= $(PAIR_BUILD)/flat
 FLAT_MODES = func shift
 FLAT_CORNERS = slow typ fast

@@ -43,21 +43,10 @@ foreach net [$block getNets] {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set spef $views_dir/gangway_dcr_$corner.spef
-if {[info exists ::env(BLOCK_SPEF)] && $::env(BLOCK_SPEF) ne ""} {
-  # The block is extracted once with the kit's nominal rules. Sign-off scales
-  # that capacitance by the spread of the kit's max and min rule sets at the
-  # slow and fast corners, and the views take the same scaled copy.
-  set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
-  set source [open $::env(BLOCK_SPEF)]
-  set text [read $source]
-  close $source
-  if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text] != 1} {
-    error "$::env(BLOCK_SPEF) has no capacitance unit of 1 PF"
-  }
-  set target [open $spef w]
-  puts -nonewline $target $text
-  close $target
-  unset text
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  # The routed block's views take the sign-off extraction of their corner, so
+  # that the pair is timed with the same parasitics as the block's sign-off.
+  file copy -force $::env(VIEW_SPEF) $spef
   read_spef $spef
 } elseif {$routed} {
   set rules [dict get {slow max typ nom fast min} $corner]
