@@ -39,11 +39,16 @@ run_signoff() {
   [ $status -eq 0 ]
 }
 
-# builds
+RUN_NAME=${RUN_NAME:-}
+
+# the block to GDS and its sign-off, whose extraction its views take
 run_check build_block make gds final-image SYNTH_THREADS="$JOBS"
+run_check signoff_block run_signoff signoff/gangway_dcr.toml
+
+# the pair on the block's views, and its sign-off
 run_check build_views make views
-run_check build_pair make pair synth-pair
-run_check handoff make handoff
+run_check build_pair make pair synth-pair pair-image
+run_check signoff_pair run_signoff signoff/gangway_pair.toml
 
 # own checks
 run_check scan_flush make scan-flush SCAN_NETLIST=$BLOCK/10_final.v SCAN_DIR=build/scanflush/final
@@ -51,12 +56,13 @@ run_check reset_known make bench-reset-known
 run_check clock_tree make clock-tree-final
 run_check utilization make utilization
 run_check floorplan make check-floorplan
-run_check lane_slack make lane-slack
 run_check tm2_spacing make tm2-spacing
+run_check pair_flat make pair-flat
+run_check lane_slack make lane-slack
 
-# sign-off of each level, the block first
-run_check signoff_block run_signoff signoff/gangway_dcr.toml
-run_check signoff_pair run_signoff signoff/gangway_pair.toml
+# the views that go to chip integration, read back
+run_check handoff make handoff RUN_NAME="$RUN_NAME"
+run_check handoff_check make handoff-check
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
