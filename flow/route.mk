@@ -14,7 +14,7 @@ FLOW_GDS = $(KIT_ROOT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 GDS_LAYER_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 CLOCK_TREE_CHECK = $(PYTHON) scripts/clock_tree.py --run '$(PNR)' --build $(FLOW_BUILD) --sdc $(SDC)
 
-.PHONY: feed-points cts grt route eco final gds final-image clock-tree clock-tree-final
+.PHONY: feed-points cts grt route eco final gds final-image clock-tree clock-tree-final clock-tree-corners
 
 cts: $(FLOW_BUILD)/7_cts.odb
 grt: $(FLOW_BUILD)/8_grt.odb
@@ -64,6 +64,13 @@ clock-tree: $(FLOW_BUILD)/7_cts.odb
 # the same on the routed layout with its extracted parasitics
 clock-tree-final: $(FLOW_BUILD)/10_final.odb
 	$(CLOCK_TREE_CHECK) --stage 10_final --spef $(FLOW_BUILD)/10_final.spef
+
+# the same at every corner on the block's sign-off extraction, for the
+# integration notes
+clock-tree-corners: $(FLOW_BUILD)/10_final.odb
+	$(CLOCK_TREE_CHECK) --stage 10_final --corner slow --spef $(SIGNOFF_BLOCK)/parasitics/slow_1p08V_125C.spef
+	$(CLOCK_TREE_CHECK) --stage 10_final --corner typ --spef $(SIGNOFF_BLOCK)/parasitics/typ_1p20V_25C.spef
+	$(CLOCK_TREE_CHECK) --stage 10_final --corner fast --spef $(SIGNOFF_BLOCK)/parasitics/fast_1p32V_m40C.spef
 
 # picture of the routed layout
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/10_final.odb flow/image.tcl

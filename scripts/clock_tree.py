@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock insertion delay and skew of a layout stage at the slow corner.
+"""Clock insertion delay and skew of a layout stage at one corner, slow by default.
 
 Every register clock pin and SRAM clock pin is timed from its clock port with
 propagated clocks, late arrivals and the SDC's derates, in a session of the
@@ -20,9 +20,24 @@ LIMITS = {"insertion_ns": 2.7, "skew_ns": 0.6, "sram_early_ns": 0.35}
 CLOCKS = ("clk", "cfg_clk")
 JUDGED = ("clk",)
 
-DUMP = r"""
+# the flow's own session reads the slow libraries; another corner reads its
+# own and the stage's database alone
+SLOW_SESSION = """
 source {setup}
 load_stage {stage}
+"""
+CORNER_SESSION = """
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_{cells}.lib
+foreach master {{RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}} {{
+  read_liberty $kit/sg13g2_sram/lib/${{master}}_{srams}.lib
+}}
+read_db {build}/{stage}.odb
+"""
+CORNER_LIBRARIES = {"typ": ("typ_1p20V_25C", "typ_1p20V_25C"), "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C")}
+
+DUMP = r"""
+{session}
 set ::clock_tree_built 1
 read_sdc {sdc}
 {parasitics}
@@ -46,8 +61,13 @@ def dump_arrivals(args):
         parasitics = f"read_spef {args.spef}"
     else:
         parasitics = "wire_values\nestimate_parasitics -placement"
-    script = DUMP.format(setup=os.path.abspath("flow/setup.tcl"), stage=args.stage,
-                         sdc=os.path.abspath(args.sdc), parasitics=parasitics)
+    if args.corner == "slow":
+        session = SLOW_SESSION.format(setup=os.path.abspath("flow/setup.tcl"), stage=args.stage)
+    else:
+        cells, srams = CORNER_LIBRARIES[args.corner]
+        session = CORNER_SESSION.format(cells=cells, srams=srams, build=os.path.abspath(args.build),
+                                        stage=args.stage)
+    script = DUMP.format(session=session, sdc=os.path.abspath(args.sdc), parasitics=parasitics)
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
         handle.write(script)
         path = handle.name
@@ -124,13 +144,14 @@ def main():
     parser.add_argument("--build", required=True, help="folder of the layout stages")
     parser.add_argument("--stage", required=True, help="stage name, such as 7_cts")
     parser.add_argument("--sdc", required=True)
-    parser.add_argument("--spef", help="slow-corner SPEF; placement estimates without it")
+    parser.add_argument("--corner", choices=("slow", "typ", "fast"), default="slow")
+    parser.add_argument("--spef", help="SPEF of the corner; placement estimates without it")
     parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
 
     rows, failures = judge(parse(dump_arrivals(args)), LIMITS)
     source = "extracted" if args.spef else "estimated"
-    print(f"clock tree of {args.stage} at the slow corner, {source} parasitics, late arrivals in ns")
+    print(f"clock tree of {args.stage} at the {args.corner} corner, {source} parasitics, late arrivals in ns")
     print(f"{'clock':8} {'flops':>6} {'srams':>5} {'min':>7} {'mean':>7} {'max':>7} {'skew':>7} "
           f"{'flop_dev':>8} {'sram_early':>10}")
     for clock, flops, srams, low, mean, high, skew, deviation, early in rows:
