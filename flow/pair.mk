@@ -27,7 +27,7 @@ define run_pair_stage
 $(PAIR_ENV) $(3) $(PNR) $(2) > $(PAIR_BUILD)/$(1).log 2>&1 || (tail -20 $(PAIR_BUILD)/$(1).log; exit 1)
 endef
 
-.PHONY: views pair-floorplan pair-pdn pair-place pair-route pair-gds pair pair-image tm2-spacing pair-flat lane-slack
+.PHONY: views port-window pair-floorplan pair-pdn pair-place pair-route pair-gds pair pair-image tm2-spacing pair-flat lane-slack
 
 # block views
 # Each corner is written in a session of its own.
@@ -50,6 +50,11 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
 
 $(VIEWS_DIR)/gangway_dcr.lef: $(VIEWS_DIR)/gangway_dcr_slow.lib
+
+# the setup and hold window that the views demand at the inputs
+port-window: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/gangway_dcr_$(corner).lib)
+	python3 scripts/port_window.py --report $(SIGNOFF_BLOCK)/report.json --out $(VIEWS_DIR)/port_window.txt \
+	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/gangway_dcr_$(corner).lib)
 
 # pair netlist without the block's own module, which the views stand for
 $(PAIR_BUILD)/gangway_pair.v: $(PAIR_SYNTH)

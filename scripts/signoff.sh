@@ -59,6 +59,7 @@ run_check floorplan make check-floorplan
 run_check tm2_spacing make tm2-spacing
 run_check pair_flat make pair-flat
 run_check lane_slack make lane-slack
+run_check port_window make port-window
 
 # the views that go to chip integration, read back
 run_check handoff make handoff RUN_NAME="$RUN_NAME"
