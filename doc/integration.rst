@@ -1,69 +1,198 @@
 Gangway-DCR integration notes
 =============================
 
-``gangway_dcr`` is delivered as a hard macro with its GDS, abstract LEF,
-Liberty views at the slow, typical and fast corners, the final netlist, its
-parasitics and the constraints of each mode. Four copies are stacked in one
-column at identical orientation, each abutting the next, so that the lanes pass
-from the south edge of one copy to the north edge of the copy below it without
-routing.
+``gangway_dcr`` is delivered as a hard macro. Four copies are stacked in one
+column of the processor at the same orientation, each abutting the next, so
+that the lanes pass from the north edge of one copy to the south edge of the
+copy above it without routing. ``make handoff`` gathers the views listed in
+the last section into ``build/handoff``. Figures in these notes are from run R5
+(``runs/R5-outline.rst``) unless another run is named.
 
-Outline and pins
-----------------
+Placement
+---------
 
-The die is 2,394.24 x 1,209.60 um (2.896 mm2) with the core inset by 10.08 um
-at the sides and 11.34 um at the south and north edges. The block's cells and
-signal wires use Metal1 to Metal5. TopMetal1 carries the block's supply pins,
-and TopMetal2 is left entirely to the chip.
+============================ ========================================================
+Item                         Value
+============================ ========================================================
+Die (LEF ``SIZE``)           2,419.20 x 1,209.60 um, 2.926 mm2, exactly 2:1
+Core                         2,374.08 x 1,186.92 um, inset 22.56 um east and west and
+                             11.34 um north and south
+Orientation                  R0 (``N``) for every copy; no copy is mirrored
+Abutment pitch               1,209.60 um, the die height, with no gap between copies
+Halo kept by the chip        20 um on the west and east edges, for the escapes of the
+                             Metal3 pins; none at a joint between two copies; 20 um
+                             south of the lowest copy and north of the highest
+Layers used by the block     Metal1 to Metal5 for cells and signals, TopMetal1 for the
+                             supply pins; TopMetal2 is left to the chip
+============================ ========================================================
 
-==================== ========== ================================================================================
+The lane pins lie in the lane corridor on Metal4, 0.2 um wide and 0.72 um
+deep, on the south edge (``lane_s_*``) and the north edge (``lane_n_*``). Each
+north pin lies at exactly the x of its south partner, so a copy placed at the
+pitch above another joins its ``lane_s_*`` pins to the lower copy's
+``lane_n_*`` pins by abutment alone. The pins are taken lane by lane, 16 data
+bits and then ``valid``, ``first`` and ``last``, and pin i (0 to 75) sits at
+x = 122.56 + (i + 0.5) x 180 / 76 um, rounded to the 0.48 um track grid. The
+first pin (``data[0]``) is at x = 123.84 um and the last (``last[3]``) at
+x = 301.44 um, with steps of 2.40 um and five of 1.92 um. The LEF gives every
+pin exactly.
+
+==================== ========== ================================================================
 Pins                 Layer      Place
-==================== ========== ================================================================================
-``lane_s_*``         Metal4     south edge, in the lane corridor (x 110 to 290 um)
+==================== ========== ================================================================
+``lane_s_*``         Metal4     south edge, x 123.84 to 301.44 um
 ``lane_n_*``         Metal4     north edge, bit i at the x of bit i of the south port
-``m_axis_*``         Metal3     east edge, around mid-height
-``clk``              Metal3     west edge, at mid-height
-other west pins      Metal3     ``cfg_*``, ``cfg_clk``, resets and ``scan_*``, 4.2 um pitch around ``clk``
+``m_axis_*``         Metal3     east edge, at 4.2 um pitch around mid-height
+``clk``              Metal3     west edge, y = 604.80 um
+other west pins      Metal3     ``cfg_*``, ``cfg_clk``, resets and ``scan_*``, 4.2 um pitch
+                                around ``clk``
 ``VDD``, ``VSS``     TopMetal1  vertical straps 6 um wide over the full height
-==================== ========== ================================================================================
+==================== ========== ================================================================
 
-Because every north lane pin lies exactly above its south partner, a copy
-abutted to the north of another joins its ``lane_s_*`` pins to the lower copy's
-``lane_n_*`` pins by abutment alone. The lane path from a feedthrough register
-of one copy to the lane 0 input register or feedthrough register of the next
-is timed by the views at the abutment top (see below).
-
-Clocks and timing
------------------
+Clock
+-----
 
 ``clk`` (115 MHz) and ``cfg_clk`` (50 MHz) are asynchronous. The block's own
-tree delivers ``clk`` from its pin to every flop and SRAM clock pin with an
-insertion delay of 1.56 to 1.86 ns at the slow corner (mean 1.64 ns, skew
-0.30 ns, run R1), against a limit of 2.7 ns and 0.6 ns. A chip's lane logic
-that talks to the lanes is balanced against that mean. The Liberty views give
-each port's arcs from the clock pins, the block's insertion included, and were
-written from the functional constraints without ``set_driving_cell``, one
-corner a session.
+tree delivers ``clk`` from its pin to every register and SRAM clock pin. Its
+port budgets count from the mean clock arrival at the block's registers, so
+the chip's lane logic, stream logic and clock tree must be balanced to that
+mean, at the block's ``clk`` pin, at every corner.
 
-In functional mode ``scan_en`` and ``scan_mode`` must be tied low, and
-``scan_out`` is not observed. In scan shift both clocks run at 25 MHz with
-``scan_en`` and ``scan_mode`` high. Chains 0 to 6 are clocked by ``clk`` and
-chain 7 by ``cfg_clk``; their lengths are 953, 954, 953, 954, 953, 954, 954 and
-84 flops.
+========= =========================== ============================= =====================
+Corner    Mean arrival, ``clk``       Insertion range, ``clk``      Mean, ``cfg_clk``
+========= =========================== ============================= =====================
+slow      1.503 ns                    1.504 to 1.794 ns             0.464 ns
+typical   0.952 ns                    0.940 to 1.129 ns             0.292 ns
+fast      0.636 ns                    0.621 to 0.773 ns             0.198 ns
+========= =========================== ============================= =====================
+
+The mean arrivals are the sign-off command's figures (``clock_arrival_*``),
+taken without derates. The insertion ranges are late arrivals with the 5%
+derate over all 6,675 flop and eight SRAM clock pins, from ``make
+clock-tree-corners`` on the sign-off extraction. The skew is 0.291 ns at slow
+against the limit of 0.6 ns. Every SRAM clock pin arrives after the mean (by
+15 ps or more at slow), which keeps their hold against the capture registers.
+The limit is that no SRAM pin comes more than 0.35 ns before the mean.
+
+At the pair, where the chip's tree reaches both blocks through its own
+buffers, the mean arrival of the blocks' registers from the pair's ``clk``
+pin is 1.743 ns at slow and 0.757 ns at fast (``make pair-flat``).
+
+Port budgets
+------------
+
+Each budget is the time outside the block, on the port's clock, counted from
+that clock's mean register arrival, in functional mode. The chip must meet the
+budget at its side for setup, and launch no earlier than the mean arrival for
+hold. In scan shift every port has 8.0 ns at 25 MHz.
+
+=============================================== =========== ========== ==========
+Ports                                           Clock       Max (ns)   Min (ns)
+=============================================== =========== ========== ==========
+``lane_s_*`` in, ``lane_n_*`` out               ``clk``     4.35       0.0
+``m_axis_tready`` in, ``m_axis_t*`` out         ``clk``     3.9        0.0
+``cfg_req``, ``cfg_we``, ``cfg_addr``,          ``cfg_clk`` 8.0        0.0
+``cfg_wdata`` in, ``cfg_ack``, ``cfg_rdata`` out
+``scan_in[0..6]``, ``scan_out[0..6]``           ``clk``     8.0        0.0
+``scan_in[7]``, ``scan_out[7]``                 ``cfg_clk`` 8.0        0.0
+``rst_n``, ``cfg_rst_n``                        none        one period of their clock, asynchronous
+=============================================== =========== ========== ==========
+
+The views then demand the following windows at the inputs (``make
+port-window``, at 0.1 ns of clock and data transition, worst over the pins of
+each interface). Setup and hold are from the clock edge at the block's pin. The
+window is the time, from the mean register arrival of the capturing edge, in
+which the data must be stable. A launch at the mean arrival with a clock to
+output of at least 0 meets hold at every corner.
+
+========= ================================= =========== ========= ======== ====================
+Corner    Inputs                            Clock       Setup     Hold     Stable, from mean
+========= ================================= =========== ========= ======== ====================
+slow      ``lane_s_*``                      ``clk``     0.134     0.766    -1.637 to -0.736
+slow      ``m_axis_tready``                 ``clk``     1.696     0.518    -3.198 to -0.984
+slow      ``cfg_*`` inputs                  ``cfg_clk`` 4.811     -1.211   -5.275 to -1.676
+typical   ``lane_s_*``                      ``clk``     0.014     0.539    -0.966 to -0.412
+typical   ``m_axis_tready``                 ``clk``     1.003     0.350    -1.955 to -0.602
+typical   ``cfg_*`` inputs                  ``cfg_clk`` 2.944     -0.727   -3.237 to -1.020
+fast      ``lane_s_*``                      ``clk``     -0.052    0.395    -0.583 to -0.241
+fast      ``m_axis_tready``                 ``clk``     0.641     0.256    -1.277 to -0.379
+fast      ``cfg_*`` inputs                  ``cfg_clk`` 1.922     -0.466   -2.119 to -0.664
+========= ================================= =========== ========= ======== ====================
 
 Power
 -----
 
-The straps on TopMetal1 are the block's supply pins. The chip is expected to
-run TopMetal2 straps across them in VDD and VSS pairs every 200 um, joined at
-every crossing; those crossings are the feed points of the block's drop
-analysis (``signoff/gangway_dcr.power.toml``). The block keeps its static drop
-within 1.5% per rail, and the chip's own grid may take 0.5%.
+The straps on TopMetal1 are the block's supply pins, VDD and VSS pairs of
+6 um straps 8 um apart at a pitch of 96.71 um, set so that one pair lies on
+the center channel. The chip runs TopMetal2 straps across them in VDD
+and VSS pairs every 200 um, VDD a quarter of that pitch above the core's south
+edge and VSS three quarters, and joins them at every crossing. Those 150 + 150
+crossings are the feed points of the block's drop analysis
+(``signoff/gangway_dcr.power.toml``, written by the grid stage). The block
+keeps its static drop within 1.5% per rail (0.054% in run R5), and the chip's
+own grid may take 0.5%. Beside a TopMetal2 line wider than 5 um, a parallel
+run of more than 50 um keeps 5 um of spacing; the pair's straps pass that
+check (``make tm2-spacing``).
 
-Resets
-------
+Reset, scan and the idle lane
+-----------------------------
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and are released
 inside the block through synchronizers. Their minimum lengths (60 ns and 40 ns)
 and the outcome of each reset alone are given in the interface specification
 (section Resets).
+
+In functional operation ``scan_en`` and ``scan_mode`` must be tied low, and
+``scan_out`` is not observed. In scan shift both clocks run at 25 MHz with
+``scan_en`` and ``scan_mode`` high. Chains 0 to 6 are clocked by ``clk`` and
+chain 7 by ``cfg_clk``, with lengths of 953, 954, 953, 954, 953, 954, 954 and
+84 flops. ``gangway_dcr.scan.txt`` in the hand-off lists each chain's ports,
+length, clock and flops in shift order.
+
+Lane 3 carries no data into the north neighbour, since each copy takes lane 0
+and forwards lanes 1 to 3 shifted down by one. The block drives its 19 north
+lane 3 outputs (``lane_n_data[48..63]``, ``lane_n_valid[3]``,
+``lane_n_first[3]``, ``lane_n_last[3]``) low from one tie cell, and their
+views have no arc.
+
+Hand-off views
+--------------
+
+``make handoff RUN_NAME=NAME`` builds ``build/handoff`` from the signed-off
+block. It refuses a layout whose GDS, DEF or constraints differ from those
+that the block's sign-off read. ``MANIFEST.txt`` gives each file's commit,
+run, size and digest. ``make handoff-check`` reads the package back with the
+timer and the layout viewer, and compares the pins, outline and obstructions
+with the final layout.
+
+====================================== ====================================================
+File                                   Contents
+====================================== ====================================================
+``gangway_dcr.gds``                    merged layout with the standard cells and SRAMs
+``gangway_dcr.lef``                    abstract, with obstructions on Metal1 to TopMetal1
+``gangway_dcr.v``                      final netlist with its scan chains
+``gangway_dcr_{slow,typ,fast}.lib``    timing views, each written in a session of its own
+                                       without a driving cell on the clocks
+``gangway_dcr_{slow,typ,fast}.spef``   the sign-off extraction at each corner
+``gangway_dcr.{func,shift}.CORNER.sdc`` constraints of each mode, with the clock
+                                       reference resolved to a register clock pin, which
+                                       a standard timer reads with nothing else
+``gangway_dcr.scan.txt``               scan chains
+``abutment/``                          the pair's flat timing, lane comparison, TopMetal2
+                                       spacing and sign-off summary
+``signoff/``                           the block's sign-off report and summary
+====================================== ====================================================
+
+Open items
+----------
+
+- The pair's sign-off command counts the input budgets from the clock at the
+  pair's pin, since the blocks' registers sit inside their views, and reports
+  hold misses at block inputs fed straight from pair inputs (-1.213 ns at slow,
+  -0.568 ns at fast, run R5). The project's flat timing of the pair, which
+  counts them from the blocks' mean register arrival, meets hold there by
+  +0.441 ns at slow and +0.084 ns at fast (run R5).
+- The block's fastest hold figure is +0.033 ns (sign-off, fast corner), and
+  +0.024 ns inside the blocks in flat timing of the pair.
+- Five mutants of the testbench draws survive (runs B3 and R5). None changes an
+  output that an input sequence can reach.
