@@ -37,6 +37,13 @@ first pin (``data[0]``) is at x = 123.84 um and the last (``last[3]``) at
 x = 301.44 um, with steps of 2.40 um and five of 1.92 um. The LEF gives every
 pin exactly.
 
+.. image:: images/gangway_pair_routed.png
+   :alt: routed gangway_pair, u_lane0 to the south and u_lane1 abutted to its north
+
+The abutment top ``gangway_pair`` (run R5) holds two copies, ``u_lane1``
+directly above ``u_lane0``, with the 76 lane nets joined pin to pin and the
+chip's TopMetal2 straps across both.
+
 ==================== ========== ================================================================
 Pins                 Layer      Place
 ==================== ========== ================================================================

@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something has a record beside this file, named after the
 run. Layout figures are at the slow corner unless the note says otherwise.
-The RTL is frozen at commit ``8e6e029`` (run R2). ``signoff.csv`` holds the
+The RTL is frozen at commit ``8e6e029`` (run R2), and the die is 2:1 from run
+R5 on. ``signoff.csv`` holds the
 figures of the last recorded sign-off run of each level, written by
 ``signoff run --record``.
 
@@ -100,3 +101,23 @@ figures of the last recorded sign-off run of each level, written by
      - 0
      - die 2.896 mm2
      - block PASS, figures equal to R2; pair fails ``record`` (row committed later)
+   * - B3
+     - dd8a452
+     - mutants and coverage, both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - five survivors read as unreachable; 28 of 30, 18 of 20 (block)
+   * - R5
+     - f003e0b
+     - both levels on the 2:1 die, flat timing, hand-off
+     - +1.041
+     - 0.000
+     - +0.033 (fast)
+     - 0
+     - 0
+     - die 2.926 mm2
+     - block PASS; pair open on input hold, flat timing met

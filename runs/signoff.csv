@@ -1,29 +1,29 @@
 name,figure,value
 gangway_dcr,bench_frame_cycles,4352
 gangway_dcr,bench_latency_cycles,4191
-gangway_dcr,cell_area_um2,764002
+gangway_dcr,cell_area_um2,762070
 gangway_dcr,core_area_um2,2.81784e+06
-gangway_dcr,die_area_um2,2.89607e+06
+gangway_dcr,die_area_um2,2.92626e+06
 gangway_dcr,excepted_endpoints,2492
 gangway_dcr,exceptions,20
-gangway_dcr,hold_slack_ns,0.042572
+gangway_dcr,hold_slack_ns,0.032963
 gangway_dcr,max_delays_ns,68.695
 gangway_dcr,period_ns,8.695
-gangway_dcr,power_mw,42.8846
-gangway_dcr,setup_slack_ns,1.16768
+gangway_dcr,power_mw,42.9595
+gangway_dcr,setup_slack_ns,1.04112
 gangway_dcr,synth_cells,34156
 gangway_dcr,timed_endpoints,30470
-gangway_dcr,wire_length_um,2.89721e+06
+gangway_dcr,wire_length_um,2.89549e+06
 gangway_pair,cell_area_um2,7827.32
-gangway_pair,core_area_um2,6.17194e+06
-gangway_pair,die_area_um2,6.19304e+06
+gangway_pair,core_area_um2,6.23421e+06
+gangway_pair,die_area_um2,6.2555e+06
 gangway_pair,excepted_endpoints,64
 gangway_pair,exceptions,14
-gangway_pair,hold_slack_ns,-1.39017
+gangway_pair,hold_slack_ns,-1.21343
 gangway_pair,max_delays_ns,68.695
 gangway_pair,period_ns,8.695
-gangway_pair,power_mw,86.1238
-gangway_pair,setup_slack_ns,0.537753
+gangway_pair,power_mw,86.2802
+gangway_pair,setup_slack_ns,0.718138
 gangway_pair,synth_cells,2
 gangway_pair,timed_endpoints,808
-gangway_pair,wire_length_um,40774.9
+gangway_pair,wire_length_um,41116.3
