@@ -77,9 +77,8 @@ The mean arrivals are the sign-off command's figures (``clock_arrival_*``),
 taken without derates. The insertion ranges are late arrivals with the 5%
 derate over all 6,675 flop and eight SRAM clock pins, from ``make
 clock-tree-corners`` on the sign-off extraction. The skew is 0.291 ns at slow
-against the limit of 0.6 ns. Every SRAM clock pin arrives after the mean (by
-15 ps or more at slow), which keeps their hold against the capture registers.
-The limit is that no SRAM pin comes more than 0.35 ns before the mean.
+against the limit of 0.6 ns. The eight SRAM clock pins arrive within 16 ps of
+the mean, against the limit that none comes more than 0.35 ns before it.
 
 At the pair, where the chip's tree reaches both blocks through its own
 buffers, the mean arrival of the blocks' registers from the pair's ``clk``

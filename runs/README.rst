@@ -121,3 +121,13 @@ figures of the last recorded sign-off run of each level, written by
      - 0
      - die 2.926 mm2
      - block PASS; pair open on input hold, flat timing met
+   * - R6
+     - e2ffc18
+     - release 1.0, ``make signoff`` from a clean checkout
+     - +1.041
+     - 0.000
+     - +0.033 (fast)
+     - 0
+     - 0
+     - die 2.926 mm2
+     - every step passes; block PASS, pair open on input hold; figures equal to R5
