@@ -6,7 +6,7 @@ column of the processor at the same orientation, each abutting the next, so
 that the lanes pass from the north edge of one copy to the south edge of the
 copy above it without routing. ``make handoff`` gathers the views listed in
 the last section into ``build/handoff``. Figures in these notes are from run R5
-(``runs/R5-outline.rst``) unless another run is named.
+unless another run is named (see the runs table).
 
 Placement
 ---------
