@@ -17,6 +17,18 @@ grep -E 'Warning|FLOW-040' $(SYNTH_DIR)/$*/synth.log || true
 mv $@.part $@
 endef
 
+# synthesis of gangway_dcr from the sources $(1) into the folder $(2) and the netlist $(3), as run_synthesis
+# does, with its operators built as the run that wrote the choices $(4) built them (none if empty)
+define run_synthesis_like
+mkdir -p $(2)
+SYNTH_LIKE='$(4)' SYNTH_CHOICES=$(2)/choices.txt SYNTH_TOP=gangway_dcr SYNTH_OUT=$(2) SYNTH_NETLIST=$(3).part \
+SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TAPS='$(TAPS)' SYNTH_SDC=constraints/gangway_dcr.func.sdc SYNTH_SOURCES='$(1)' \
+$(GATESYN) --run-record $(2)/run.json tools/synth_like.tcl > $(2)/synth.log 2>&1 \
+  || { tail -n 30 $(2)/synth.log; exit 1; }
+grep -E 'Warning|FLOW-040|FLOW-063' $(2)/synth.log || true
+mv $(3).part $(3)
+endef
+
 # equivalence of NETLIST with the RTL in functional mode; the scan outputs are taken off both sides
 # and the checker refuses paths through links, so it runs in the real folder
 EQCHECK_HINTS = $(wildcard $(SYNTH_DIR)/gangway_dcr/stages)
