@@ -38,10 +38,28 @@ if {$step == "slow"} {
   report_checks -group_path_count 3 -format full_clock -fields {fanout capacitance slew} -digits 3 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
-  # every path through the new cells
-  set new_pins [get_pins -of_objects [get_cells eco1_*] -filter "direction == output"]
-  report_checks -through $new_pins -group_path_count 40 -endpoint_path_count 1 -unique_paths_to_endpoint \
-    -format end -digits 3 >> $report
+  # limits and slack of every path through the new cells
+  # The start layout met every limit, so a violation now comes from the patch
+  # and stops the stage.
+  tee -variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  if {[regexp -line {^\s*(max slew|max capacitance|max fanout)} $limits]} {
+    error "the patched layout breaks a limit:\n$limits"
+  }
+  set stream [open $report a]
+  puts $stream "\nnew cell                         setup (ns)  hold (ns)"
+  foreach pin [get_pins -of_objects [get_cells eco1_*] -filter "direction == output"] {
+    set row [format "%-32s" [get_full_name $pin]]
+    foreach delay {max min} {
+      set slacks [lmap path [find_timing_paths -through $pin -path_delay $delay] {get_property $path slack}]
+      if {[llength $slacks] > 0} {
+        append row [format " %10.3f" [tcl::mathfunc::min {*}$slacks]]
+      } else {
+        append row "    untimed"
+      }
+    }
+    puts $stream $row
+  }
+  close $stream
   exit
 }
 
