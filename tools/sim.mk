@@ -19,6 +19,7 @@ design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.
 BENCH_RTL := $(call design_field,$(BENCH_DESIGN),["files"])
 BENCH_TOP := $(call design_field,$(BENCH_DESIGN),["bench"]["top"])
 BENCH_FILES := $(call design_field,$(BENCH_DESIGN),["bench"]["files"])
+BENCH_INC := $(call design_field,$(BENCH_DESIGN),["bench"]["inc"])
 BENCH_RUNS ?= $(shell python3 -c 'import json, sys; print(";".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN))
 
 # runs that start from a random state in Poppy
@@ -28,12 +29,16 @@ PAIR_DESIGN ?= designs/gangway_pair.json
 PAIR_RTL := $(call design_field,$(PAIR_DESIGN),["files"])
 PAIR_TOP := $(call design_field,$(PAIR_DESIGN),["bench"]["top"])
 PAIR_FILES := $(call design_field,$(PAIR_DESIGN),["bench"]["files"])
+PAIR_INC := $(call design_field,$(PAIR_DESIGN),["bench"]["inc"])
 PAIR_RUNS ?= $(shell python3 -c 'import json, sys; print(";".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(PAIR_DESIGN))
 
 VERILATOR_FLAGS = --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
                   -Itb -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 POPPY_FLAGS = --timescale 1ns/1ps -DFUNCTIONAL -I tb --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+# a design's own include folders come ahead of tb/, so that a patched bench finds its own files
+verilator_inc = $(addprefix -I,$(1))
+poppy_inc = $(foreach folder,$(1),-I $(folder))
 
 # a run passes on a last verdict of BENCH PASS with no failure
 define run_bench
@@ -54,15 +59,15 @@ runs='$(1)'; IFS=';'; for args in $$runs; do IFS=' '; $(call run_bench,$$args,$(
 [ $$failed -eq 0 ] || { echo "bench runs failed, logs in $(2)"; exit 1; }
 endef
 
-$(SIM_DIR)/verilator/block/bench: $(BENCH_RTL) $(BENCH_FILES) $(wildcard tb/*.svh)
+$(SIM_DIR)/verilator/block/bench: $(BENCH_RTL) $(BENCH_FILES) $(wildcard $(addsuffix /*.svh,$(BENCH_INC)))
 	mkdir -p $(SIM_DIR)/verilator/block
-	verilator $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) --Mdir $(SIM_DIR)/verilator/block/obj -o ../bench \
+	verilator $(call verilator_inc,$(BENCH_INC)) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) --Mdir $(SIM_DIR)/verilator/block/obj -o ../bench \
 	  $(SIM_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(SIM_DIR)/verilator/block/build.log 2>&1 \
 	  || { grep '%Error' $(SIM_DIR)/verilator/block/build.log | head -20; exit 1; }
 
-$(SIM_DIR)/verilator/pair/bench: $(PAIR_RTL) $(PAIR_FILES) $(wildcard tb/*.svh)
+$(SIM_DIR)/verilator/pair/bench: $(PAIR_RTL) $(PAIR_FILES) $(wildcard $(addsuffix /*.svh,$(PAIR_INC)))
 	mkdir -p $(SIM_DIR)/verilator/pair
-	verilator $(VERILATOR_FLAGS) --top-module $(PAIR_TOP) --Mdir $(SIM_DIR)/verilator/pair/obj -o ../bench \
+	verilator $(call verilator_inc,$(PAIR_INC)) $(VERILATOR_FLAGS) --top-module $(PAIR_TOP) --Mdir $(SIM_DIR)/verilator/pair/obj -o ../bench \
 	  $(SIM_MODELS) $(PAIR_RTL) $(PAIR_FILES) > $(SIM_DIR)/verilator/pair/build.log 2>&1 \
 	  || { grep '%Error' $(SIM_DIR)/verilator/pair/build.log | head -20; exit 1; }
 
@@ -80,15 +85,15 @@ bench-pair-verilator: $(SIM_DIR)/verilator/pair/bench
 bench-four-state:
 	@mkdir -p $(SIM_DIR)/poppy/block $(SIM_DIR)/poppy/pair
 	@failed=0; \
-	( $(call run_all,$(BENCH_RUNS),$(SIM_DIR)/poppy/block,poppy sim $(POPPY_FLAGS) --top $(BENCH_TOP) $(SIM_MODELS) $(BENCH_RTL) $(BENCH_FILES)) ) || failed=1; \
-	( $(call run_all,$(PAIR_RUNS),$(SIM_DIR)/poppy/pair,poppy sim $(POPPY_FLAGS) --top $(PAIR_TOP) $(SIM_MODELS) $(PAIR_RTL) $(PAIR_FILES)) ) || failed=1; \
+	( $(call run_all,$(BENCH_RUNS),$(SIM_DIR)/poppy/block,poppy sim $(call poppy_inc,$(BENCH_INC)) $(POPPY_FLAGS) --top $(BENCH_TOP) $(SIM_MODELS) $(BENCH_RTL) $(BENCH_FILES)) ) || failed=1; \
+	( $(call run_all,$(PAIR_RUNS),$(SIM_DIR)/poppy/pair,poppy sim $(call poppy_inc,$(PAIR_INC)) $(POPPY_FLAGS) --top $(PAIR_TOP) $(SIM_MODELS) $(PAIR_RTL) $(PAIR_FILES)) ) || failed=1; \
 	exit $$failed
 
 # the block starts from a random two-state value in every flop and memory
 bench-random-start:
 	@for state in $(RANDOM_STARTS); do \
 	  mkdir -p $(SIM_DIR)/poppy/random$$state; \
-	  $(call run_all,$(RESET_RUNS),$(SIM_DIR)/poppy/random$$state,poppy sim $(POPPY_FLAGS) --two-state=random:$$state \
+	  $(call run_all,$(RESET_RUNS),$(SIM_DIR)/poppy/random$$state,poppy sim $(call poppy_inc,$(BENCH_INC)) $(POPPY_FLAGS) --two-state=random:$$state \
 	    --two-state-module gangway_dcr --top $(BENCH_TOP) $(SIM_MODELS) $(BENCH_RTL) $(BENCH_FILES)) || exit 1; \
 	done
 
