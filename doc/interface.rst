@@ -4,8 +4,9 @@ Gangway-DCR interface specification
 Gangway-DCR resamples each 64 x 64 detector frame of lane 0 through an affine
 warp that corrects the descan of a 4D-STEM scan, and streams the corrected
 frame to the east. Lanes 1 to 3 pass through to the north. This document gives
-everything that is seen at the ports and registers of ``gangway_dcr``. The
-reference model (``model/gangway_model.py``) follows it bit for bit.
+everything that is seen at the ports and registers of ``gangway_dcr``, in both
+revisions of the block. The reference model (``model/gangway_model.py``)
+follows it bit for bit, with the revision as an option.
 
 Ports
 -----
@@ -284,7 +285,8 @@ left anywhere in the block (``STATUS.IDLE``).
 ======= ================== ========== =============== ==================================================
 Address Name               Access     Reset           Fields
 ======= ================== ========== =============== ==================================================
-0x00    ``ID``             RO         0x4757_01TT     [31:16] 0x4757, [15:8] version 1, [7:0] ``TAPS``
+0x00    ``ID``             RO         0x4757_0vTT     [31:16] 0x4757, [15:8] version v (1 in revision 1,
+                                                      2 in revision 2), [7:0] ``TAPS``
 0x01    ``CTRL``           RW always  0               [0] ``ENABLE``; [1] ``ABORT``, [2] ``CLEAR_STATUS``,
                                                       [3] ``CLEAR_COUNTS``, each acts when written 1 and reads 0
 0x02    ``STATUS``         RO         see fields      [0] ``IDLE``, [1] ``RECEIVING``, [3:2] buffers in use;
@@ -309,10 +311,13 @@ Address Name               Access     Reset           Fields
 0x21    ``COEF_DATA``      RW idle    (memory)        [15:0] coefficient at ``COEF_ADDR``, S1.14
 ======= ================== ========== =============== ==================================================
 
-16-bit registers read back with bits 31 to 16 zero. The counters wrap at
-2^16 and are cleared together by ``CLEAR_COUNTS``. ``CLEAR_STATUS`` clears the
-four sticky bits. An event in the same cycle as its clear is lost. ``STATUS``
-bits 3 and 2 give buffer 1 and buffer 0 in use.
+16-bit registers read back with bits 31 to 16 zero. ``FRAMES_IN`` and
+``FRAMES_OUT`` wrap at 2^16 in both revisions, because the frame number in the
+output header is ``FRAMES_IN`` modulo 2^16. The three drop counters wrap at
+2^16 in revision 1. In revision 2 they hold at 0xFFFF, and an event at 0xFFFF
+leaves 0xFFFF. ``CLEAR_COUNTS`` clears all five counters together.
+``CLEAR_STATUS`` clears the four sticky bits. An event in the same cycle as its
+clear is lost. ``STATUS`` bits 3 and 2 give buffer 1 and buffer 0 in use.
 
 Every access to ``COEF_DATA``, read or write, that is accepted moves
 ``COEF_ADDR`` on by one coefficient: the tap counts up, and after tap
@@ -349,6 +354,9 @@ the frame                                      no frame being received and has n
                                                admitted and then aborted.
 ``CTRL`` write clearing ``ENABLE`` and         ``first`` is handled with the old value of ``ENABLE``.
 ``first``
+one ``CTRL`` write of ``ABORT`` with           The clear acts in the cycle of the write and the drop
+``CLEAR_COUNTS`` or ``CLEAR_STATUS``, a frame  follows it, so ``DROP_ABORT`` reads 1 and ``ABORTED``
+being received                                 is set.
 frame admission and a drop of the other frame  Both take effect; they touch different buffers.
 drop of a frame and admission on the same word The freed buffer is given to the new frame.
 coefficient access and filter read             Cannot meet: coefficient accesses are accepted only
@@ -427,3 +435,20 @@ Reset           Minimum low  Derivation
 
 Both clocks must run during a reset for its release to take effect. After a
 reset ends, the first access is taken within about eight ``cfg_clk`` cycles.
+
+Revisions
+---------
+
+Revision 1 is release 1.0. Revision 2 is release 1.1, made as a functional ECO
+on the layout of release 1.0. The two differ only in the ``ID`` version and in
+the drop counters:
+
+======== ======= ============= ==========================================
+Revision Release ``ID``        Drop counter event at 0xFFFF
+======== ======= ============= ==========================================
+1        1.0     0x4757_01TT   counter wraps to 0
+2        1.1     0x4757_02TT   counter stays at 0xFFFF
+======== ======= ============= ==========================================
+
+The ports, the frame format, the throughput of one frame per 4,352 cycles and
+the latency of at most 4,500 cycles are the same in both revisions.
