@@ -14,6 +14,21 @@ gangway_dcr,setup_slack_ns,1.04112
 gangway_dcr,synth_cells,34156
 gangway_dcr,timed_endpoints,30470
 gangway_dcr,wire_length_um,2.89549e+06
+gangway_dcr_eco1,bench_frame_cycles,4352
+gangway_dcr_eco1,bench_latency_cycles,4191
+gangway_dcr_eco1,cell_area_um2,762331
+gangway_dcr_eco1,core_area_um2,2.81784e+06
+gangway_dcr_eco1,die_area_um2,2.92626e+06
+gangway_dcr_eco1,excepted_endpoints,2492
+gangway_dcr_eco1,exceptions,20
+gangway_dcr_eco1,hold_slack_ns,0.032963
+gangway_dcr_eco1,max_delays_ns,68.695
+gangway_dcr_eco1,period_ns,8.695
+gangway_dcr_eco1,power_mw,42.9617
+gangway_dcr_eco1,setup_slack_ns,1.04138
+gangway_dcr_eco1,synth_cells,34087
+gangway_dcr_eco1,timed_endpoints,30470
+gangway_dcr_eco1,wire_length_um,2.89936e+06
 gangway_pair,cell_area_um2,7827.32
 gangway_pair,core_area_um2,6.23421e+06
 gangway_pair,die_area_um2,6.2555e+06
