@@ -12,8 +12,7 @@ include tools/sim.mk
 include flow/flow.mk
 include flow/route.mk
 include flow/pair.mk
-
-HANDOFF_DIR ?= build/handoff
+include flow/eco1.mk
 
 .PHONY: check signoff handoff handoff-check synth synth-pair cells equivalence FORCE
 
@@ -25,33 +24,48 @@ check:
 signoff:
 	bash scripts/signoff.sh
 
-# what goes to chip integration, from a signed-off run (make handoff RUN_NAME=R5)
+# what goes to chip integration, from a signed-off run (make handoff RUN_NAME=R7)
 # The package never rebuilds the layout, since a rebuilt one would not be the
-# one that was signed off.
+# one that was signed off. HANDOFF_RELEASE=1.0 packages release 1.0.
 RUN_NAME ?=
-HANDOFF_GDS ?= $(FLOW_BUILD)/gangway_dcr.gds
-SIGNOFF_DIR ?= build/signoff
-BLOCK_REPORT ?= $(SIGNOFF_DIR)/gangway_dcr/report.json
-PAIR_REPORT ?= $(SIGNOFF_DIR)/gangway_pair/report.json
-PAIR_FLAT_DIR ?= $(PAIR_BUILD)/flat
-HANDOFF_PAIR_DEF ?= $(PAIR_BUILD)/6_final.def
-HANDOFF_PAIR_GDS ?= $(PAIR_BUILD)/6_final.gds
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(filter $(RELEASES),$(HANDOFF_RELEASE)),)
+$(error HANDOFF_RELEASE is one of $(RELEASES), not '$(HANDOFF_RELEASE)')
+endif
+HANDOFF_DIR ?= $(if $(filter 1.0,$(HANDOFF_RELEASE)),build/handoff,build/eco1/handoff)
+HANDOFF_BLOCK = $(BLOCK_BUILD_$(HANDOFF_RELEASE))
+HANDOFF_STAGE = $(BLOCK_STAGE_$(HANDOFF_RELEASE))
+HANDOFF_GDS ?= $(HANDOFF_BLOCK)/gangway_dcr.gds
+HANDOFF_VIEWS ?= $(VIEWS_DIR_$(HANDOFF_RELEASE))
+HANDOFF_PAIR ?= $(PAIR_BUILD_$(HANDOFF_RELEASE))
+BLOCK_REPORT ?= $(SIGNOFF_BLOCK_$(HANDOFF_RELEASE))/report.json
+PAIR_REPORT ?= $(SIGNOFF_PAIR_$(HANDOFF_RELEASE))/report.json
+HANDOFF_LEF_COMPARE = $(if $(filter 1.1,$(HANDOFF_RELEASE)),$(LEF_COMPARE_REPORT))
 HANDOFF_JOBS ?= 3
 
 handoff:
 	$(PYTHON) scripts/handoff.py package --out $(HANDOFF_DIR) --run '$(RUN_NAME)' \
-	  --flow $(FLOW_BUILD) --gds $(HANDOFF_GDS) --views $(VIEWS_DIR) \
+	  --release $(HANDOFF_RELEASE) --revision $(REVISION_$(HANDOFF_RELEASE)) \
+	  --flow $(HANDOFF_BLOCK) --stage $(HANDOFF_STAGE) --gds $(HANDOFF_GDS) --views $(HANDOFF_VIEWS) \
 	  --block-report $(BLOCK_REPORT) --pair-report $(PAIR_REPORT) \
-	  --lanes $(LANE_DIR) --pair-flat $(PAIR_FLAT_DIR) --pair-def $(HANDOFF_PAIR_DEF) --pair-gds $(HANDOFF_PAIR_GDS) \
-	  --jobs $(HANDOFF_JOBS)
+	  --lanes $(HANDOFF_PAIR)/flat/lanes --pair-flat $(HANDOFF_PAIR)/flat \
+	  --pair-def $(HANDOFF_PAIR)/6_final.def --pair-gds $(HANDOFF_PAIR)/6_final.gds \
+	  $(if $(HANDOFF_LEF_COMPARE),--lef-compare $(HANDOFF_LEF_COMPARE)) --jobs $(HANDOFF_JOBS)
 
 # the package read back with standard tools against the final layout
 handoff-check:
-	$(PYTHON) scripts/handoff_check.py --package $(HANDOFF_DIR) --def $(FLOW_BUILD)/10_final.def
+	$(PYTHON) scripts/handoff_check.py --package $(HANDOFF_DIR) --def $(HANDOFF_BLOCK)/$(HANDOFF_STAGE).def \
+	  --release $(HANDOFF_RELEASE) --revision $(REVISION_$(HANDOFF_RELEASE))
 
 synth: $(SYNTH_DIR)/gangway_dcr.synth.v
 
-synth-pair: $(SYNTH_DIR)/gangway_pair.synth.v
+synth-pair: $(PAIR_SYNTH)
+
+# release 1.1 synthesizes the pair from the patched sources
+ifeq ($(RELEASE),1.1)
+$(PAIR_SYNTH): $(ECO1_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
+	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(ECO1_RTL)'
+endif
 
 $(SYNTH_DIR)/%.synth.v: tools/synth.tcl constraints/%.func.sdc $(RTL) $(SYNTH_DIR)/%.params
 	$(run_synthesis)

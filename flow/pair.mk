@@ -1,17 +1,46 @@
 # views of gangway_dcr and the layout of gangway_pair; PNR comes from flow.mk
-BLOCK_BUILD ?= build/flow/gangway_dcr
-BLOCK_STAGE ?= 10_final
+
+# where each release keeps its block, views and pair
+# Release 1.1 is revision 2 of the block, made by ECO 1 on the layout of
+# release 1.0. RELEASE chooses the one that the targets below work on.
+BLOCK_BUILD_1.0 = build/flow/gangway_dcr
+BLOCK_STAGE_1.0 = 10_final
+SIGNOFF_BLOCK_1.0 = build/signoff/gangway_dcr
+SIGNOFF_PAIR_1.0 = build/signoff/gangway_pair
+VIEWS_DIR_1.0 = build/views
+PAIR_BUILD_1.0 = build/flow/gangway_pair
+PAIR_SYNTH_1.0 = $(SYNTH_DIR)/gangway_pair.synth.v
+REVISION_1.0 = 1
+
+BLOCK_BUILD_1.1 = build/eco1/flow
+BLOCK_STAGE_1.1 = 11_eco1
+SIGNOFF_BLOCK_1.1 = build/signoff/gangway_dcr_eco1
+SIGNOFF_PAIR_1.1 = build/signoff/gangway_pair_eco1
+VIEWS_DIR_1.1 = build/eco1/views
+PAIR_BUILD_1.1 = build/eco1/pair
+PAIR_SYNTH_1.1 = build/eco1/pair/synth/gangway_pair.synth.v
+REVISION_1.1 = 2
+
+RELEASES = 1.0 1.1
+RELEASE ?= 1.0
+ifeq ($(filter $(RELEASES),$(RELEASE)),)
+$(error RELEASE is one of $(RELEASES), not '$(RELEASE)')
+endif
+
+BLOCK_BUILD ?= $(BLOCK_BUILD_$(RELEASE))
+BLOCK_STAGE ?= $(BLOCK_STAGE_$(RELEASE))
 BLOCK_DB = $(BLOCK_BUILD)/$(BLOCK_STAGE).odb
 BLOCK_GDS ?= $(BLOCK_BUILD)/gangway_dcr.gds
 # sign-off runs of both levels, whose extractions the views and flat timing read
-SIGNOFF_BLOCK ?= build/signoff/gangway_dcr
-SIGNOFF_PAIR ?= build/signoff/gangway_pair
-# the routed block's views take its sign-off extraction at each corner; a
+SIGNOFF_BLOCK ?= $(SIGNOFF_BLOCK_$(RELEASE))
+SIGNOFF_PAIR ?= $(SIGNOFF_PAIR_$(RELEASE))
+# a routed block's views take its sign-off extraction at each corner; a
 # placed block has none
-VIEW_SPEF_DIR ?= $(if $(filter 10_final,$(BLOCK_STAGE)),$(SIGNOFF_BLOCK)/parasitics)
-VIEWS_DIR ?= build/views
-PAIR_BUILD ?= build/flow/gangway_pair
-PAIR_SYNTH ?= build/synth/gangway_pair.synth.v
+ROUTED_STAGES = 10_final 11_eco1
+VIEW_SPEF_DIR ?= $(if $(filter $(ROUTED_STAGES),$(BLOCK_STAGE)),$(SIGNOFF_BLOCK)/parasitics)
+VIEWS_DIR ?= $(VIEWS_DIR_$(RELEASE))
+PAIR_BUILD ?= $(PAIR_BUILD_$(RELEASE))
+PAIR_SYNTH ?= $(PAIR_SYNTH_$(RELEASE))
 PAIR_SDC ?= constraints/gangway_pair.func.sdc
 PAIR_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -27,7 +56,7 @@ define run_pair_stage
 $(PAIR_ENV) $(3) $(PNR) $(2) > $(PAIR_BUILD)/$(1).log 2>&1 || (tail -20 $(PAIR_BUILD)/$(1).log; exit 1)
 endef
 
-.PHONY: views port-window pair-floorplan pair-pdn pair-place pair-route pair-gds pair pair-image tm2-spacing pair-flat lane-slack
+.PHONY: views lef-compare port-window pair-floorplan pair-pdn pair-place pair-route pair-gds pair pair-image tm2-spacing pair-flat lane-slack
 
 # block views
 # Each corner is written in a session of its own.
@@ -51,10 +80,44 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
 
 $(VIEWS_DIR)/gangway_dcr.lef: $(VIEWS_DIR)/gangway_dcr_slow.lib
 
+# the abstract of release 1.1 against that of release 1.0
+# Neither LEF is a prerequisite, so that the comparison never rebuilds a view;
+# a missing file fails it.
+LEF_COMPARE_FIRST ?= $(VIEWS_DIR_1.0)/gangway_dcr.lef
+LEF_COMPARE_SECOND ?= $(VIEWS_DIR_1.1)/gangway_dcr.lef
+LEF_COMPARE_REPORT ?= $(VIEWS_DIR_1.1)/lef_compare.txt
+
+lef-compare:
+	python3 scripts/compare_lef.py $(LEF_COMPARE_FIRST) $(LEF_COMPARE_SECOND) --out $(LEF_COMPARE_REPORT)
+
 # the setup and hold window that the views demand at the inputs
 port-window: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/gangway_dcr_$(corner).lib)
 	python3 scripts/port_window.py --report $(SIGNOFF_BLOCK)/report.json --out $(VIEWS_DIR)/port_window.txt \
 	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/gangway_dcr_$(corner).lib)
+
+# the clock tree, utilization and floorplan of the release's block, without
+# rebuilding it; with release 1.0 these repeat clock-tree-final,
+# clock-tree-corners, utilization and check-floorplan. The ECO keeps the
+# floorplan of release 1.0, so its settings are read from there.
+BLOCK_FLOORPLAN = $(BLOCK_BUILD_1.0)/floorplan.json
+BLOCK_CLOCK_TREE = $(PYTHON) scripts/clock_tree.py --run '$(PNR)' --build $(BLOCK_BUILD) --sdc $(SDC) --stage $(BLOCK_STAGE)
+
+.PHONY: block-clock-tree block-clock-tree-corners block-utilization block-floorplan
+
+block-clock-tree:
+	$(BLOCK_CLOCK_TREE) --spef $(BLOCK_BUILD)/$(BLOCK_STAGE).spef
+
+block-clock-tree-corners:
+	$(BLOCK_CLOCK_TREE) --corner slow --spef $(SIGNOFF_BLOCK)/parasitics/slow_1p08V_125C.spef
+	$(BLOCK_CLOCK_TREE) --corner typ --spef $(SIGNOFF_BLOCK)/parasitics/typ_1p20V_25C.spef
+	$(BLOCK_CLOCK_TREE) --corner fast --spef $(SIGNOFF_BLOCK)/parasitics/fast_1p32V_m40C.spef
+
+block-utilization:
+	$(PYTHON) scripts/utilization.py $(BLOCK_BUILD)/$(BLOCK_STAGE).def $(BLOCK_FLOORPLAN)
+
+block-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --def $(BLOCK_BUILD)/$(BLOCK_STAGE).def --floorplan $(BLOCK_FLOORPLAN) \
+	  --settings flow/setup.tcl
 
 # pair netlist without the block's own module, which the views stand for
 $(PAIR_BUILD)/gangway_pair.v: $(PAIR_SYNTH)

@@ -83,7 +83,7 @@ class Package:
 
 def check_inputs(args):
     flow, views = Path(args.flow), Path(args.views)
-    files = [flow / "10_final.v", flow / "10_final.def", flow / "10_final.spef", Path(args.gds),
+    files = [flow / f"{args.stage}.{kind}" for kind in ("v", "def", "spef")] + [Path(args.gds),
              views / f"{TOP}.lef", Path(args.block_report), Path(args.pair_report),
              Path(args.pair_def), Path(args.pair_gds)]
     files += [views / f"{TOP}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
@@ -120,7 +120,7 @@ def check_block(args, package):
     inputs = report_inputs(report)
     faults = []
     checked = {
-        "10_final.def": Path(args.flow) / "10_final.def",
+        f"{args.stage}.def": Path(args.flow) / f"{args.stage}.def",
         f"{TOP}.gds": Path(args.gds),
         f"{TOP}.func.sdc": ROOT / "constraints" / f"{TOP}.func.sdc",
         f"{TOP}.shift.sdc": ROOT / "constraints" / f"{TOP}.shift.sdc",
@@ -137,8 +137,11 @@ def check_block(args, package):
     # views from this layout, one corner a session
     for corner in CORNERS:
         log = (Path(args.views) / f"views_{corner}.log").read_text()
-        if not re.search(rf"^views of {TOP} at {corner} from \S+: routed, propagated clocks$", log, re.M):
+        match = re.search(rf"^views of {TOP} at {corner} from (\S+): routed, propagated clocks$", log, re.M)
+        if not match:
             raise HandoffError(f"views_{corner}.log does not show views of the routed layout with propagated clocks")
+        if Path(match.group(1)).name != f"{args.stage}.odb":
+            raise HandoffError(f"views_{corner}.log shows views of {match.group(1)}, not of stage {args.stage}")
         spef = Path(args.views) / f"{TOP}_{corner}.spef"
         signed = Path(args.block_report).parent / "parasitics" / f"{SIGNOFF_CORNERS[corner]}.spef"
         if not signed.is_file() or sha256(spef) != sha256(signed):
@@ -423,7 +426,7 @@ def table(heading, rows):
 
 # manifest
 
-def write_manifest(out, run, origins=None):
+def write_manifest(out, run, origins=None, release=None):
     out = Path(out)
     head, changed = commit()
     label = commit_label(head, changed)
@@ -434,7 +437,8 @@ def write_manifest(out, run, origins=None):
         path = out / name
         rows.append([name, str(path.stat().st_size), sha256(path), run, label, origins.get(name, "")])
     when = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
-    lines = [f"{TOP} hand-off, run {run}",
+    name = f"release {release[0]}, revision {release[1]}, " if release else ""
+    lines = [f"{TOP} hand-off, {name}run {run}",
              f"commit {head}, " + (f"tree not clean ({len(changed)} changed: {', '.join(changed[:8])})"
                                    if changed else "tree clean"),
              f"written {when} by scripts/handoff.py", ""]
@@ -475,7 +479,7 @@ def package_all(args):
     flow, views = Path(args.flow), Path(args.views)
     package.copy(args.gds, f"{TOP}.gds", f"copy of {args.gds}, read by the block's sign-off")
     package.copy(views / f"{TOP}.lef", f"{TOP}.lef")
-    package.copy(flow / "10_final.v", f"{TOP}.v", f"copy of {flow / '10_final.v'}")
+    package.copy(flow / f"{args.stage}.v", f"{TOP}.v", f"copy of {flow / (args.stage + '.v')}")
     block_files = [(f"{TOP}.lef", views / f"{TOP}.lef")]
     for corner in CORNERS:
         package.copy(views / f"{TOP}_{corner}.lib", f"{TOP}_{corner}.lib")
@@ -489,12 +493,18 @@ def package_all(args):
     for row in rows:
         print(f"chain {row[0]}: {row[3]} flops on {row[4]}")
 
+    if args.lef_compare:
+        text = Path(args.lef_compare).read_text()
+        if not re.search(r"^PASS ", text, re.M):
+            raise HandoffError(f"{args.lef_compare} does not show the LEF equal to that of the last release")
+        package.copy(args.lef_compare, f"{TOP}.lef_compare.txt", f"copy of {args.lef_compare}, scripts/compare_lef.py")
+
     abutment(args, package, block_files)
     arrivals = constraints(args, package, label)
     for mode, corner, clock, mean, pin, early, late in arrivals:
         print(f"{mode} {corner} {clock}: mean {mean} ns, {pin} at {early} to {late} ns")
-    count = write_manifest(out, args.run, package.origins)
-    print(f"{out}: {count} files, run {args.run}, commit {label}")
+    count = write_manifest(out, args.run, package.origins, (args.release, args.revision))
+    print(f"{out}: {count} files, release {args.release}, revision {args.revision}, run {args.run}, commit {label}")
     for text in package.notes:
         print(f"note: {text}")
 
@@ -505,7 +515,10 @@ def main():
     build = commands.add_parser("package", help="build the whole package")
     build.add_argument("--out", required=True)
     build.add_argument("--run", required=True, help="name of the run, such as R5")
-    build.add_argument("--flow", required=True, help="folder of the block's final layout (10_final.*)")
+    build.add_argument("--release", required=True, help="the release that the package delivers, such as 1.1")
+    build.add_argument("--revision", required=True, type=int, help="the block's revision, which its ID register reads")
+    build.add_argument("--flow", required=True, help="folder of the block's final layout")
+    build.add_argument("--stage", default="10_final", help="the final stage in that folder, such as 11_eco1")
     build.add_argument("--gds", required=True, help="the block's merged GDS")
     build.add_argument("--views", required=True, help="folder of the block's LEF, Liberty and SPEF")
     build.add_argument("--block-report", required=True, help="report.json of the block's sign-off")
@@ -514,6 +527,7 @@ def main():
     build.add_argument("--pair-flat", required=True, help="folder of the pair's flat timing")
     build.add_argument("--pair-def", required=True)
     build.add_argument("--pair-gds", required=True)
+    build.add_argument("--lef-compare", help="the LEF against that of the last release, from scripts/compare_lef.py")
     build.add_argument("--jobs", type=int, default=3, help="timing sessions at once")
     resolve = commands.add_parser("sdc", help="resolve the constraints and prove them")
     resolve.add_argument("--out", required=True)
@@ -529,16 +543,25 @@ def main():
     manifest = commands.add_parser("manifest", help="write the manifest of a folder")
     manifest.add_argument("--out", required=True)
     manifest.add_argument("--run", required=True)
+    manifest.add_argument("--release")
+    manifest.add_argument("--revision", type=int)
     args = parser.parse_args()
 
     if not args.run or not re.fullmatch(r"[\w.-]+", args.run):
         print(f"handoff: give the run's name (RUN_NAME), not '{args.run}'")
         return 1
+    if getattr(args, "release", None) and not re.fullmatch(r"\d+\.\d+", args.release):
+        print(f"handoff: a release is named like 1.1, not '{args.release}'")
+        return 1
+    if getattr(args, "release", None) and args.revision is None:
+        print("handoff: give the revision with the release")
+        return 1
     try:
         if args.command == "package":
             package_all(args)
         elif args.command == "manifest":
-            print(f"{args.out}: {write_manifest(args.out, args.run)} files")
+            release = (args.release, args.revision) if args.release else None
+            print(f"{args.out}: {write_manifest(args.out, args.run, release=release)} files")
         else:
             label = commit_label(*commit())
             if args.command == "sdc":

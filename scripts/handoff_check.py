@@ -270,11 +270,16 @@ def check_liberty(check, package, top, layout, folder):
         check.expect(all(model == first for model in others), "the Liberty corners differ in pins or arcs")
 
 
-def check_package(check, package, top):
+def check_package(check, package, top, release=None, revision=None):
     manifest = package / MANIFEST
     if not check.expect(manifest.is_file(), f"{MANIFEST} is missing"):
         return
     entries = read_manifest(manifest)
+    title = manifest.read_text().splitlines()[0]
+    print(f"manifest: {title}")
+    if release is not None:
+        check.expect(f" hand-off, release {release}, revision {revision}, run " in title,
+                     f"the manifest names '{title}', not release {release}, revision {revision}")
     present = {str(path.relative_to(package)) for path in package.rglob("*") if path.is_file()} - {MANIFEST}
     for name in sorted(set(entries) - present):
         check.expect(False, f"{name} is in the manifest but missing")
@@ -363,9 +368,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--package", required=True, help="the hand-off folder")
     parser.add_argument("--def", dest="def_file", required=True, help="the final layout")
+    parser.add_argument("--release", help="the release that the manifest must name, such as 1.1")
+    parser.add_argument("--revision", type=int, help="the block's revision that the manifest must name")
     parser.add_argument("--map", default=os.path.join(flow_home, "platforms/ihp-sg13g2/sg13g2.map"),
                         help="layer map of the LEF, DEF and GDS")
     args = parser.parse_args()
+    if (args.release is None) != (args.revision is None):
+        parser.error("give --release and --revision together")
 
     check = Check()
     package = Path(args.package)
@@ -374,7 +383,7 @@ def main():
             raise HandoffError(f"{package} is no folder")
         layout = read_def(args.def_file)
         top = layout["design"]
-        check_package(check, package, top)
+        check_package(check, package, top, args.release, args.revision)
         with tempfile.TemporaryDirectory() as folder:
             check_liberty(check, package, top, layout, folder)
         check_layout(check, package, top, layout, args.map)

@@ -37,9 +37,9 @@ def write_gds(path, pins=PINS, extra=()):
     layout.write(str(path))
 
 
-def manifest(package):
+def manifest(package, *release):
     result = subprocess.run([sys.executable, str(ROOT / "scripts" / "handoff.py"), "manifest", "--out", str(package),
-                             "--run", "T1"], capture_output=True, text=True)
+                             "--run", "T1", *release], capture_output=True, text=True)
     assert result.returncode == 0, result.stdout + result.stderr
 
 
@@ -62,9 +62,9 @@ def make_package(folder):
     return package
 
 
-def check(package):
+def check(package, *release):
     return subprocess.run([sys.executable, str(ROOT / "scripts" / "handoff_check.py"), "--package", str(package),
-                           "--def", str(CASE / "layout.def")], capture_output=True, text=True)
+                           "--def", str(CASE / "layout.def"), *release], capture_output=True, text=True)
 
 
 def edit(path, old, new):
@@ -150,3 +150,22 @@ def test_unreadable_liberty_fails(tmp_path):
     result = check(package)
     assert result.returncode == 1
     assert "FAIL cannot check: sta cannot read" in result.stdout
+
+
+def test_manifest_names_the_release(tmp_path):
+    package = make_package(tmp_path)
+    manifest(package, "--release", "1.1", "--revision", "2")
+    result = check(package, "--release", "1.1", "--revision", "2")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "hand-off, release 1.1, revision 2, run T1" in result.stdout
+
+
+def test_manifest_of_another_release_fails(tmp_path):
+    package = make_package(tmp_path)
+    result = check(package, "--release", "1.1", "--revision", "2")
+    assert result.returncode == 1
+    assert "FAIL the manifest names 'gangway_dcr hand-off, run T1', not release 1.1, revision 2" in result.stdout
+    manifest(package, "--release", "1.0", "--revision", "1")
+    result = check(package, "--release", "1.1", "--revision", "2")
+    assert result.returncode == 1
+    assert "not release 1.1, revision 2" in result.stdout
