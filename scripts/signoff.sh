@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# every level from the sources to GDS, then the sign-off command and the project's own checks
+# release 1.0 from the sources to GDS, ECO 1 on it for release 1.1 and the pair on that, then the sign-off
+# command and the project's own checks
 set -u
 cd "$(dirname "$0")/.."
 
 export PDK_ROOT="${PDK_ROOT:-/opt/pdk}"
 export TMPDIR=/tmp
-JOBS=${SIGNOFF_JOBS:-8}
-BLOCK=build/flow/gangway_dcr
+JOBS=${SIGNOFF_JOBS:-7}
 
 passed=0
 failed=0
@@ -39,31 +39,56 @@ run_signoff() {
   [ $status -eq 0 ]
 }
 
+# a sign-off started in the background, judged once it ends
+started_signoff() {
+  local pid=$1 config=$2
+  wait "$pid"
+  local status=$?
+  tail -n 60 "build/signoff_$(basename "$config" .toml).log"
+  [ $status -eq 0 ]
+}
+
 RUN_NAME=${RUN_NAME:-}
+ECO1=build/eco1/flow
 
-# the block to GDS and its sign-off, whose extraction its views take
+# release 1.0: the block to GDS and its sign-off
+# The sign-off of 1.0 needs only its layout, as does ECO 1, so it runs beside
+# ECO 1 and the ECO's sign-off, each at JOBS threads.
+mkdir -p build
 run_check build_block make gds final-image SYNTH_THREADS="$JOBS"
-run_check signoff_block run_signoff signoff/gangway_dcr.toml
+signoff run signoff/gangway_dcr.toml -j "$JOBS" > build/signoff_gangway_dcr.log 2>&1 &
+block_signoff=$!
 
-# the pair on the block's views, and its sign-off
-run_check build_views make views
-run_check build_pair make pair synth-pair pair-image
-run_check signoff_pair run_signoff signoff/gangway_pair.toml
+# release 1.1: ECO 1 on the layout of 1.0, its sign-off and its views
+run_check build_eco1 make eco1-synth eco1 eco1-gds SYNTH_THREADS="$JOBS"
+run_check signoff_eco1 run_signoff signoff/gangway_dcr_eco1.toml
+run_check build_views_eco1 make views RELEASE=1.1
 
-# own checks
-run_check scan_flush make scan-flush SCAN_NETLIST=$BLOCK/10_final.v SCAN_DIR=build/scanflush/final
-run_check reset_known make bench-reset-known
-run_check clock_tree make clock-tree-final
-run_check utilization make utilization
-run_check floorplan make check-floorplan
-run_check tm2_spacing make tm2-spacing
-run_check pair_flat make pair-flat
-run_check lane_slack make lane-slack
-run_check port_window make port-window
+# the pair on the views of release 1.1, and its sign-off
+run_check build_pair make pair synth-pair pair-image RELEASE=1.1 SYNTH_THREADS="$JOBS"
+run_check signoff_block started_signoff $block_signoff signoff/gangway_dcr.toml
+run_check signoff_pair run_signoff signoff/gangway_pair_eco1.toml
 
-# the views that go to chip integration, read back
-run_check handoff make handoff RUN_NAME="$RUN_NAME"
-run_check handoff_check make handoff-check
+# the abstract of release 1.1 must equal that of release 1.0
+run_check build_views make views RELEASE=1.0
+run_check lef_compare make lef-compare
+
+# own checks, on the block and the pair of release 1.1
+run_check scan_flush make scan-flush SCAN_NETLIST=$ECO1/11_eco1.v SCAN_DIR=build/eco1/scanflush
+run_check reset_known make bench-reset-known RESET_CHECK_RTL=$ECO1/11_eco1.v SIM_DIR=build/eco1/bench
+run_check clock_tree make block-clock-tree RELEASE=1.1
+run_check clock_tree_corners make block-clock-tree-corners RELEASE=1.1
+run_check utilization make block-utilization RELEASE=1.1
+run_check floorplan make block-floorplan RELEASE=1.1
+run_check tm2_spacing make tm2-spacing RELEASE=1.1
+run_check pair_flat make pair-flat RELEASE=1.1
+run_check lane_slack make lane-slack RELEASE=1.1
+run_check port_window make port-window RELEASE=1.1
+run_check equivalence_eco1 make eco1-equivalence SYNTH_THREADS="$JOBS"
+
+# the views of release 1.1 that go to chip integration, read back
+run_check handoff make handoff HANDOFF_RELEASE=1.1 RUN_NAME="$RUN_NAME"
+run_check handoff_check make handoff-check HANDOFF_RELEASE=1.1
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
