@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # the checks of every change: model, bench, mutants, synthesis and placement of gangway_dcr,
-# equivalence, early sign-off of both levels and the floorplan check
+# equivalence, early sign-off of both levels and the floorplan check, and the function of
+# revision 2 on its patched sources
 set -u
 cd "$(dirname "$0")/.."
 
@@ -48,11 +49,17 @@ signoff_early() {
 mkdir -p build/ci
 
 step model-tests python3 -m pytest -q model/test_model.py tests/test_check_floorplan.py tests/test_pair_scripts.py \
-  tests/test_handoff_check.py tests/test_handoff_sdc.py tests/test_port_window.py
+  tests/test_handoff_check.py tests/test_handoff_sdc.py tests/test_port_window.py tests/test_compare_lef.py
 step cases-current python3 model/gen_cases.py --check
 step function-block signoff_only signoff/gangway_dcr.toml lock,design,bench build/ci/function_block
 step function-pair signoff_only signoff/gangway_pair.toml lock,design,bench build/ci/function_pair
 step mutants-coverage signoff_only signoff/gangway_dcr.toml mutants,coverage build/ci/mutants
+
+# revision 2 (ECO 1) on the patched copy of the sources
+step eco1-model make eco1-model-check
+step eco1-function-block signoff_only signoff/gangway_dcr_eco1.toml lock,design,bench build/ci/eco1_function_block
+step eco1-function-pair signoff_only signoff/gangway_pair_eco1.toml lock,design,bench build/ci/eco1_function_pair
+step eco1-mutants-coverage signoff_only signoff/gangway_dcr_eco1.toml mutants,coverage build/ci/eco1_mutants
 step reset-known make bench-reset-known SIM_THREADS=$THREADS
 step synthesis make synth synth-pair SYNTH_THREADS=$THREADS
 step placement make dpl timing
