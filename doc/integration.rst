@@ -4,9 +4,48 @@ Gangway-DCR integration notes
 ``gangway_dcr`` is delivered as a hard macro. Four copies are stacked in one
 column of the processor at the same orientation, each abutting the next, so
 that the lanes pass from the north edge of one copy to the south edge of the
-copy above it without routing. ``make handoff`` gathers the views listed in
-the last section into ``build/handoff``. Figures in these notes are from run R5
-unless another run is named (see the runs table).
+copy above it without routing. ``make handoff`` gathers the views of release
+1.1 listed in the last section into ``build/eco1/handoff``. Figures in these
+notes are from run R5 (release 1.0) unless another run is named (see the runs
+table). Where release 1.1 gives another figure, the section below says so.
+
+Release 1.1
+-----------
+
+Release 1.1 is revision 2 of the block, made as a functional ECO on the
+routed layout of release 1.0 (run E1). The three drop counters hold at 0xFFFF
+instead of wrapping, and ``ID`` reads version 2 (0x4757_02TT). The interface
+specification gives both revisions.
+
+For chip integration, these files change:
+
+- The GDS and the netlist hold 25 more standard cells. Each stands on sites
+  that fill cells held in 1.0, no other cell moved, and 116 nets were routed
+  again. The scan chains keep their flops and their order.
+- The Liberty views and the parasitics are written from the new layout's
+  sign-off extraction. Their arcs differ from 1.0's by a few picoseconds at
+  most (the input windows below).
+- Software that reads ``ID`` sees version 2.
+
+These stay as they are:
+
+===================================== ================================================
+Item                                  Release 1.1 against 1.0
+===================================== ================================================
+pins, outline, obstructions (LEF)     equal, 271 pins, 319 pin shapes, 6 obstructions
+                                      (``make lef-compare``)
+die, orientation, pitch               2,419.20 x 1,209.60 um, R0, 1,209.60 um
+clock tree                            same cells, places and sinks; mean arrival
+                                      1.503 ns at slow, insertion 1.504 to 1.795 ns
+input windows at slow                 ``cfg_*`` setup 4.814 ns and hold -1.212 ns
+                                      (1.0: 4.811 and -1.211), ``lane_s_*`` hold
+                                      0.767 ns (1.0: 0.766)
+timing at sign-off                    setup +1.041 ns, hold +0.033 ns at fast
+power on the workload, static drop    42.96 mW, 0.054%
+pair                                  flat timing and lane comparison as in 1.0
+===================================== ================================================
+
+These figures are from runs E1 and R7.
 
 Placement
 ---------
@@ -92,17 +131,18 @@ that clock's mean register arrival, in functional mode. The chip must meet the
 budget at its side for setup, and launch no earlier than the mean arrival for
 hold. In scan shift every port has 8.0 ns at 25 MHz.
 
-=============================================== =========== ========== ==========
-Ports                                           Clock       Max (ns)   Min (ns)
-=============================================== =========== ========== ==========
-``lane_s_*`` in, ``lane_n_*`` out               ``clk``     4.35       0.0
-``m_axis_tready`` in, ``m_axis_t*`` out         ``clk``     3.9        0.0
-``cfg_req``, ``cfg_we``, ``cfg_addr``,          ``cfg_clk`` 8.0        0.0
+==================================================== =========== ========== ==========
+Ports                                                Clock       Max (ns)   Min (ns)
+==================================================== =========== ========== ==========
+``lane_s_*`` in, ``lane_n_*`` out                    ``clk``     4.35       0.0
+``m_axis_tready`` in, ``m_axis_t*`` out              ``clk``     3.9        0.0
+``cfg_req``, ``cfg_we``, ``cfg_addr``,               ``cfg_clk`` 8.0        0.0
 ``cfg_wdata`` in, ``cfg_ack``, ``cfg_rdata`` out
-``scan_in[0..6]``, ``scan_out[0..6]``           ``clk``     8.0        0.0
-``scan_in[7]``, ``scan_out[7]``                 ``cfg_clk`` 8.0        0.0
-``rst_n``, ``cfg_rst_n``                        none        one period of their clock, asynchronous
-=============================================== =========== ========== ==========
+``scan_in[0..6]``, ``scan_out[0..6]``                ``clk``     8.0        0.0
+``scan_in[7]``, ``scan_out[7]``                      ``cfg_clk`` 8.0        0.0
+``rst_n``, ``cfg_rst_n``                             none        one period of their clock,
+                                                                            asynchronous
+==================================================== =========== ========== ==========
 
 The views then demand the following windows at the inputs (``make
 port-window``, at 0.1 ns of clock and data transition, worst over the pins of
@@ -164,30 +204,33 @@ views have no arc.
 Hand-off views
 --------------
 
-``make handoff RUN_NAME=NAME`` builds ``build/handoff`` from the signed-off
-block. It refuses a layout whose GDS, DEF or constraints differ from those
+``make handoff RUN_NAME=NAME`` builds ``build/eco1/handoff`` from the
+signed-off block of release 1.1 (``HANDOFF_RELEASE=1.0`` builds the package
+of release 1.0 in ``build/handoff``). Its manifest names the release and the
+revision. It refuses a layout whose GDS, DEF or constraints differ from those
 that the block's sign-off read. ``MANIFEST.txt`` gives each file's commit,
 run, size and digest. ``make handoff-check`` reads the package back with the
 timer and the layout viewer, and compares the pins, outline and obstructions
 with the final layout.
 
-====================================== ====================================================
-File                                   Contents
-====================================== ====================================================
-``gangway_dcr.gds``                    merged layout with the standard cells and SRAMs
-``gangway_dcr.lef``                    abstract, with obstructions on Metal1 to TopMetal1
-``gangway_dcr.v``                      final netlist with its scan chains
-``gangway_dcr_{slow,typ,fast}.lib``    timing views, each written in a session of its own
-                                       without a driving cell on the clocks
-``gangway_dcr_{slow,typ,fast}.spef``   the sign-off extraction at each corner
-``gangway_dcr.{func,shift}.CORNER.sdc`` constraints of each mode, with the clock
-                                       reference resolved to a register clock pin, which
-                                       a standard timer reads with nothing else
-``gangway_dcr.scan.txt``               scan chains
-``abutment/``                          the pair's flat timing, lane comparison, TopMetal2
-                                       spacing and sign-off summary
-``signoff/``                           the block's sign-off report and summary
-====================================== ====================================================
+========================================== ====================================================
+File                                       Contents
+========================================== ====================================================
+``gangway_dcr.gds``                        merged layout with the standard cells and SRAMs
+``gangway_dcr.lef``                        abstract, with obstructions on Metal1 to TopMetal1
+``gangway_dcr.v``                          final netlist with its scan chains
+``gangway_dcr_{slow,typ,fast}.lib``        timing views, each written in a session of its own
+                                           without a driving cell on the clocks
+``gangway_dcr_{slow,typ,fast}.spef``       the sign-off extraction at each corner
+``gangway_dcr.{func,shift}.CORNER.sdc``    constraints of each mode, with the clock
+                                           reference resolved to a register clock pin, which
+                                           a standard timer reads with nothing else
+``gangway_dcr.scan.txt``                   scan chains
+``gangway_dcr.lef_compare.txt``            the LEF against that of release 1.0
+``abutment/``                              the pair's flat timing, lane comparison, TopMetal2
+                                           spacing and sign-off summary
+``signoff/``                               the block's sign-off report and summary
+========================================== ====================================================
 
 Open items
 ----------
