@@ -4,9 +4,9 @@ Runs
 Each run that decided something has a record beside this file, named after the
 run. Layout figures are at the slow corner unless the note says otherwise.
 The RTL is frozen at commit ``8e6e029`` (run R2), and the die is 2:1 from run
-R5 on. ``signoff.csv`` holds the
-figures of the last recorded sign-off run of each level, written by
-``signoff run --record``.
+R5 on. Revision 2 (release 1.1) is ECO 1 on the layout of R5, from run E1 on.
+``signoff.csv`` holds the figures of the last recorded sign-off run of each
+configuration, written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +131,23 @@ figures of the last recorded sign-off run of each level, written by
      - 0
      - die 2.926 mm2
      - every step passes; block PASS, pair open on input hold; figures equal to R5
+   * - B4
+     - 392db4a
+     - testbench of revision 2, mutants and coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every run passes; the new runs catch each mutation of the changed lines but a hold on ``FRAMES_OUT``
+   * - E1
+     - fe978ae
+     - ECO 1 on the routed 1.0 layout, sign-off of revision 2
+     - +1.041
+     - 0.000
+     - +0.033 (fast)
+     - 0
+     - 0
+     - 25 cells added, none moved
+     - every check passes but ``record``, which had no row before

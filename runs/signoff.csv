@@ -42,3 +42,16 @@ gangway_pair,setup_slack_ns,0.718138
 gangway_pair,synth_cells,2
 gangway_pair,timed_endpoints,808
 gangway_pair,wire_length_um,41116.3
+gangway_pair_eco1,cell_area_um2,7827.32
+gangway_pair_eco1,core_area_um2,6.23421e+06
+gangway_pair_eco1,die_area_um2,6.2555e+06
+gangway_pair_eco1,excepted_endpoints,64
+gangway_pair_eco1,exceptions,14
+gangway_pair_eco1,hold_slack_ns,-1.21384
+gangway_pair_eco1,max_delays_ns,68.695
+gangway_pair_eco1,period_ns,8.695
+gangway_pair_eco1,power_mw,86.2846
+gangway_pair_eco1,setup_slack_ns,0.717792
+gangway_pair_eco1,synth_cells,2
+gangway_pair_eco1,timed_endpoints,808
+gangway_pair_eco1,wire_length_um,41116.3
