@@ -123,3 +123,16 @@ bench-reset-known:
 	@mkdir -p $(SIM_DIR)/poppy/reset_known
 	@$(call run_all,+test=reset_known,$(SIM_DIR)/poppy/reset_known,poppy sim $(POPPY_FLAGS) --top tb_reset_known \
 	  $(SIM_MODELS) $(RESET_CHECK_RTL) tb/tb_reset_known.sv)
+
+# unit bench of the register unit's counters in revision 2, four-state, from
+# the patched copy of the sources
+COUNTERS_SRC ?= build/eco1/src
+COUNTERS_RTL ?= $(addprefix $(COUNTERS_SRC)/rtl/,gw_regs.sv gw_sync.sv gw_cfg_word.sv gw_clock_gate.sv)
+COUNTERS_BENCH ?= $(COUNTERS_SRC)/tb/tb_gw_regs_counters.sv
+
+.PHONY: bench-counters
+
+bench-counters:
+	@mkdir -p $(SIM_DIR)/poppy/counters
+	@$(call run_all,+test=counters,$(SIM_DIR)/poppy/counters,poppy sim $(POPPY_FLAGS) --top tb_gw_regs_counters \
+	  $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v $(COUNTERS_RTL) $(COUNTERS_BENCH))
