@@ -9,7 +9,7 @@ ECO1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(wildcard rtl/*.sv))
 ECO1_SYNTH_DIR = $(ECO1_DIR)/synth
 ECO1_NETLIST = $(ECO1_SYNTH_DIR)/gangway_dcr.synth.v
 
-.PHONY: eco1-source eco1-synth eco1-model-check
+.PHONY: eco1-source eco1-synth eco1-model-check eco1-counters
 
 eco1-source: $(ECO1_DIR)/source.stamp
 
@@ -80,3 +80,9 @@ eco1-model-check: eco1-source
 	python3 -c 'import runpy, sys; sys.path.insert(0, "$(ECO1_SRC)/model"); import gangway_model; \
 	  print("cases against", gangway_model.__file__); sys.argv = ["model/gen_cases.py", "--check"]; \
 	  runpy.run_path("model/gen_cases.py", run_name="__main__")'
+
+# the unit bench of the counters of revision 2 (tb_gw_regs_counters.sv of the
+# bench patch), which reaches what the block bench cannot from the ports:
+# FRAMES_OUT past 0xFFFF and events in the very cycle of CLEAR_COUNTS
+eco1-counters: eco1-source
+	$(MAKE) --no-print-directory bench-counters COUNTERS_SRC=$(ECO1_SRC) SIM_DIR=$(ECO1_DIR)/bench

@@ -151,3 +151,13 @@ configuration, written by ``signoff run --record``.
      - 0
      - 25 cells added, none moved
      - every check passes but ``record``, which had no row before
+   * - B5
+     - (this record's commit)
+     - unit bench of the counters of revision 2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 133 checks pass; fails on 1.0 and on each of 14 mutations, the hold on ``FRAMES_OUT`` included

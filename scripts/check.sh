@@ -57,6 +57,7 @@ step mutants-coverage signoff_only signoff/gangway_dcr.toml mutants,coverage bui
 
 # revision 2 (ECO 1) on the patched copy of the sources
 step eco1-model make eco1-model-check
+step eco1-counters make eco1-counters SIM_THREADS=$THREADS
 step eco1-function-block signoff_only signoff/gangway_dcr_eco1.toml lock,design,bench build/ci/eco1_function_block
 step eco1-function-pair signoff_only signoff/gangway_pair_eco1.toml lock,design,bench build/ci/eco1_function_pair
 step eco1-mutants-coverage signoff_only signoff/gangway_dcr_eco1.toml mutants,coverage build/ci/eco1_mutants

@@ -330,3 +330,235 @@
        else if (unit == 0) taps = id[7:0];
        else if (id[7:0] != taps) fail($sformatf("block 1 has %0d taps, block 0 %0d", id[7:0], taps));
      end
+--- /dev/null
++++ b/tb/tb_gw_regs_counters.sv
+@@ -0,0 +1,229 @@
++// Unit bench of the register unit of revision 2: the frame and drop counters.
++//
++// The drop counters of revision 2 hold at 0xFFFF, FRAMES_IN and FRAMES_OUT
++// wrap, and CLEAR_COUNTS wins over an event in its own cycle (Interface
++// specification, Registers). The block bench reaches the drop counters' hold
++// and the wrap of FRAMES_IN through the ports, but FRAMES_OUT would need 65,536
++// output frames, and no event can be placed on the cycle of a clear from the
++// ports. Here the unit's event inputs are driven directly: each counter is
++// taken to 0xFFFE, 0xFFFF and two events past it, and every event input is
++// raised in the very cycle of a clear and in the cycle after it. Registers are
++// read through the unit's request and acknowledge handshake only; the clear's
++// cycle is taken from the unit to time the events, not to judge them.
++`timescale 1ns/1ps
++
++module tb_gw_regs_counters;
++
++  localparam int TAPS = 4;
++  localparam logic [31:0] IdRevision2 = {16'h4757, 8'h02, 8'(TAPS)};
++
++  localparam logic [7:0] RegId            = 8'h00;
++  localparam logic [7:0] RegCtrl          = 8'h01;
++  localparam logic [7:0] RegFramesIn      = 8'h03;
++  localparam logic [7:0] RegFramesOut     = 8'h04;
++  localparam logic [7:0] RegDropMalformed = 8'h05;
++  localparam logic [7:0] RegDropNoBuffer  = 8'h06;
++  localparam logic [7:0] RegDropAbort     = 8'h07;
++  localparam logic [31:0] CtrlClearCounts = 32'h8;
++
++  // counters in register order, FRAMES_IN first
++  localparam int Counters = 5;
++
++  real period_ns = 8.695;
++
++  logic        clk = 1'b0;
++  logic        rst_n = 1'b0;
++  logic        req_level = 1'b0;
++  logic        cmd_write = 1'b0;
++  logic [7:0]  cmd_addr = 8'h00;
++  logic [31:0] cmd_wdata = 32'h0;
++  logic        ack_level;
++  logic [31:0] resp_rdata;
++  logic [15:0] frames_in_count;
++  logic [Counters-1:0] event_in = '0;
++
++  gw_regs #(.TAPS(TAPS)) dut (
++    .clk             (clk),
++    .rst_n           (rst_n),
++    .scan_en         (1'b0),
++    .req_level       (req_level),
++    .cmd_write       (cmd_write),
++    .cmd_addr        (cmd_addr),
++    .cmd_wdata       (cmd_wdata),
++    .ack_level       (ack_level),
++    .resp_rdata      (resp_rdata),
++    .enable          (),
++    .abort           (),
++    .row_step        (),
++    .row_shear       (),
++    .col_shear       (),
++    .col_step        (),
++    .shift_x0        (),
++    .shift_y0        (),
++    .gain_xx         (),
++    .gain_xy         (),
++    .gain_yx         (),
++    .gain_yy         (),
++    .admit           (event_in[0]),
++    .count_malformed (event_in[2]),
++    .count_no_buffer (event_in[3]),
++    .count_abort     (event_in[4]),
++    .frame_sent      (event_in[1]),
++    .frames_in_count (frames_in_count),
++    .receiving       (1'b0),
++    .buf_free        (2'b11),
++    .row_active      (1'b0),
++    .col_active      (1'b0),
++    .out_active      (1'b0),
++    .coef_cfg_req    (),
++    .coef_cfg_write  (),
++    .coef_cfg_pass   (),
++    .coef_cfg_phase  (),
++    .coef_cfg_tap    (),
++    .coef_cfg_wdata  (),
++    .coef_row_done   (1'b0),
++    .coef_row_rdata  (16'h0),
++    .coef_col_done   (1'b0),
++    .coef_col_rdata  (16'h0)
++  );
++
++  always #(period_ns / 2.0) clk = ~clk;
++
++  string names [Counters] = '{"FRAMES_IN", "FRAMES_OUT", "DROP_MALFORMED", "DROP_NO_BUFFER", "DROP_ABORT"};
++  logic [7:0] addresses [Counters] = '{RegFramesIn, RegFramesOut, RegDropMalformed, RegDropNoBuffer, RegDropAbort};
++  bit wraps [Counters] = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0};
++
++  int errors = 0;
++  int checks = 0;
++  logic [15:0] expected [Counters];
++
++  // one access through the four-phase handshake
++  task automatic access(input logic write, input logic [7:0] address, input logic [31:0] wdata,
++                        output logic [31:0] rdata);
++    @(negedge clk);
++    cmd_write = write;
++    cmd_addr  = address;
++    cmd_wdata = wdata;
++    req_level = 1'b1;
++    while (ack_level !== 1'b1) @(negedge clk);
++    rdata = resp_rdata;
++    req_level = 1'b0;
++    while (ack_level !== 1'b0) @(negedge clk);
++  endtask
++
++  task automatic expect_reg(input logic [7:0] address, input logic [31:0] value, input string what);
++    logic [31:0] rdata;
++    access(1'b0, address, 32'h0, rdata);
++    checks++;
++    if (rdata !== value) begin
++      errors++;
++      $display("ERROR at %0.3f ns: %s: register 0x%02h reads %08h, expected %08h", $realtime, what, address, rdata, value);
++    end
++  endtask
++
++  // every counter against the expected values, and the frame number output
++  task automatic expect_all(input string what);
++    for (int counter = 0; counter < Counters; counter++)
++      expect_reg(addresses[counter], {16'h0, expected[counter]}, $sformatf("%s, %s", what, names[counter]));
++    checks++;
++    if (frames_in_count !== expected[0]) begin
++      errors++;
++      $display("ERROR at %0.3f ns: %s: frames_in_count is %04h, expected %04h", $realtime, what, frames_in_count,
++               expected[0]);
++    end
++  endtask
++
++  // events of one counter on consecutive cycles
++  task automatic events(input int counter, input int count);
++    for (int step = 0; step < count; step++) begin
++      @(negedge clk);
++      event_in[counter] = 1'b1;
++      if (wraps[counter] || expected[counter] != 16'hffff) expected[counter] = expected[counter] + 16'd1;
++    end
++    @(negedge clk);
++    event_in[counter] = 1'b0;
++  endtask
++
++  // a CLEAR_COUNTS write with every event input raised in the cycle of the
++  // clear (lost) or in the cycle after it (counted)
++  logic [1:0] event_cycle = 2'd0;
++  logic clear_seen = 1'b0;
++
++  always @(negedge clk) begin
++    if (event_cycle == 2'd1) begin
++      event_in = dut.clear_counts ? '1 : '0;
++    end else if (event_cycle == 2'd2) begin
++      event_in = clear_seen ? '1 : '0;
++      clear_seen = dut.clear_counts;
++    end
++  end
++
++  task automatic clear_with_events(input logic [1:0] cycle, input string what);
++    logic [31:0] rdata;
++    event_cycle = cycle;
++    clear_seen = 1'b0;
++    access(1'b1, RegCtrl, CtrlClearCounts, rdata);
++    repeat (2) @(negedge clk);
++    event_cycle = 2'd0;
++    event_in = '0;
++    for (int counter = 0; counter < Counters; counter++) expected[counter] = (cycle == 2'd2) ? 16'd1 : 16'd0;
++    expect_all(what);
++  endtask
++
++  initial begin
++    logic [31:0] rdata;
++    void'($value$plusargs("period_ns=%f", period_ns));
++    for (int counter = 0; counter < Counters; counter++) expected[counter] = 16'd0;
++    repeat (3) @(negedge clk);
++    rst_n = 1'b1;
++    repeat (4) @(negedge clk);
++
++    expect_reg(RegId, IdRevision2, "ID");
++    expect_all("after reset");
++
++    // each counter alone: 0xFFFE, 0xFFFF, then two events past it
++    for (int counter = 0; counter < Counters; counter++) begin
++      events(counter, 16'hfffe);
++      expect_all($sformatf("%s at 0xFFFE", names[counter]));
++      events(counter, 1);
++      expect_all($sformatf("%s at 0xFFFF", names[counter]));
++      events(counter, 2);
++      expect_all($sformatf("two events of %s past 0xFFFF", names[counter]));
++    end
++
++    // every counter at once, each drop counter held at 0xFFFF
++    for (int counter = 0; counter < Counters; counter++) event_in[counter] = 1'b0;
++    for (int step = 0; step < 65540; step++) begin
++      @(negedge clk);
++      event_in = '1;
++      for (int counter = 0; counter < Counters; counter++)
++        if (wraps[counter] || expected[counter] != 16'hffff) expected[counter] = expected[counter] + 16'd1;
++    end
++    @(negedge clk);
++    event_in = '0;
++    expect_all("every counter, 65,540 events");
++
++    // CLEAR_COUNTS from held and wrapped values, with events in its own cycle
++    clear_with_events(2'd1, "events in the cycle of CLEAR_COUNTS");
++    events(2, 16'hffff);
++    events(3, 16'hffff);
++    events(4, 16'hffff);
++    expect_all("drop counters at 0xFFFF again");
++    clear_with_events(2'd1, "events in the cycle of CLEAR_COUNTS from 0xFFFF");
++    clear_with_events(2'd2, "events in the cycle after CLEAR_COUNTS");
++    clear_with_events(2'd0, "CLEAR_COUNTS alone");
++
++    if (errors == 0) $display("BENCH PASS: %0d checks", checks);
++    else $display("BENCH FAIL: %0d of %0d checks failed", errors, checks);
++    $finish;
++  end
++
++  // watchdog
++  initial begin
++    #(30_000_000.0);
++    $display("ERROR at %0.3f ns: watchdog", $realtime);
++    $display("BENCH FAIL: watchdog");
++    $finish;
++  end
++
++endmodule
