@@ -26,7 +26,7 @@ events; the verdicts come from register reads alone. ``make eco1-counters``
 patches the copy of the sources and runs the bench in the simulator in four
 states; continuous integration and ``make signoff`` run it.
 
-Result on revision 2 (commit of this record)::
+Result on revision 2 (commit ``27b11df``)::
 
   make eco1-counters
   test=counters                    pass      5.4 s

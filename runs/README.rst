@@ -152,7 +152,7 @@ configuration, written by ``signoff run --record``.
      - 25 cells added, none moved
      - every check passes but ``record``, which had no row before
    * - B5
-     - (this record's commit)
+     - 27b11df
      - unit bench of the counters of revision 2
      - n/a
      - n/a
