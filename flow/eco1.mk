@@ -46,7 +46,7 @@ ECO1_BUILD = $(ECO1_DIR)/flow
 ECO1_START ?= $(FLOW_BUILD)/10_final.odb
 ECO1_ENV = $(ROUTE_ENV) FLOW_BUILD=$(abspath $(ECO1_BUILD)) ECO1_START=$(abspath $(ECO1_START))
 
-.PHONY: eco1 eco1-gds eco1-equivalence
+.PHONY: eco1 eco1-gds eco1-equivalence eco1-chains
 
 eco1: $(ECO1_BUILD)/11_eco1.odb
 eco1-gds: $(ECO1_BUILD)/gangway_dcr.gds
@@ -86,3 +86,9 @@ eco1-model-check: eco1-source
 # FRAMES_OUT past 0xFFFF and events in the very cycle of CLEAR_COUNTS
 eco1-counters: eco1-source
 	$(MAKE) --no-print-directory bench-counters COUNTERS_SRC=$(ECO1_SRC) SIM_DIR=$(ECO1_DIR)/bench
+
+# the scan chains of the ECO netlist against those of the 1.0 netlist: the
+# same flops in the same order. Neither netlist is a prerequisite, so that the
+# comparison never rebuilds a layout; a missing file fails it.
+eco1-chains:
+	python3 scripts/compare_chains.py $(FLOW_BUILD)/10_final.v $(ECO1_BUILD)/11_eco1.v --out $(ECO1_DIR)/chains.txt

@@ -75,6 +75,7 @@ run_check lef_compare make lef-compare
 
 # own checks, on the block and the pair of release 1.1
 run_check scan_flush make scan-flush SCAN_NETLIST=$ECO1/11_eco1.v SCAN_DIR=build/eco1/scanflush
+run_check scan_chains make eco1-chains
 run_check reset_known make bench-reset-known RESET_CHECK_RTL=$ECO1/11_eco1.v SIM_DIR=build/eco1/bench
 run_check counters make eco1-counters
 run_check clock_tree make block-clock-tree RELEASE=1.1
