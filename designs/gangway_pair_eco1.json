@@ -69,7 +69,8 @@
       "+test=config",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=sustained"
+      "+test=sustained",
+      "+test=saturate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -211,6 +211,77 @@
        fail($sformatf("block %0d: cfg_rdata %h after entering scan mode", unit, cfg_rdata[32 * unit +: 32]));
    @(posedge cfg_clk);
    #3.0;
+@@ -572,3 +572,70 @@
+     recover_lane(1, 1, "random core resets");
+   join
+ endtask
++
++// revision 2: the drop counters of each block's lane held at 0xFFFF
++task automatic push_firsts(input int unit, input int count);
++  repeat (count) push_word(unit, 16'(test_draw(65536)), 1'b1, 1'b0);
++endtask
++
++task automatic saturate_lane(input int unit);
++  ctrl_write(unit, CTRL_ENABLE);
++  ready_percent[unit] = 0;
++
++  // each first word drops the frame of the one before as malformed and is admitted itself
++  push_firsts(unit, 16'hffff);
++  frames_in_model[unit] += 16'hffff;
++  drop_malformed_model[unit] += 16'hfffe;
++  wait_lane_empty(unit);
++  wait_cycles(20);
++  check_counts(unit, "DROP_MALFORMED at 0xFFFE");
++  push_firsts(unit, 1);
++  frames_in_model[unit]++;
++  drop_malformed_model[unit]++;
++  wait_lane_empty(unit);
++  wait_cycles(20);
++  check_counts(unit, "DROP_MALFORMED at 0xFFFF");
++  push_firsts(unit, 2);
++  frames_in_model[unit] += 2;
++  drop_malformed_model[unit] += 2;
++  wait_lane_empty(unit);
++  wait_cycles(20);
++  check_counts(unit, "two malformed drops past 0xFFFF");
++
++  // the frame that drops the last open one, and a second, hold both buffers behind the stalled output,
++  // so that every first word after them is dropped for lack of a buffer
++  drop_malformed_model[unit]++;
++  send_frame(unit, 0, 0, 1);
++  send_frame(unit, 1, 0, 1);
++  push_firsts(unit, 16'hfffe);
++  drop_no_buffer_model[unit] += 16'hfffe;
++  wait_lane_empty(unit);
++  wait_cycles(20);
++  check_counts(unit, "DROP_NO_BUFFER at 0xFFFE");
++  push_firsts(unit, 1);
++  drop_no_buffer_model[unit]++;
++  wait_lane_empty(unit);
++  wait_cycles(20);
++  check_counts(unit, "DROP_NO_BUFFER at 0xFFFF");
++  push_firsts(unit, 2);
++  drop_no_buffer_model[unit] += 2;
++  wait_lane_empty(unit);
++  wait_cycles(20);
++  check_counts(unit, "two no-buffer drops past 0xFFFF");
++  check_status(unit, STATUS_BUFFERS | STATUS_STICKY, STATUS_BUFFERS | (32'h1 << STATUS_MALFORMED) |
++               (32'h1 << STATUS_NO_BUFFER), "drops past 0xFFFF");
++
++  ready_percent[unit] = 100;
++  wait_drained(unit, "frames held across the drops");
++  check_counts(unit, "frames held across the drops");
++  clear_status_and_counts(unit);
++  check_counts(unit, "drop counters cleared from 0xFFFF");
++endtask
++
++task automatic test_saturate();
++  configure_both("pair0", "pair1", 0);
++  fork
++    saturate_lane(0);
++    saturate_lane(1);
++  join
++endtask
 --- a/tb/tb_gangway_dcr.sv
 +++ b/tb/tb_gangway_dcr.sv
 @@ -450,12 +450,17 @@
@@ -275,11 +346,10 @@
        fail({"unknown test ", test_name});
        finish_run();
      end
-@@ -852,5 +861,22 @@
-       finish_run();
+@@ -853,4 +862,21 @@
      end
    end
-+
+ 
 +  initial begin
 +    wait (started);
 +    if (test_name == "saturate") begin
@@ -296,7 +366,7 @@
 +      finish_run();
 +    end
 +  end
- 
++
  endmodule
 --- a/tb/tb_gangway_pair.sv
 +++ b/tb/tb_gangway_pair.sv
@@ -330,6 +400,28 @@
        else if (unit == 0) taps = id[7:0];
        else if (id[7:0] != taps) fail($sformatf("block 1 has %0d taps, block 0 %0d", id[7:0], taps));
      end
+@@ -756,7 +761,7 @@
+     start_up();
+     read_ids();
+     $display("run %s, seed %0d, %0d taps, clk %0.3f ns", test_name, seed, taps, clk_period_ns);
+-    if (!(test_name inside {"pair", "sustained", "random", "stalls", "admission", "config", "resets"})) begin
++    if (!(test_name inside {"pair", "sustained", "random", "stalls", "admission", "config", "resets", "saturate"})) begin
+       fail({"unknown test ", test_name});
+       finish_run();
+     end
+@@ -821,4 +826,12 @@
+     end
+   end
+ 
++  initial begin
++    wait (started);
++    if (test_name == "saturate") begin
++      test_saturate();
++      finish_run();
++    end
++  end
++
+ endmodule
 --- /dev/null
 +++ b/tb/tb_gw_regs_counters.sv
 @@ -0,0 +1,229 @@
