@@ -161,3 +161,13 @@ configuration, written by ``signoff run --record``.
      - n/a
      - n/a
      - 133 checks pass; fails on 1.0 and on each of 14 mutations, the hold on ``FRAMES_OUT`` included
+   * - R7
+     - b51dae6
+     - release candidate 1.1, ``make signoff`` from a clean checkout
+     - +1.041
+     - 0.000
+     - +0.033 (fast)
+     - 0
+     - 0
+     - 25 cells added, none moved
+     - every step passes; both blocks PASS, also with ``--release``; pair open on input hold; a pair mutant on the new hold survives

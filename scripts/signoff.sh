@@ -31,9 +31,13 @@ run_check() {
   fi
 }
 
+# The blocks are judged with the release bars (--release), under which nothing
+# may be open. The pair is judged without them, since its sign-off is open on a
+# pending row.
 run_signoff() {
   local config=$1
-  signoff run "$config" -j "$JOBS" > "build/signoff_$(basename "$config" .toml).log" 2>&1
+  shift
+  signoff run "$config" "$@" -j "$JOBS" > "build/signoff_$(basename "$config" .toml).log" 2>&1
   local status=$?
   tail -n 60 "build/signoff_$(basename "$config" .toml).log"
   [ $status -eq 0 ]
@@ -56,12 +60,12 @@ ECO1=build/eco1/flow
 # ECO 1 and the ECO's sign-off, each at JOBS threads.
 mkdir -p build
 run_check build_block make gds final-image SYNTH_THREADS="$JOBS"
-signoff run signoff/gangway_dcr.toml -j "$JOBS" > build/signoff_gangway_dcr.log 2>&1 &
+signoff run signoff/gangway_dcr.toml --release -j "$JOBS" > build/signoff_gangway_dcr.log 2>&1 &
 block_signoff=$!
 
 # release 1.1: ECO 1 on the layout of 1.0, its sign-off and its views
 run_check build_eco1 make eco1-synth eco1 eco1-gds SYNTH_THREADS="$JOBS"
-run_check signoff_eco1 run_signoff signoff/gangway_dcr_eco1.toml
+run_check signoff_eco1 run_signoff signoff/gangway_dcr_eco1.toml --release
 run_check build_views_eco1 make views RELEASE=1.1
 
 # the pair on the views of release 1.1, and its sign-off
