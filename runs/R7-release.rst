@@ -82,7 +82,7 @@ mutants count the design's own bench alone, without the ``[[extra_bench]]`` run
 99.72%). Both runs note that the kit's extra rules were not run, since the
 block has over 10,000 cells; the density of the layout is not checked either
 (``note: density was not checked`` in ``drc``). ``make signoff`` now runs
-both block configurations with ``--release`` (commit after ``7214abb``); the
+both block configurations with ``--release`` (commit ``92e0d4a``); the
 pair's is run without it, since its open pending row would fail it.
 
 Figures of R7 against the README
