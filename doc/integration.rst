@@ -45,7 +45,7 @@ power on the workload, static drop    42.96 mW, 0.054%
 pair                                  flat timing and lane comparison as in 1.0
 ===================================== ================================================
 
-These figures are from runs E1 and R7.
+These figures are from runs E1 and R8 (release 1.1, commit ``52de073``).
 
 Placement
 ---------
@@ -238,10 +238,10 @@ Open items
 - The pair's sign-off command counts the input budgets from the clock at the
   pair's pin, since the blocks' registers sit inside their views, and reports
   hold misses at block inputs fed straight from pair inputs (-1.213 ns at slow,
-  -0.568 ns at fast, run R5). The project's flat timing of the pair, which
-  counts them from the blocks' mean register arrival, meets hold there by
-  +0.441 ns at slow and +0.084 ns at fast (run R5).
+  -0.568 ns at fast, runs R5 and R8). The project's flat timing of the pair,
+  which counts them from the blocks' mean register arrival, meets hold there
+  by +0.441 ns at slow and +0.084 ns at fast (runs R5 and R8).
 - The block's fastest hold figure is +0.033 ns (sign-off, fast corner), and
   +0.024 ns inside the blocks in flat timing of the pair.
-- Five mutants of the testbench draws survive (runs B3 and R5). None changes an
+- Five mutants of the testbench draws survive (runs B3, R5 and R8). None changes an
   output that an input sequence can reach.

@@ -2,7 +2,7 @@ R6: release 1.0 from a clean checkout
 =====================================
 
 ``RUN_NAME=R6 make signoff`` (8 threads) was run in a fresh clone of commit
-``e2ffc18`` (tag ``v1.0``), with no build folder: synthesis, the block's flow
+``e2ffc18``, with no build folder: synthesis, the block's flow
 to GDS and its sign-off, the views from the sign-off extraction, the pair's
 flow to GDS and its sign-off, the project's own checks and the hand-off
 package with its read-back. It took 59 minutes.

@@ -171,3 +171,13 @@ configuration, written by ``signoff run --record``.
      - 0
      - 25 cells added, none moved
      - every step passes; both blocks PASS, also with ``--release``; pair open on input hold; a pair mutant on the new hold survives
+   * - R8
+     - 52de073
+     - release 1.1, ``make signoff`` from a clean checkout
+     - +1.041
+     - 0.000
+     - +0.033 (fast)
+     - 0
+     - 0
+     - 25 cells added, none moved
+     - every step passes; both blocks PASS with ``--release``; pair open on input hold only; no survivor on the changed lines
