@@ -80,7 +80,18 @@ The full deck was run on the layouts of R8 afterwards (below).
 Full deck on the layouts of R8
 ------------------------------
 
-DRC_RESULTS
+On the build of R8, the ``drc`` check of both blocks was run again without
+the release bars, each with its own ``--out`` folder, 7 threads each, side by
+side (22 minutes)::
+
+  signoff run signoff/gangway_dcr_eco1.toml --only drc -j 7 --out build/signoff_drc_all/gangway_dcr_eco1
+  PASS  drc          3 of 3 items passed, 1322 s      (deck: ran 862 KLayout rules, 0 violations)
+  signoff run signoff/gangway_dcr.toml --only drc -j 7 --out build/signoff_drc_all/gangway_dcr
+  PASS  drc          3 of 3 items passed, 1325 s      (deck: ran 862 KLayout rules, 0 violations)
+
+Both note that density was not checked. A run with ``--only`` is no sign-off
+(SIGNOFF PARTIAL); it judges the same GDS files that the release sign-offs
+read.
 
 Figures of R8 against the README
 --------------------------------
