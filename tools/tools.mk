@@ -6,11 +6,13 @@ SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
-# synthesis of the top $*, with its functional constraints
+# synthesis of the top $*, with its functional constraints (SYNTH_FUNC_SDC
+# names another file of them, as for the 130 MHz grade)
+SYNTH_FUNC_SDC ?=
 define run_synthesis
 mkdir -p $(SYNTH_DIR)/$*
 SYNTH_TOP=$* SYNTH_OUT=$(SYNTH_DIR)/$* SYNTH_NETLIST=$@.part SYNTH_THREADS=$(SYNTH_THREADS) \
-SYNTH_TAPS='$(if $(filter gangway_dcr,$*),$(TAPS))' SYNTH_SDC=constraints/$*.func.sdc SYNTH_SOURCES='$(RTL)' \
+SYNTH_TAPS='$(if $(filter gangway_dcr,$*),$(TAPS))' SYNTH_SDC=$(or $(SYNTH_FUNC_SDC),constraints/$*.func.sdc) SYNTH_SOURCES='$(RTL)' \
 $(GATESYN) --run-record $(SYNTH_DIR)/$*/run.json tools/synth.tcl > $(SYNTH_DIR)/$*/synth.log 2>&1 \
   || { tail -n 30 $(SYNTH_DIR)/$*/synth.log; exit 1; }
 grep -E 'Warning|FLOW-040' $(SYNTH_DIR)/$*/synth.log || true
