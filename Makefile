@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/route.mk
 include flow/pair.mk
 include flow/eco1.mk
+include flow/grade130.mk
 
 .PHONY: check signoff handoff handoff-check synth synth-pair cells equivalence FORCE
 
@@ -67,7 +68,7 @@ $(PAIR_SYNTH): $(ECO1_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair
 	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(ECO1_RTL)'
 endif
 
-$(SYNTH_DIR)/%.synth.v: tools/synth.tcl constraints/%.func.sdc $(RTL) $(SYNTH_DIR)/%.params
+$(SYNTH_DIR)/%.synth.v: tools/synth.tcl constraints/%.func.sdc $(SYNTH_FUNC_SDC) $(RTL) $(SYNTH_DIR)/%.params
 	$(run_synthesis)
 
 # the netlist is rebuilt whenever TAPS changes

@@ -27,6 +27,9 @@ foreach inst [$block getInsts] {
 
 if {[info exists ::env(CORE_SIZE)]} {
   lassign $::env(CORE_SIZE) core_width core_height
+} elseif {[info exists core_size]} {
+  # a part that takes over the outline of another (the 130 MHz grade)
+  lassign $core_size core_width core_height
 } else {
   set core_target [expr {($cell_area + $sram_area) / $core_utilization}]
   set core_height [expr {ceil(sqrt($core_target * $core_aspect) / $row_height) * $row_height}]

@@ -6,8 +6,13 @@ PNR = $(or $(PNR_RUN),$(error PNR_RUN is not set: include the tool settings from
 IMAGE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 PYTHON ?= python3
 
-FLOW_ENV = FLOW_BUILD=$(abspath $(FLOW_BUILD)) NETLIST=$(abspath $(FLOW_NETLIST)) SDC=$(abspath $(SDC))
-FLOW_COMMON = flow/setup.tcl $(SDC) constraints/gangway_dcr.func.sdc
+# the functional constraints that SDC reads, and a file of settings that
+# flow/setup.tcl reads after its own (the 130 MHz grade's); none for 1.0
+FUNC_SDC ?= constraints/gangway_dcr.func.sdc
+FLOW_SETTINGS ?=
+FLOW_ENV = FLOW_BUILD=$(abspath $(FLOW_BUILD)) NETLIST=$(abspath $(FLOW_NETLIST)) SDC=$(abspath $(SDC)) \
+  FLOW_SETTINGS=$(if $(FLOW_SETTINGS),$(abspath $(FLOW_SETTINGS)))
+FLOW_COMMON = flow/setup.tcl $(SDC) $(FUNC_SDC) $(FLOW_SETTINGS)
 
 # stage NAME, run by SCRIPT with extra environment
 define run_stage

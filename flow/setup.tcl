@@ -65,8 +65,18 @@ set scan_core_chains 7
 set scan_config_chain 7
 set sync_first_stage_pattern {*.stage1*}
 
+# clock tree
+# a subtree of its own for each corner-turn bank and its capture registers
+set bank_clock_subtree 0
+
 # timing
 set multiplier_pattern {*u_filter.product[* u_descan.product[*}
+
+# Another part's settings, read after these, change only what it names (the
+# 130 MHz grade: flow/grade_130.tcl).
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
 
 proc load_stage {name} {
   read_db $::build_dir/$name.odb
