@@ -53,6 +53,7 @@ puts "clock gates moved to their loads: [llength $gates]"
 set row_height_dbu [expr {round($row_height * $dbu)}]
 set halo_dbu [expr {round($macro_halo * $dbu)}]
 set moved 0
+set capture_flops [dict create]
 foreach sram [sram_instances] {
   set sram_box [$sram getBBox]
   foreach pin [$sram getITerms] {
@@ -100,6 +101,7 @@ foreach sram [sram_instances] {
     foreach inst $chain {
       $inst setLocation $x $y
     }
+    dict lappend capture_flops [$sram getName] [lindex $chain end]
     incr moved
   }
 }
@@ -112,6 +114,117 @@ detailed_placement
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -apply_ndr none \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 {*}$tree_options
 report_cts -out_file $build_dir/7_cts.rpt
+
+# bank subtrees
+# The 512 x 64 read leaves little beyond its clock-to-output at 130 MHz, and
+# the tree puts a bank's clock pin behind some of its capture registers. Each
+# bank gets a trunk buffer, hung where its leaf buffer's parent was fed, that
+# drives the bank's clock pin and new leaf buffers for its capture registers,
+# eight to a leaf in order along the pins. The bank pin then comes one leaf
+# buffer ahead of every capture register, which stay as deep as the other
+# registers. Buffers that are left without loads are removed.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc drop_unloaded {inst} {
+  while {$inst != "NULL" && [string match "sg13g2_buf*" [[$inst getMaster] getName]]} {
+    set output [[$inst findITerm X] getNet]
+    if {$output != "NULL" && [llength [$output getITerms]] > 1} {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$output != "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    set inst [net_driver $input]
+  }
+}
+
+if {$bank_clock_subtree} {
+  set db [ord::get_db]
+  set trunk_master [$db findMaster sg13g2_buf_8]
+  set leaf_master [$db findMaster sg13g2_buf_4]
+  foreach sram [sram_instances] {
+    if {[[$sram getMaster] getName] != "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+      continue
+    }
+    regexp {bank\D*(\d)} [$sram getName] -> number
+    set bank bank$number
+    set clock_pin [$sram findITerm A_CLK]
+    set bank_leaf [net_driver [$clock_pin getNet]]
+    set parent [net_driver [[$bank_leaf findITerm A] getNet]]
+    set source [[$parent findITerm A] getNet]
+    $clock_pin disconnect
+    drop_unloaded $bank_leaf
+    lassign [[$clock_pin getBBox] xMin] pin_x
+
+    # two trunks of four leaves each, so that no buffer drives more than
+    # eight pins, and the bank pin on the trunk nearer to it
+    set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
+      [dict get $capture_flops [$sram getName]]]
+    set half [expr {([llength $flops] + 1) / 2}]
+    set nearest_distance inf
+    foreach side {0 1} {
+      set trunk [odb::dbInst_create $block $trunk_master ${bank}_clock_trunk_$side]
+      set trunk_net [odb::dbNet_create $block ${bank}_clock_$side]
+      $trunk_net setSigType CLOCK
+      [$trunk findITerm A] connect $source
+      [$trunk findITerm X] connect $trunk_net
+      set side_flops [lrange $flops [expr {$side * $half}] [expr {($side + 1) * $half - 1}]]
+      set trunk_x 0
+      set trunk_y 0
+      set leaves 0
+      for {set first 0} {$first < [llength $side_flops]} {incr first 8} {
+        set group [lrange $side_flops $first [expr {$first + 7}]]
+        set name ${bank}_clock_leaf_${side}_$leaves
+        set leaf [odb::dbInst_create $block $leaf_master $name]
+        set leaf_net [odb::dbNet_create $block $name]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $trunk_net
+        [$leaf findITerm X] connect $leaf_net
+        set sum_x 0
+        set sum_y 0
+        set old_leaves {}
+        foreach flop $group {
+          set pin [$flop findITerm CLK]
+          lappend old_leaves [net_driver [$pin getNet]]
+          $pin disconnect
+          $pin connect $leaf_net
+          lassign [$flop getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set leaf_x [expr {$sum_x / [llength $group]}]
+        set leaf_y [expr {$sum_y / [llength $group]}]
+        $leaf setLocation $leaf_x $leaf_y
+        $leaf setPlacementStatus PLACED
+        foreach old [lsort -unique $old_leaves] {
+          drop_unloaded $old
+        }
+        incr trunk_x $leaf_x
+        incr trunk_y $leaf_y
+        incr leaves
+      }
+      set trunk_x [expr {$trunk_x / $leaves}]
+      $trunk setLocation $trunk_x [expr {$trunk_y / $leaves}]
+      $trunk setPlacementStatus PLACED
+      if {abs($trunk_x - $pin_x) < $nearest_distance} {
+        set nearest_distance [expr {abs($trunk_x - $pin_x)}]
+        set nearest_net $trunk_net
+      }
+    }
+    $clock_pin connect $nearest_net
+    puts "$bank: trunks on [$source getName], [llength $flops] capture registers, pin on [$nearest_net getName]"
+  }
+  detailed_placement
+}
 
 # trunk rule
 # Every clock net above the leaves gets double width and spacing. The leaf

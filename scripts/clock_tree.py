@@ -5,11 +5,14 @@ Every register clock pin and SRAM clock pin is timed from its clock port with
 propagated clocks, late arrivals and the SDC's derates, in a session of the
 router. Insertion is the latest arrival, skew the spread over all sinks of a
 clock. The SRAM clock pins may come early, by at most sram_early_ns from the
-mean of the clock's sinks. The limits bind clk; cfg_clk is reported.
+mean of the clock's sinks. Each corner-turn bank clock pin must come no later
+than the earliest of its capture registers. The limits bind clk; cfg_clk is
+reported.
 """
 
 import argparse
 import os
+import re
 import shlex
 import statistics
 import subprocess
@@ -18,6 +21,8 @@ import tempfile
 
 LIMITS = {"insertion_ns": 2.7, "skew_ns": 0.6, "sram_early_ns": 0.35}
 CLOCKS = ("clk", "cfg_clk")
+BANK_PIN = re.compile(r"^u_corner_turn\.u_ct_bank(\d)\.u_macro/A_CLK$")
+BANK_CAPTURE = re.compile(r"^u_corner_turn\.bank_capture\[(\d)\]")
 JUDGED = ("clk",)
 
 # the flow's own session reads the slow libraries; another corner reads its
@@ -138,6 +143,33 @@ def judge(sinks, limits):
     return rows, failures
 
 
+def judge_banks(sinks):
+    """Each bank clock pin against the earliest of its capture registers."""
+    pins = {}
+    captures = {}
+    for kind, value, pin in sinks.get("clk", []):
+        match = BANK_PIN.match(pin)
+        if match and kind == "sram":
+            pins[match.group(1)] = value
+        match = BANK_CAPTURE.match(pin)
+        if match and kind == "flop":
+            captures.setdefault(match.group(1), []).append(value)
+    rows = []
+    failures = []
+    if not pins:
+        failures.append("clk: no corner-turn bank clock pin found")
+    for bank in sorted(pins):
+        if bank not in captures:
+            failures.append(f"bank {bank}: no capture registers found")
+            continue
+        earliest = min(captures[bank])
+        rows.append((bank, pins[bank], len(captures[bank]), earliest, max(captures[bank])))
+        if pins[bank] > earliest:
+            failures.append(f"bank {bank}: clock pin at {pins[bank]:.3f} ns, after its earliest capture "
+                            f"register at {earliest:.3f} ns")
+    return rows, failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--run", required=True, help="command that runs a Tcl script in the router")
@@ -149,7 +181,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
 
-    rows, failures = judge(parse(dump_arrivals(args)), LIMITS)
+    sinks = parse(dump_arrivals(args))
+    rows, failures = judge(sinks, LIMITS)
+    bank_rows, bank_failures = judge_banks(sinks)
+    failures += bank_failures
     source = "extracted" if args.spef else "estimated"
     print(f"clock tree of {args.stage} at the {args.corner} corner, {source} parasitics, late arrivals in ns")
     print(f"{'clock':8} {'flops':>6} {'srams':>5} {'min':>7} {'mean':>7} {'max':>7} {'skew':>7} "
@@ -158,12 +193,16 @@ def main():
         early_text = f"{early:10.3f}" if early is not None else f"{'-':>10}"
         print(f"{clock:8} {flops:6d} {srams:5d} {low:7.3f} {mean:7.3f} {high:7.3f} {skew:7.3f} "
               f"{deviation:8.3f} {early_text}")
+    print(f"{'bank':8} {'pin':>7} {'regs':>5} {'earliest':>8} {'latest':>7} {'ahead':>7}")
+    for bank, pin, count, earliest, latest in bank_rows:
+        print(f"{bank:8} {pin:7.3f} {count:5d} {earliest:8.3f} {latest:7.3f} {earliest - pin:7.3f}")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         return 1
     print(f"PASS {', '.join(JUDGED)}: insertion at most {LIMITS['insertion_ns']} ns, skew at most "
-          f"{LIMITS['skew_ns']} ns, SRAM pins at most {LIMITS['sram_early_ns']} ns early")
+          f"{LIMITS['skew_ns']} ns, SRAM pins at most {LIMITS['sram_early_ns']} ns early, "
+          f"bank pins no later than their capture registers")
     return 0
 
 
