@@ -183,9 +183,8 @@ if {$bank_clock_subtree} {
       set leaves 0
       for {set first 0} {$first < [llength $side_flops]} {incr first 8} {
         set group [lrange $side_flops $first [expr {$first + 7}]]
-        set name ${bank}_clock_leaf_${side}_$leaves
-        set leaf [odb::dbInst_create $block $leaf_master $name]
-        set leaf_net [odb::dbNet_create $block $name]
+        set leaf [odb::dbInst_create $block $leaf_master ${bank}_clock_leaf_${side}_$leaves]
+        set leaf_net [odb::dbNet_create $block ${bank}_clock_${side}_$leaves]
         $leaf_net setSigType CLOCK
         [$leaf findITerm A] connect $trunk_net
         [$leaf findITerm X] connect $leaf_net
