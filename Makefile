@@ -62,10 +62,16 @@ synth: $(SYNTH_DIR)/gangway_dcr.synth.v
 
 synth-pair: $(PAIR_SYNTH)
 
-# release 1.1 synthesizes the pair from the patched sources
+# release 1.1 synthesizes the pair from the patched sources, and so does the
+# grade with its own constraints
 ifeq ($(RELEASE),1.1)
 $(PAIR_SYNTH): $(ECO1_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
 	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(ECO1_RTL)'
+endif
+ifeq ($(RELEASE),1.2)
+$(PAIR_SYNTH): $(ECO1_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair_130.func.sdc
+	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(ECO1_RTL)' \
+	  SYNTH_FUNC_SDC=constraints/gangway_pair_130.func.sdc
 endif
 
 $(SYNTH_DIR)/%.synth.v: tools/synth.tcl constraints/%.func.sdc $(SYNTH_FUNC_SDC) $(RTL) $(SYNTH_DIR)/%.params

@@ -21,7 +21,30 @@ PAIR_BUILD_1.1 = build/eco1/pair
 PAIR_SYNTH_1.1 = build/eco1/pair/synth/gangway_pair.synth.v
 REVISION_1.1 = 2
 
-RELEASES = 1.0 1.1
+# Release 1.2 adds the 130 MHz grade of revision 2, laid out anew from its
+# own synthesis (grade130.mk); RELEASE=1.2 works on the grade.
+BLOCK_BUILD_1.2 = build/g130/flow
+BLOCK_STAGE_1.2 = 10_final
+SIGNOFF_BLOCK_1.2 = build/signoff/gangway_dcr_130
+SIGNOFF_PAIR_1.2 = build/signoff/gangway_pair_130
+VIEWS_DIR_1.2 = build/g130/views
+PAIR_BUILD_1.2 = build/g130/pair
+PAIR_SYNTH_1.2 = build/g130/pair/synth/gangway_pair.synth.v
+REVISION_1.2 = 2
+
+# constraints of each release's block and pair, and the folder of the block's
+# floorplan; the ECO keeps the floorplan of release 1.0
+CONSTRAINTS_1.0 = constraints/gangway_dcr
+CONSTRAINTS_1.1 = constraints/gangway_dcr
+CONSTRAINTS_1.2 = constraints/gangway_dcr_130
+PAIR_CONSTRAINTS_1.0 = constraints/gangway_pair
+PAIR_CONSTRAINTS_1.1 = constraints/gangway_pair
+PAIR_CONSTRAINTS_1.2 = constraints/gangway_pair_130
+FLOORPLAN_BUILD_1.0 = $(BLOCK_BUILD_1.0)
+FLOORPLAN_BUILD_1.1 = $(BLOCK_BUILD_1.0)
+FLOORPLAN_BUILD_1.2 = $(BLOCK_BUILD_1.2)
+
+RELEASES = 1.0 1.1 1.2
 RELEASE ?= 1.0
 ifeq ($(filter $(RELEASES),$(RELEASE)),)
 $(error RELEASE is one of $(RELEASES), not '$(RELEASE)')
@@ -41,7 +64,9 @@ VIEW_SPEF_DIR ?= $(if $(filter $(ROUTED_STAGES),$(BLOCK_STAGE)),$(SIGNOFF_BLOCK)
 VIEWS_DIR ?= $(VIEWS_DIR_$(RELEASE))
 PAIR_BUILD ?= $(PAIR_BUILD_$(RELEASE))
 PAIR_SYNTH ?= $(PAIR_SYNTH_$(RELEASE))
-PAIR_SDC ?= constraints/gangway_pair.func.sdc
+BLOCK_CONSTRAINTS = $(CONSTRAINTS_$(RELEASE))
+PAIR_CONSTRAINTS = $(PAIR_CONSTRAINTS_$(RELEASE))
+PAIR_SDC ?= $(PAIR_CONSTRAINTS).func.sdc
 PAIR_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 VIEW_CORNERS = slow typ fast
@@ -69,10 +94,10 @@ view_spef = $(if $(VIEW_SPEF_DIR),$(VIEW_SPEF_DIR)/$(CORNER_NAME_$(1)).spef)
 
 # view of CORNER
 define view_rule
-$(VIEWS_DIR)/gangway_dcr_$(1).lib: $(BLOCK_DB) $(call view_spef,$(1)) flow/views.tcl constraints/gangway_dcr.func.sdc
+$(VIEWS_DIR)/gangway_dcr_$(1).lib: $(BLOCK_DB) $(call view_spef,$(1)) flow/views.tcl $(BLOCK_CONSTRAINTS).func.sdc
 	mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=$(1) VIEWS_DIR=$(abspath $(VIEWS_DIR)) BLOCK_DB=$(abspath $(BLOCK_DB)) \
-	  VIEW_SDC=$(abspath constraints/gangway_dcr.func.sdc) VIEW_SPEF=$(if $(VIEW_SPEF_DIR),$(abspath $(call view_spef,$(1)))) \
+	  VIEW_SDC=$(abspath $(BLOCK_CONSTRAINTS).func.sdc) VIEW_SPEF=$(if $(VIEW_SPEF_DIR),$(abspath $(call view_spef,$(1)))) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PAIR_THREADS=$(PAIR_THREADS) \
 	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$(1).log 2>&1 || (tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1)
 endef
@@ -97,10 +122,10 @@ port-window: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/gangway_dcr_$(corner)
 
 # the clock tree, utilization and floorplan of the release's block, without
 # rebuilding it; with release 1.0 these repeat clock-tree-final,
-# clock-tree-corners, utilization and check-floorplan. The ECO keeps the
-# floorplan of release 1.0, so its settings are read from there.
-BLOCK_FLOORPLAN = $(BLOCK_BUILD_1.0)/floorplan.json
-BLOCK_CLOCK_TREE = $(PYTHON) scripts/clock_tree.py --run '$(PNR)' --build $(BLOCK_BUILD) --sdc $(SDC) --stage $(BLOCK_STAGE)
+# clock-tree-corners, utilization and check-floorplan
+BLOCK_FLOORPLAN = $(FLOORPLAN_BUILD_$(RELEASE))/floorplan.json
+BLOCK_CLOCK_TREE = $(PYTHON) scripts/clock_tree.py --run '$(PNR)' --build $(BLOCK_BUILD) --sdc $(BLOCK_CONSTRAINTS).flow.sdc \
+  --stage $(BLOCK_STAGE)
 
 .PHONY: block-clock-tree block-clock-tree-corners block-utilization block-floorplan
 
@@ -183,11 +208,11 @@ pair-flat: $(FLAT_REPORTS)
 	python3 scripts/pair_flat.py --block $(SIGNOFF_BLOCK) --pair $(SIGNOFF_PAIR) \
 	  --summary $(PAIR_FLAT_DIR)/summary.txt $(FLAT_REPORTS)
 
-$(FLAT_REPORTS): $(PAIR_FLAT_DIR)/%.txt: flow/pair_flat.tcl constraints/gangway_pair.func.sdc \
-  constraints/gangway_pair.shift.sdc $(FLAT_INPUTS)
+$(FLAT_REPORTS): $(PAIR_FLAT_DIR)/%.txt: flow/pair_flat.tcl $(PAIR_CONSTRAINTS).func.sdc \
+  $(PAIR_CONSTRAINTS).shift.sdc $(FLAT_INPUTS)
 	mkdir -p $(PAIR_FLAT_DIR)
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$(abspath $@) \
-	  FLAT_SDC=$(abspath constraints/gangway_pair.$(word 1,$(subst _, ,$*)).sdc) $(FLAT_ENV) \
+	  FLAT_SDC=$(abspath $(PAIR_CONSTRAINTS).$(word 1,$(subst _, ,$*)).sdc) $(FLAT_ENV) \
 	  $(PNR) flow/pair_flat.tcl > $(PAIR_FLAT_DIR)/$*.log 2>&1 || (tail -20 $(PAIR_FLAT_DIR)/$*.log; exit 1)
 
 # lane paths from the views against flat timing of both blocks, on the same
