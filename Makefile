@@ -27,13 +27,18 @@ signoff:
 
 # what goes to chip integration, from a signed-off run (make handoff RUN_NAME=R7)
 # The package never rebuilds the layout, since a rebuilt one would not be the
-# one that was signed off. HANDOFF_RELEASE=1.0 packages release 1.0.
+# one that was signed off. HANDOFF_RELEASE=1.0 packages release 1.0, and
+# HANDOFF_RELEASE=1.2 the 130 MHz grade that release 1.2 adds.
 RUN_NAME ?=
 HANDOFF_RELEASE ?= 1.1
 ifeq ($(filter $(RELEASES),$(HANDOFF_RELEASE)),)
 $(error HANDOFF_RELEASE is one of $(RELEASES), not '$(HANDOFF_RELEASE)')
 endif
-HANDOFF_DIR ?= $(if $(filter 1.0,$(HANDOFF_RELEASE)),build/handoff,build/eco1/handoff)
+HANDOFF_DIR_1.0 = build/handoff
+HANDOFF_DIR_1.1 = build/eco1/handoff
+HANDOFF_DIR_1.2 = build/g130/handoff
+HANDOFF_DIR ?= $(HANDOFF_DIR_$(HANDOFF_RELEASE))
+HANDOFF_GRADE = $(if $(filter 1.2,$(HANDOFF_RELEASE)),'130 MHz')
 HANDOFF_BLOCK = $(BLOCK_BUILD_$(HANDOFF_RELEASE))
 HANDOFF_STAGE = $(BLOCK_STAGE_$(HANDOFF_RELEASE))
 HANDOFF_GDS ?= $(HANDOFF_BLOCK)/gangway_dcr.gds
@@ -41,7 +46,9 @@ HANDOFF_VIEWS ?= $(VIEWS_DIR_$(HANDOFF_RELEASE))
 HANDOFF_PAIR ?= $(PAIR_BUILD_$(HANDOFF_RELEASE))
 BLOCK_REPORT ?= $(SIGNOFF_BLOCK_$(HANDOFF_RELEASE))/report.json
 PAIR_REPORT ?= $(SIGNOFF_PAIR_$(HANDOFF_RELEASE))/report.json
-HANDOFF_LEF_COMPARE = $(if $(filter 1.1,$(HANDOFF_RELEASE)),$(LEF_COMPARE_REPORT))
+HANDOFF_LEF_COMPARE_1.1 = $(LEF_COMPARE_REPORT)
+HANDOFF_LEF_COMPARE_1.2 = $(G130_LEF_COMPARE_REPORT)
+HANDOFF_LEF_COMPARE = $(HANDOFF_LEF_COMPARE_$(HANDOFF_RELEASE))
 HANDOFF_JOBS ?= 3
 
 handoff:
@@ -51,12 +58,13 @@ handoff:
 	  --block-report $(BLOCK_REPORT) --pair-report $(PAIR_REPORT) \
 	  --lanes $(HANDOFF_PAIR)/flat/lanes --pair-flat $(HANDOFF_PAIR)/flat \
 	  --pair-def $(HANDOFF_PAIR)/6_final.def --pair-gds $(HANDOFF_PAIR)/6_final.gds \
+	  --constraints $(CONSTRAINTS_$(HANDOFF_RELEASE)).{mode}.sdc $(if $(HANDOFF_GRADE),--grade $(HANDOFF_GRADE)) \
 	  $(if $(HANDOFF_LEF_COMPARE),--lef-compare $(HANDOFF_LEF_COMPARE)) --jobs $(HANDOFF_JOBS)
 
 # the package read back with standard tools against the final layout
 handoff-check:
 	$(PYTHON) scripts/handoff_check.py --package $(HANDOFF_DIR) --def $(HANDOFF_BLOCK)/$(HANDOFF_STAGE).def \
-	  --release $(HANDOFF_RELEASE) --revision $(REVISION_$(HANDOFF_RELEASE))
+	  --release $(HANDOFF_RELEASE) --revision $(REVISION_$(HANDOFF_RELEASE)) $(if $(HANDOFF_GRADE),--grade $(HANDOFF_GRADE))
 
 synth: $(SYNTH_DIR)/gangway_dcr.synth.v
 

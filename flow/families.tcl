@@ -1,5 +1,14 @@
-source [file join [file dirname [info script]] setup.tcl]
-load_stage $::env(FAMILY_STAGE)
+# The sign-off extraction is timed with the libraries that sign-off reads,
+# the flow platform's, whose cells are characterized apart from the kit's.
+if {[info exists ::env(FAMILY_LIBRARIES)] && $::env(FAMILY_LIBRARIES) ne ""} {
+  foreach library $::env(FAMILY_LIBRARIES) {
+    read_liberty $library
+  }
+  read_db $::env(FLOW_BUILD)/$::env(FAMILY_STAGE).odb
+} else {
+  source [file join [file dirname [info script]] setup.tcl]
+  load_stage $::env(FAMILY_STAGE)
+}
 set ::clock_tree_built [expr {$::env(FAMILY_STAGE) ni {6_dpl}}]
 read_sdc $::env(FAMILY_SDC)
 

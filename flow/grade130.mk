@@ -16,7 +16,7 @@ G130_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(G130_SYNTH_DIR) RTL='$(ECO1
   SDC=$(G130_SDC) FUNC_SDC=$(G130_FUNC_SDC) FLOW_SETTINGS=$(G130_SETTINGS)
 
 G130_STAGES = synth cells floorplan pdn scan gpl stitch dpl timing image check-floorplan utilization \
-  cts grt route eco final gds final-image clock-tree clock-tree-final
+  cts grt route eco final gds final-image clock-tree clock-tree-final reset-timing
 G130_TARGETS = $(addprefix g130-,$(G130_STAGES))
 
 .PHONY: $(G130_TARGETS) g130-equivalence
@@ -43,6 +43,17 @@ g130-families: eco1-source
 	done
 	$(G130_FAMILIES) --stage 10_final --sdc $(G130_SDC) --spef $(G130_BUILD)/10_final.spef --out $(G130_DIR)/families_10_final.txt
 
+SIGNOFF_LIBRARIES = $(addprefix $(PLATFORM_DIR)/lib/,sg13g2_stdcell_slow_1p08V_125C.lib \
+  RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib)
+
 g130-families-signoff:
-	$(G130_FAMILIES) --stage 10_final --sdc $(G130_FUNC_SDC) --spef $(G130_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	FAMILY_LIBRARIES='$(SIGNOFF_LIBRARIES)' $(G130_FAMILIES) --stage 10_final --sdc $(G130_FUNC_SDC) --spef $(G130_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	  --out $(G130_DIR)/families_signoff.txt
+
+# the grade's abstract against that of release 1.1, which it stands in for
+G130_LEF_COMPARE_REPORT = $(VIEWS_DIR_1.2)/lef_compare.txt
+
+.PHONY: g130-lef-compare
+g130-lef-compare:
+	$(MAKE) --no-print-directory lef-compare LEF_COMPARE_FIRST=$(VIEWS_DIR_1.1)/gangway_dcr.lef \
+	  LEF_COMPARE_SECOND=$(VIEWS_DIR_1.2)/gangway_dcr.lef LEF_COMPARE_REPORT=$(G130_LEF_COMPARE_REPORT)

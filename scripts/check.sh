@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # the checks of every change: model, bench, mutants, synthesis and placement of gangway_dcr,
-# equivalence, early sign-off of both levels and the floorplan check, and the function of
-# revision 2 on its patched sources
+# equivalence, early sign-off of both levels and the floorplan check, the function of
+# revision 2 on its patched sources, and the same layout steps on the 130 MHz grade
 set -u
 cd "$(dirname "$0")/.."
 
@@ -50,7 +50,7 @@ mkdir -p build/ci
 
 step model-tests python3 -m pytest -q model/test_model.py tests/test_check_floorplan.py tests/test_pair_scripts.py \
   tests/test_handoff_check.py tests/test_handoff_sdc.py tests/test_port_window.py tests/test_compare_lef.py \
-  tests/test_compare_chains.py
+  tests/test_compare_chains.py tests/test_clock_tree.py tests/test_families.py
 step cases-current python3 model/gen_cases.py --check
 step function-block signoff_only signoff/gangway_dcr.toml lock,design,bench build/ci/function_block
 step function-pair signoff_only signoff/gangway_pair.toml lock,design,bench build/ci/function_pair
@@ -70,6 +70,15 @@ step early-block signoff_early signoff/gangway_dcr.toml build/flow/gangway_dcr/6
 step early-pair signoff_early signoff/gangway_pair.toml build/synth/gangway_pair.synth.v build/ci/early_pair
 step floorplan make check-floorplan
 step scan-flush make scan-flush
+
+# the 130 MHz grade of revision 2, from its own synthesis through placement
+step grade-function signoff_only signoff/gangway_dcr_130.toml lock,design build/ci/grade_function
+step grade-placement make g130-dpl g130-timing g130-check-floorplan SYNTH_THREADS=$THREADS
+step grade-equivalence make g130-equivalence SYNTH_THREADS=$THREADS
+step grade-early-block signoff_early signoff/gangway_dcr_130.toml build/g130/flow/6_dpl.def build/ci/early_grade_block
+step grade-synthesis-pair make synth-pair RELEASE=1.2 SYNTH_THREADS=$THREADS
+step grade-early-pair signoff_early signoff/gangway_pair_130.toml build/g130/pair/synth/gangway_pair.synth.v \
+  build/ci/early_grade_pair
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"

@@ -2,6 +2,7 @@
 """Worst setup path of each of the four path families that set the 130 MHz grade."""
 
 import argparse
+import math
 import os
 import shlex
 import subprocess
@@ -38,6 +39,8 @@ def parse(lines):
         try:
             slack = float(fields[2])
         except ValueError:
+            slack = math.nan
+        if not math.isfinite(slack):
             failures.append(f"unparsed slack: {line}")
             continue
         if len(fields) != 5 or fields[1] in found:

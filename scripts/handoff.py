@@ -88,12 +88,17 @@ def check_inputs(args):
              Path(args.pair_def), Path(args.pair_gds)]
     files += [views / f"{TOP}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
     files += [views / f"views_{corner}.log" for corner in CORNERS]
-    files += [ROOT / "constraints" / f"{TOP}.{mode}.sdc" for mode in MODES]
+    files += [sdc_file(args, mode) for mode in MODES]
     files += [Path(args.lanes) / f"{kind}_{corner}.txt" for kind in ("views", "flat") for corner in LANE_CORNERS]
     files += [Path(args.lanes) / "summary.txt", Path(args.pair_flat) / "summary.txt"]
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         raise HandoffError("missing inputs:\n  " + "\n  ".join(missing))
+
+
+def sdc_file(args, mode):
+    """The committed constraints of a mode, those of the 115 MHz part unless a grade names its own."""
+    return Path(args.constraints.format(mode=mode))
 
 
 def report_inputs(report):
@@ -122,8 +127,7 @@ def check_block(args, package):
     checked = {
         f"{args.stage}.def": Path(args.flow) / f"{args.stage}.def",
         f"{TOP}.gds": Path(args.gds),
-        f"{TOP}.func.sdc": ROOT / "constraints" / f"{TOP}.func.sdc",
-        f"{TOP}.shift.sdc": ROOT / "constraints" / f"{TOP}.shift.sdc",
+        **{sdc_file(args, mode).name: sdc_file(args, mode) for mode in MODES},
     }
     for name, path in checked.items():
         expected = signed_digest(inputs, name)
@@ -401,7 +405,7 @@ def constraints(args, package, label):
     origin = (f"the final layout in {args.flow} ({TOP}.v, {TOP}_{{corner}}.spef of this package), "
               f"commit {label}, run {args.run}")
     resolve_constraints(package.out / f"{TOP}.v", str(package.out / f"{TOP}_{{corner}}.spef"),
-                        str(ROOT / "constraints" / f"{TOP}.{{mode}}.sdc"), package.out, origin, args.jobs)
+                        args.constraints, package.out, origin, args.jobs)
     faults, arrivals = compare_constraints(
         package.out / "reports",
         f"# port slacks in OpenSTA from the committed constraints (with at_mean_arrival) and from the resolved "
@@ -412,8 +416,8 @@ def constraints(args, package, label):
     package.origins["reports/sdc_proof.txt"] = "scripts/handoff.py from both sessions' reports"
     for mode in MODES:
         for corner in CORNERS:
-            package.origins[f"{TOP}.{mode}.{corner}.sdc"] = (f"flow/handoff_sdc.tcl from constraints/{TOP}.{mode}.sdc "
-                                                             f"at {corner}")
+            package.origins[f"{TOP}.{mode}.{corner}.sdc"] = (f"flow/handoff_sdc.tcl from "
+                                                             f"{relative(sdc_file(args, mode))} at {corner}")
     if faults:
         raise HandoffError("resolved constraints:\n  " + "\n  ".join(faults))
     return arrivals
@@ -426,7 +430,14 @@ def table(heading, rows):
 
 # manifest
 
-def write_manifest(out, run, origins=None, release=None):
+def relative(path):
+    try:
+        return str(Path(path).resolve().relative_to(ROOT))
+    except ValueError:
+        return str(path)
+
+
+def write_manifest(out, run, origins=None, release=None, grade=None):
     out = Path(out)
     head, changed = commit()
     label = commit_label(head, changed)
@@ -438,6 +449,7 @@ def write_manifest(out, run, origins=None, release=None):
         rows.append([name, str(path.stat().st_size), sha256(path), run, label, origins.get(name, "")])
     when = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     name = f"release {release[0]}, revision {release[1]}, " if release else ""
+    name += f"grade {grade}, " if grade else ""
     lines = [f"{TOP} hand-off, {name}run {run}",
              f"commit {head}, " + (f"tree not clean ({len(changed)} changed: {', '.join(changed[:8])})"
                                    if changed else "tree clean"),
@@ -503,8 +515,10 @@ def package_all(args):
     arrivals = constraints(args, package, label)
     for mode, corner, clock, mean, pin, early, late in arrivals:
         print(f"{mode} {corner} {clock}: mean {mean} ns, {pin} at {early} to {late} ns")
-    count = write_manifest(out, args.run, package.origins, (args.release, args.revision))
-    print(f"{out}: {count} files, release {args.release}, revision {args.revision}, run {args.run}, commit {label}")
+    count = write_manifest(out, args.run, package.origins, (args.release, args.revision), args.grade)
+    grade = f", grade {args.grade}" if args.grade else ""
+    print(f"{out}: {count} files, release {args.release}, revision {args.revision}{grade}, run {args.run}, "
+          f"commit {label}")
     for text in package.notes:
         print(f"note: {text}")
 
@@ -528,6 +542,9 @@ def main():
     build.add_argument("--pair-def", required=True)
     build.add_argument("--pair-gds", required=True)
     build.add_argument("--lef-compare", help="the LEF against that of the last release, from scripts/compare_lef.py")
+    build.add_argument("--grade", help="the speed grade that the package delivers, such as '130 MHz'")
+    build.add_argument("--constraints", default=str(ROOT / "constraints" / f"{TOP}.{{mode}}.sdc"),
+                       help="the block's committed constraints, with {mode} in the name")
     build.add_argument("--jobs", type=int, default=3, help="timing sessions at once")
     resolve = commands.add_parser("sdc", help="resolve the constraints and prove them")
     resolve.add_argument("--out", required=True)
@@ -545,6 +562,7 @@ def main():
     manifest.add_argument("--run", required=True)
     manifest.add_argument("--release")
     manifest.add_argument("--revision", type=int)
+    manifest.add_argument("--grade")
     args = parser.parse_args()
 
     if not args.run or not re.fullmatch(r"[\w.-]+", args.run):
@@ -561,7 +579,7 @@ def main():
             package_all(args)
         elif args.command == "manifest":
             release = (args.release, args.revision) if args.release else None
-            print(f"{args.out}: {write_manifest(args.out, args.run, release=release)} files")
+            print(f"{args.out}: {write_manifest(args.out, args.run, release=release, grade=args.grade)} files")
         else:
             label = commit_label(*commit())
             if args.command == "sdc":

@@ -270,7 +270,7 @@ def check_liberty(check, package, top, layout, folder):
         check.expect(all(model == first for model in others), "the Liberty corners differ in pins or arcs")
 
 
-def check_package(check, package, top, release=None, revision=None):
+def check_package(check, package, top, release=None, revision=None, grade=None):
     manifest = package / MANIFEST
     if not check.expect(manifest.is_file(), f"{MANIFEST} is missing"):
         return
@@ -278,8 +278,9 @@ def check_package(check, package, top, release=None, revision=None):
     title = manifest.read_text().splitlines()[0]
     print(f"manifest: {title}")
     if release is not None:
-        check.expect(f" hand-off, release {release}, revision {revision}, run " in title,
-                     f"the manifest names '{title}', not release {release}, revision {revision}")
+        named = f"release {release}, revision {revision}, " + (f"grade {grade}, " if grade else "") + "run "
+        check.expect(f" hand-off, {named}" in title,
+                     f"the manifest names '{title}', not {named.removesuffix(', run ')}")
     present = {str(path.relative_to(package)) for path in package.rglob("*") if path.is_file()} - {MANIFEST}
     for name in sorted(set(entries) - present):
         check.expect(False, f"{name} is in the manifest but missing")
@@ -370,6 +371,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the final layout")
     parser.add_argument("--release", help="the release that the manifest must name, such as 1.1")
     parser.add_argument("--revision", type=int, help="the block's revision that the manifest must name")
+    parser.add_argument("--grade", help="the speed grade that the manifest must name, such as '130 MHz'")
     parser.add_argument("--map", default=os.path.join(flow_home, "platforms/ihp-sg13g2/sg13g2.map"),
                         help="layer map of the LEF, DEF and GDS")
     args = parser.parse_args()
@@ -383,7 +385,7 @@ def main():
             raise HandoffError(f"{package} is no folder")
         layout = read_def(args.def_file)
         top = layout["design"]
-        check_package(check, package, top, args.release, args.revision)
+        check_package(check, package, top, args.release, args.revision, args.grade)
         with tempfile.TemporaryDirectory() as folder:
             check_liberty(check, package, top, layout, folder)
         check_layout(check, package, top, layout, args.map)

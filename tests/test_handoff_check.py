@@ -169,3 +169,19 @@ def test_manifest_of_another_release_fails(tmp_path):
     result = check(package, "--release", "1.1", "--revision", "2")
     assert result.returncode == 1
     assert "not release 1.1, revision 2" in result.stdout
+
+
+def test_manifest_names_the_grade(tmp_path):
+    package = make_package(tmp_path)
+    manifest(package, "--release", "1.2", "--revision", "2", "--grade", "130 MHz")
+    result = check(package, "--release", "1.2", "--revision", "2", "--grade", "130 MHz")
+    assert result.returncode == 0, result.stdout
+    assert "hand-off, release 1.2, revision 2, grade 130 MHz, run T1" in result.stdout
+
+
+def test_manifest_without_the_grade_fails(tmp_path):
+    package = make_package(tmp_path)
+    manifest(package, "--release", "1.2", "--revision", "2")
+    result = check(package, "--release", "1.2", "--revision", "2", "--grade", "130 MHz")
+    assert result.returncode == 1
+    assert "not release 1.2, revision 2, grade 130 MHz" in result.stdout
