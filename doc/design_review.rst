@@ -194,3 +194,71 @@ Second round
        buffer, at any time.
      - bench ``admission``: frame cut off after its pixels stop, block stays
        busy, ``ABORT``, reconfigure, good frame.
+
+130 MHz grade
+-------------
+
+The plan of the 130 MHz grade (the plan, section 130 MHz grade) was reviewed
+in the same way against the requirements, the plan of the 115 MHz part and the
+figures of release 1.0. No serious fault was shown. Each of the three findings
+below, all of low severity, changed the grade's plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - In functional mode the assertion of ``rst_n`` reaches the far reset
+       pins through the synchronizer's clear arc, the ``scan_mode``
+       multiplexer and, in the layout of release 1.0 (run R5), about thirty
+       repair buffers in series. Sign-off times ``rst_n`` only up to the
+       synchronizer, so a reset that reaches a pin after the next clock edge
+       still passes.
+     - low
+     - Each synchronized reset net gets a separate buffer tree before the
+       placement's repairs (``flow/reset_tree.tcl``). The functional
+       assertion is timed to every reset pin with the clear arcs enabled,
+       against one period less the port's input delay and the pin's recovery
+       time.
+     - ``make g130-reset-timing`` (``scripts/reset_assertion.py``) on the
+       sign-off extraction at slow, which fails ``make signoff`` where a pin
+       is over its bound. Run G3 gives the report before and after the reset
+       tree.
+   * - 15
+     - Bank clock pins advanced 0.35 ns against their capture registers,
+       which arrive at about 1.46 ns, come about 0.40 ns ahead of the
+       all-sink mean of 1.50 ns. With the latest flops at 1.79 ns the spread
+       is over the 0.6 ns skew limit (run R5).
+     - low
+     - Each bank clock pin arrives at or before its capture registers and no
+       more than 0.35 ns ahead of the all-sink mean. A clock subtree for each
+       bank (``flow/cts.tcl``) puts the pin one leaf buffer ahead of its
+       capture registers. The read is expected to keep about +0.21 ns at zero
+       nominal skew.
+     - ``scripts/clock_tree.py`` over all flop and SRAM clock pins at slow,
+       typical and fast on the sign-off extraction (``make
+       block-clock-tree-corners RELEASE=1.2``). It fails where a bank pin
+       comes after one of its capture registers, as it does on the stock tree
+       of run G1. Run G2 records the check with the subtrees, and the bank
+       read at sign-off (the plan, section 130 MHz grade).
+   * - 16
+     - The table of limiting paths quoted the flow's view of the multiplier
+       paths, +1.027 and +1.035 ns at 115 MHz, where sign-off gives +1.283
+       and +1.295 ns, and it left out the column-pass ``select_index`` to
+       ``sample`` family at +1.266 ns (run R5).
+     - low
+     - The table quotes sign-off slack, lists the window-select family, and
+       RTL changes are decided on sign-off slack. The four families are
+       recorded at each stage and on the sign-off extraction, whose figures
+       are timed with the libraries that sign-off reads. Note that the flow's
+       stages read the kit's standard-cell Liberty while sign-off reads the
+       flow platform's, and this accounts for the flow being about 0.15 to
+       0.30 ns more pessimistic on the multiplier paths.
+     - ``make g130-families`` and ``g130-families-signoff``
+       (``scripts/families.py``), which fail where a family is not found.
+       Runs G1 and G2 record them (the plan, section 130 MHz grade).

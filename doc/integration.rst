@@ -47,6 +47,70 @@ pair                                  flat timing and lane comparison as in 1.0
 
 These figures are from runs E1 and R8 (release 1.1, commit ``52de073``).
 
+Release 1.2, the 130 MHz grade
+------------------------------
+
+Release 1.2 is revision 2 of the block laid out again for a core clock of
+130 MHz. It has the function and the ``ID`` of release 1.1 and keeps the
+module and macro name ``gangway_dcr``, the abstract and the placement of its
+memories, so that chip integration swaps one part for the other without
+touching its floorplan. The sections below give the figures of the 115 MHz
+part, and where the grade differs this section says so. Releases 1.0 and 1.1
+are unchanged and keep building.
+
+For chip integration, these change:
+
+- ``clk`` runs at 7.692 ns. The lane budgets (``lane_s_*`` in, ``lane_n_*``
+  out) are 3.846 ns, half the period as before, and the stream budgets
+  (``m_axis_tready`` in, ``m_axis_t*`` out) are 3.45 ns, the share of the
+  period that 3.9 ns had at 115 MHz. The minimum budgets stay at 0.0 ns.
+- The block's clock tree is new. At slow its insertion from the ``clk`` pin
+  spans 1.455 to 1.903 ns, a skew of 0.448 ns (run G2), against 1.504 to
+  1.795 ns and 0.291 ns for release 1.1 (run R8). The corner-turn bank clock
+  pins come ahead of their capture registers and at most 0.229 ns ahead of
+  the mean (run G2). The chip balances its lane and stream logic to the mean
+  register arrival as before. The mean at each corner is the sign-off
+  command's figure (``clock_arrival_*``) in the package's sign-off summary.
+- The GDS and the netlist are those of a new layout, synthesized at the
+  grade's period (34,418 cells, 6,759 of them registers, run G1). The scan
+  chains keep their structure, and their lengths and order come from the new
+  netlist (``gangway_dcr.scan.txt``).
+- The Liberty views and the parasitics are written from the grade's
+  sign-off extraction at slow, typical and fast, and the input windows follow
+  from them (``make port-window RELEASE=1.2``).
+- Sign-off at slow gives +0.408 ns of setup slack on a corner-turn bank read,
+  and the worst hold slack is +0.039 ns (run G2).
+- The power at 130 MHz on the workload, with its static drop, is given in the
+  README's table of targets.
+
+These stay as they are:
+
+===================================== ================================================
+Item                                  Release 1.2 against 1.1
+===================================== ================================================
+module and macro name                 ``gangway_dcr``
+pins                                  every pin with its layer, place and order
+                                      (``make g130-lef-compare``)
+die, core, orientation, pitch         2,419.20 x 1,209.60 um, core 2,374.08 x
+                                      1,186.92 um, R0, 1,209.60 um
+SRAMs                                 places and orientation
+power grid                            TopMetal1 straps and the feed points of the drop
+                                      analysis
+scan                                  8 chains, chains 0 to 6 on ``clk`` and chain 7 on
+                                      ``cfg_clk``, shift at 40 ns with 8 ns at every
+                                      port
+``cfg_clk``                           20 ns, ``cfg_*`` budgets 8 ns
+resets                                asynchronous assertion, release through the
+                                      block's synchronizers, minimum lengths as in the
+                                      interface specification (section Resets)
+===================================== ================================================
+
+``make handoff HANDOFF_RELEASE=1.2 RUN_NAME=NAME`` builds the grade's
+package in ``build/g130/handoff``, with the files listed under Hand-off
+views. Its manifest names release 1.2, revision 2 and grade 130 MHz, and its
+``gangway_dcr.lef_compare.txt`` compares the LEF with that of release 1.1.
+``make handoff-check HANDOFF_RELEASE=1.2`` reads the package back.
+
 Placement
 ---------
 

@@ -318,3 +318,180 @@ gates are ``sg13g2_slgcp_1`` behind ``gw_clock_gate`` with the test enable on
 ``scan_en``, and the reset synchronizers pass the reset pins through in
 ``scan_mode``. ``make scan-flush`` shifts a pattern through every chain of the
 placed netlist in the simulator.
+
+130 MHz grade
+-------------
+
+The 130 MHz grade is revision 2 of the block, with the function of release
+1.1, laid out again for a core clock of 130 MHz, so that a processor that
+needs a higher frame rate can take it in place of the 115 MHz part. It is
+delivered as release 1.2 under the same module and macro name,
+``gangway_dcr``, and is signed off as the levels ``gangway_dcr_130`` and
+``gangway_pair_130``. The specification's limits for the grade are those of
+the 115 MHz part apart from the core period and the port budgets that follow
+from it. Throughput and latency stay the same in cycles, so a lane takes one
+frame in 4,352 x 7.692 ns = 33.5 us, against 37.8 us at 115 MHz.
+
+Budgets
+~~~~~~~
+
+================================== =============== ============== ========================================
+Item                               115 MHz part    130 MHz grade  Rule
+================================== =============== ============== ========================================
+``clk`` period, functional         8.695 ns        7.692 ns       1 / 130 MHz
+``lane_s_*`` in, ``lane_n_*`` out  4.35 ns         3.846 ns       half the period
+``m_axis_*`` in and out            3.9 ns          3.45 ns        the 115 MHz part's share of the period
+``clk`` uncertainty                0.26 ns setup,  unchanged
+                                   0.05 ns hold
+``cfg_clk``, ``cfg_*`` budgets     20 ns, 8 ns     unchanged
+scan shift, every port             40 ns, 8 ns     unchanged
+insertion and skew at slow         2.7 ns, 0.6 ns  unchanged
+================================== =============== ============== ========================================
+
+Half the period stays outside the block at each end of the lane crossing, so
+the south input delay and the north output delay are 3.846 ns each. Each half
+of the crossing then has 7.692 - 3.846 - 0.26 = 3.586 ns inside the block
+before OCV and setup, 0.50 ns less than at 115 MHz. The feedthrough registers
+stay at mid-height of the lane corridor.
+
+The output stream's 3.9 ns were 44.9% of 8.695 ns. The grade keeps that share
+of the new period, 0.449 x 7.692 = 3.45 ns, for the input and output delays
+of the ``m_axis_*`` ports, so the chip's stream logic keeps the same fraction
+of its cycle.
+
+The read from a 512 x 64 corner-turn bank sets the grade. At slow the data
+leave the macro 6.78 ns after its clock pin, with OCV, and together with the
+capture register's setup and the 0.26 ns of uncertainty the read needs
+7.36 ns. That leaves 7.692 - 7.36 = 0.33 ns for the output wire and for the
+clock skew between a bank and its capture registers. In the layout of release
+1.0 (run R5) the bank clock pins arrive about 0.33 ns after their capture
+registers once OCV on the separate branches is counted, and its bank read
+slack of +1.041 ns would fall by 8.695 - 7.692 = 1.003 ns to +0.038 ns. The
+grade therefore delivers each bank clock pin at or before its capture
+registers. The SRAM target of section Clocking still holds, so no bank pin
+comes more than 0.35 ns ahead of the mean over all sinks, and all sinks stay
+within the 0.6 ns skew limit. At zero nominal skew between a bank and its
+capture registers the read keeps about +0.21 ns. A faster grade is not
+planned, because at 135 MHz the read would leave only 0.05 ns and need the
+bank clocks well ahead of their capture registers, at the edge of the skew
+limit.
+
+``rst_n`` is asserted asynchronously, and in functional mode the assertion
+reaches each reset pin through the synchronizer's clear arc, the ``scan_mode``
+multiplexer and the buffers of the synchronized reset net. It must reach
+every reset pin within one period (7.692 ns), less the port's input delay
+(0 ns) and less the pin's recovery time, so that each register is cleared
+before the edge after the one that the reset came with. ``cfg_rst_n`` follows
+the same rule on the 20 ns of ``cfg_clk``. The release through each
+synchronizer is a clocked path and is timed as such.
+
+Layout and synthesis
+~~~~~~~~~~~~~~~~~~~~
+
+The grade runs the stages of release 1.0 on a netlist, constraints and
+settings of its own. Its settings file, ``flow/grade_130.tcl``, is read by the
+flow's scripts after their settings and names only what differs. It takes over
+the outline of release 1.1, a core of 2,374.08 x 1,186.92 um in the die of
+2,419.20 x 1,209.60 um, which was derived from the first synthesis at 53%
+(section Outline). The pins, the SRAM places and orientation, the power grid
+and the scan structure are those of the 115 MHz part, made by the same
+scripts.
+
+The grade is synthesized at 7.692 ns from the patched sources of
+revision 2, so that operator choices, sizing and buffering follow that period.
+Synthesis gives 34,418 cells, 6,759 of them registers (run G1). The RTL of
+revision 2 is not changed for the grade. A change to a limiting path would be
+made only where a placed run at 130 MHz shows a path that layout cannot
+close, as a patch on revision 2 applied to a copy like the patch of ECO 1.
+
+Bank clock subtrees
+~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances a bank clock pin against all other sinks and not
+against the capture registers of its bank, so nothing keeps the pin ahead of
+them, and OCV on the separate branches makes it late. On the stock tree of run
+G1 the bank clock pins come 0.03 to 0.14 ns after their earliest capture
+register.
+
+After the tree is built, each corner-turn bank therefore gets a separate
+subtree. Two trunk buffers (``sg13g2_buf_8``) are hung on the net that fed the
+parent of the bank's leaf buffer. Each trunk drives four new leaf buffers
+(``sg13g2_buf_4``) of eight capture registers, so that the 64 capture
+registers of a bank stay as deep in the tree as the other registers. The bank
+clock pin is moved onto the trunk nearer to it, so it comes one leaf buffer
+ahead of each of its capture registers. Each leaf buffer is placed at the
+middle of its registers and each trunk at the middle of its leaves. The code
+is in ``flow/cts.tcl``, under the setting ``bank_clock_subtree``.
+
+Reset tree
+~~~~~~~~~~
+
+Left to the placement's repairs, the synchronized core reset of release 1.0
+(run R5) reached its far registers through about thirty small buffers in
+series. In the grade each synchronized reset net gets a buffer tree of its own
+before those repairs (``flow/reset_tree.tcl``, setting ``reset_tree``). The
+net is the one that the synchronizer's ``scan_mode`` multiplexer drives. Its
+reset pins are clustered by place and get a buffer in the middle of each
+cluster. These buffers are clustered again in the same way, without the bound
+on distance, until one is left, and a root buffer beside the multiplexer
+drives it. Where a buffer lies further from its parent than the wire limit,
+repeaters split the way. The tree's buffers and nets are kept from later
+repairs, and logic that reads the reset is moved behind a separate buffer
+beside the multiplexer. The core reset has 438 reset pins and the
+configuration reset 41.
+
+============================== ================ ===========================================
+Setting                        Value            Use
+============================== ================ ===========================================
+``reset_tree_fanout``          8                pins or buffers under one buffer
+``reset_tree_leaf_diameter``   150 um           largest cluster of reset pins, half
+                                                perimeter
+``reset_tree_max_wire``        500 um           longest wire before a repeater
+``reset_tree_leaf_buffer``     ``sg13g2_buf_4`` buffer over the reset pins
+``reset_tree_buffer``          ``sg13g2_buf_8`` buffers above the leaves, root and repeaters
+============================== ================ ===========================================
+
+The assertion is timed at each reset pin against the bound of section
+Budgets by ``make g130-reset-timing``, which enables the clear arcs, holds
+``scan_mode`` and ``scan_en`` at 0 and fails where a pin is over. Run G3
+records it before and after the reset tree.
+
+Results
+~~~~~~~
+
+Run G1 (commit ``9d37316``) is the grade on the stock stages and run G2
+(commits ``44d9310`` and ``d21c048``) adds the bank clock subtrees. After
+placement run G1 has a worst slack of +0.140 ns in the flow's view with ideal
+clocks.
+
+============================================ ====================== ======================
+Figure                                       Run G1                 Run G2
+============================================ ====================== ======================
+sign-off setup slack at slow (bank read)     +0.119 ns              +0.408 ns
+sign-off hold slack                          +0.044 ns              +0.039 ns
+insertion from the ``clk`` pin at slow       1.590 to 1.881 ns      1.455 to 1.903 ns
+skew over all sinks at slow                  0.291 ns               0.448 ns
+bank pins from the earliest capture register 0.03 to 0.14 ns after  0.170 to 0.195 ns ahead
+SRAM clock pins ahead of the mean                                   at most 0.229 ns
+============================================ ====================== ======================
+
+The clock figures of run G1 and the bank pin figures of run G2 are on the
+flow's extraction. The table below gives the worst path of each of the four
+families that set the grade, on the sign-off extraction at slow. Those of run
+G1 were timed with the kit's standard-cell libraries, which the flow's stages
+read, and those of run G2 with the libraries that sign-off reads. The kit's
+libraries make the multiplier paths look slower (the design review, section
+130 MHz grade, finding 16), so the two columns differ by more than the bank
+subtrees. Sign-off's own figure for the bank read is the one in the table
+above.
+
+============== ================================================ ============ ============
+Family         Paths                                            Run G1 (ns)  Run G2 (ns)
+============== ================================================ ============ ============
+bank read      ``u_corner_turn.u_ct_bank*`` data out to         +0.102       +0.427
+               ``bank_capture``
+window select  ``u_col_pass.select_index`` to ``sample``        +0.690       +0.962
+row product    ``u_row_pass.u_coef_row.coef`` to                +0.343       +0.702
+               ``u_filter.product``
+descan product ``u_descan.step`` to ``product``                 +0.156       +0.534
+============== ================================================ ============ ============
