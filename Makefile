@@ -14,6 +14,7 @@ include flow/route.mk
 include flow/pair.mk
 include flow/eco1.mk
 include flow/grade130.mk
+include flow/reset.mk
 
 .PHONY: check signoff handoff handoff-check synth synth-pair cells equivalence FORCE
 

@@ -44,7 +44,7 @@ $(FLOW_BUILD)/4_gpl.odb: $(FLOW_BUILD)/3_scan.odb $(FLOW_COMMON) flow/place.tcl
 $(FLOW_BUILD)/5_stitch.odb: $(FLOW_BUILD)/4_gpl.odb $(FLOW_COMMON) flow/scan.tcl
 	$(call run_stage,5_stitch,flow/scan.tcl,SCAN_STEP=stitch)
 
-$(FLOW_BUILD)/6_dpl.odb: $(FLOW_BUILD)/5_stitch.odb $(FLOW_COMMON) flow/place.tcl
+$(FLOW_BUILD)/6_dpl.odb: $(FLOW_BUILD)/5_stitch.odb $(FLOW_COMMON) flow/place.tcl flow/reset_tree.tcl
 	$(call run_stage,6_dpl,flow/place.tcl,PLACE_STEP=dpl)
 
 # the netlist after detailed placement, for equivalence

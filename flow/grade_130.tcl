@@ -9,3 +9,15 @@ set core_size {2374.08 1186.92}
 
 # clock tree
 set bank_clock_subtree 1
+
+# reset tree
+# clusters of at most eight pins within 150 um, and a repeater on any wire
+# over 500 um
+set reset_tree 1
+set reset_tree_synchronizers {u_rst_sync_core u_rst_sync_cfg}
+set reset_tree_fanout 8
+set reset_tree_leaf_diameter 150.0
+set reset_tree_max_wire 500.0
+set reset_tree_leaf_buffer sg13g2_buf_4
+set reset_tree_buffer sg13g2_buf_8
+set reset_tree_side_buffer sg13g2_buf_2

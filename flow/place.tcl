@@ -23,6 +23,11 @@ read_constraints
 check_constraints
 wire_values
 
+# reset tree
+if {$reset_tree} {
+  source [file join $flow_dir reset_tree.tcl]
+}
+
 # repair on ideal clocks
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

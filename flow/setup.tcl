@@ -69,6 +69,11 @@ set sync_first_stage_pattern {*.stage1*}
 # a subtree of its own for each corner-turn bank and its capture registers
 set bank_clock_subtree 0
 
+# reset tree
+# a buffer tree of its own for each synchronized reset, built before the
+# placement's repairs (flow/reset_tree.tcl); its parameters are the grade's
+set reset_tree 0
+
 # timing
 set multiplier_pattern {*u_filter.product[* u_descan.product[*}
 
