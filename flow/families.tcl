@@ -16,6 +16,7 @@ read_sdc $::env(FAMILY_SDC)
 if {$::env(FAMILY_SPEF) ne ""} {
   read_spef $::env(FAMILY_SPEF)
 } elseif {$::env(FAMILY_STAGE) in {8_grt 9_route}} {
+  source $::env(LAYOUT_HOOKS)
   wire_values
   predict_extraction $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   estimate_parasitics -global_routing

@@ -33,7 +33,7 @@ g130-equivalence: eco1-source
 # the worst path of each family that sets the grade, at every stage from
 # placement, and on the sign-off extraction once there is one
 G130_SIGNOFF = build/signoff/gangway_dcr_130
-G130_FAMILIES = $(PYTHON) scripts/families.py --run '$(PNR)' --build $(G130_BUILD)
+G130_FAMILIES = LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)) $(PYTHON) scripts/families.py --run '$(PNR)' --build $(G130_BUILD)
 
 .PHONY: g130-families g130-families-signoff
 

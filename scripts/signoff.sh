@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# release 1.0 from the sources to GDS, ECO 1 on it for release 1.1 and the pair on that, then the sign-off
-# command and the project's own checks
+# release 1.0 from the sources to GDS, ECO 1 on it for release 1.1 and the pair on that, the 130 MHz grade
+# of release 1.2 from its own synthesis and its pair, then the sign-off command and the project's own checks
 set -u
 cd "$(dirname "$0")/.."
 
@@ -54,6 +54,7 @@ started_signoff() {
 
 RUN_NAME=${RUN_NAME:-}
 ECO1=build/eco1/flow
+GRADE=build/g130/flow
 
 # release 1.0: the block to GDS and its sign-off
 # The sign-off of 1.0 needs only its layout, as does ECO 1, so it runs beside
@@ -68,10 +69,21 @@ run_check build_eco1 make eco1-synth eco1 eco1-gds SYNTH_THREADS="$JOBS"
 run_check signoff_eco1 run_signoff signoff/gangway_dcr_eco1.toml --release
 run_check build_views_eco1 make views RELEASE=1.1
 
+# the 130 MHz grade to GDS; its sign-off runs beside the pair of release 1.1
+run_check build_grade make g130-gds g130-final-image SYNTH_THREADS="$JOBS"
+run_check signoff_block started_signoff $block_signoff signoff/gangway_dcr.toml
+signoff run signoff/gangway_dcr_130.toml --release -j "$JOBS" > build/signoff_gangway_dcr_130.log 2>&1 &
+grade_signoff=$!
+
 # the pair on the views of release 1.1, and its sign-off
 run_check build_pair make pair synth-pair pair-image RELEASE=1.1 SYNTH_THREADS="$JOBS"
-run_check signoff_block started_signoff $block_signoff signoff/gangway_dcr.toml
 run_check signoff_pair run_signoff signoff/gangway_pair_eco1.toml
+
+# the grade's views and its pair
+run_check signoff_grade started_signoff $grade_signoff signoff/gangway_dcr_130.toml
+run_check build_views_grade make views RELEASE=1.2
+run_check build_pair_grade make pair synth-pair pair-image RELEASE=1.2 SYNTH_THREADS="$JOBS"
+run_check signoff_pair_grade run_signoff signoff/gangway_pair_130.toml
 
 # the abstract of release 1.1 must equal that of release 1.0
 run_check build_views make views RELEASE=1.0
@@ -92,9 +104,27 @@ run_check lane_slack make lane-slack RELEASE=1.1
 run_check port_window make port-window RELEASE=1.1
 run_check equivalence_eco1 make eco1-equivalence SYNTH_THREADS="$JOBS"
 
-# the views of release 1.1 that go to chip integration, read back
+# own checks on the grade and its pair
+run_check lef_compare_grade make g130-lef-compare
+run_check scan_flush_grade make scan-flush SCAN_NETLIST=$GRADE/10_final.v SCAN_DIR=build/g130/scanflush
+run_check reset_known_grade make bench-reset-known RESET_CHECK_RTL=$GRADE/10_final.v SIM_DIR=build/g130/bench
+run_check reset_timing_grade make g130-reset-timing RESET_SPEF=build/signoff/gangway_dcr_130/parasitics/slow_1p08V_125C.spef
+run_check clock_tree_grade make block-clock-tree RELEASE=1.2
+run_check clock_tree_corners_grade make block-clock-tree-corners RELEASE=1.2
+run_check families_grade make g130-families g130-families-signoff
+run_check utilization_grade make block-utilization RELEASE=1.2
+run_check floorplan_grade make block-floorplan RELEASE=1.2
+run_check tm2_spacing_grade make tm2-spacing RELEASE=1.2
+run_check pair_flat_grade make pair-flat RELEASE=1.2
+run_check lane_slack_grade make lane-slack RELEASE=1.2
+run_check port_window_grade make port-window RELEASE=1.2
+run_check equivalence_grade make g130-equivalence G130_EQUIV_NETLIST=$GRADE/10_final.v SYNTH_THREADS="$JOBS"
+
+# the views of release 1.1 and of the grade that go to chip integration, read back
 run_check handoff make handoff HANDOFF_RELEASE=1.1 RUN_NAME="$RUN_NAME"
 run_check handoff_check make handoff-check HANDOFF_RELEASE=1.1
+run_check handoff_grade make handoff HANDOFF_RELEASE=1.2 RUN_NAME="$RUN_NAME"
+run_check handoff_check_grade make handoff-check HANDOFF_RELEASE=1.2
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
