@@ -100,7 +100,7 @@ set reset_tree_made {}
 proc reset_tree_buffer {master name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [reset_tree_output $inst] connect $net
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
@@ -187,7 +187,7 @@ foreach sync $reset_tree_synchronizers {
   }
   if {[llength $others] > 0} {
     set side [odb::dbInst_create $block $side_master ${name}_logic]
-    set side_net [odb::dbNet_create $block ${name}_logic]
+    set side_net [odb::dbNet_create $block ${name}_logic_net]
     [reset_tree_output $side] connect $side_net
     foreach iterm $others {
       $iterm disconnect
