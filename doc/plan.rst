@@ -459,39 +459,40 @@ records it before and after the reset tree.
 Results
 ~~~~~~~
 
-Run G1 (commit ``9d37316``) is the grade on the stock stages and run G2
-(commits ``44d9310`` and ``d21c048``) adds the bank clock subtrees. After
-placement run G1 has a worst slack of +0.140 ns in the flow's view with ideal
-clocks.
+Run G1 (commit ``9d37316``) is the grade on the stages of release 1.0, run G2
+(commit ``d21c048``) adds the bank clock subtrees and run G3 (commit
+``e25ed59``) the reset tree. After placement run G1 has a worst slack of
++0.140 ns in the flow's view with ideal clocks.
 
-============================================ ====================== ======================
-Figure                                       Run G1                 Run G2
-============================================ ====================== ======================
-sign-off setup slack at slow (bank read)     +0.119 ns              +0.408 ns
-sign-off hold slack                          +0.044 ns              +0.039 ns
-insertion from the ``clk`` pin at slow       1.590 to 1.881 ns      1.455 to 1.903 ns
-skew over all sinks at slow                  0.291 ns               0.448 ns
-bank pins from the earliest capture register 0.03 to 0.14 ns after  0.170 to 0.195 ns ahead
-SRAM clock pins ahead of the mean                                   at most 0.229 ns
-============================================ ====================== ======================
+============================================ ====================== ====================== ======================
+Figure                                       Run G1                 Run G2                 Run G3
+============================================ ====================== ====================== ======================
+sign-off setup slack at slow (bank read)     +0.119 ns              +0.428 ns              +0.431 ns
+sign-off hold slack (fast)                   +0.044 ns              +0.039 ns              +0.039 ns
+insertion from the ``clk`` pin at slow       1.590 to 1.881 ns      1.455 to 1.903 ns      1.441 to 1.769 ns
+skew over all sinks at slow                  0.291 ns               0.448 ns               0.327 ns
+bank pins from the earliest capture register 0.03 to 0.14 ns after  0.170 to 0.195 ns      0.171 to 0.196 ns
+                                                                    ahead                  ahead
+SRAM clock pins ahead of the mean            none                   at most 0.229 ns       at most 0.209 ns
+worst core reset pin, arrival and slack      4.022 ns, +3.384 ns    4.022 ns, +3.384 ns    2.357 ns, +5.123 ns
+============================================ ====================== ====================== ======================
 
-The clock figures of run G1 and the bank pin figures of run G2 are on the
-flow's extraction. The table below gives the worst path of each of the four
-families that set the grade, on the sign-off extraction at slow. Those of run
-G1 were timed with the kit's standard-cell libraries, which the flow's stages
-read, and those of run G2 with the libraries that sign-off reads. The kit's
-libraries make the multiplier paths look slower (the design review, section
-130 MHz grade, finding 16), so the two columns differ by more than the bank
-subtrees. Sign-off's own figure for the bank read is the one in the table
-above.
+The clock and reset figures are on the flow's extraction of the routed
+layout. The table below gives the worst path of each of the four families
+that set the grade, on the sign-off extraction at slow, timed with the
+libraries that sign-off reads (``make g130-families-signoff``). Each run's
+record gives them at every stage.
 
-============== ================================================ ============ ============
-Family         Paths                                            Run G1 (ns)  Run G2 (ns)
-============== ================================================ ============ ============
-bank read      ``u_corner_turn.u_ct_bank*`` data out to         +0.102       +0.427
+============== ================================================ ======= ======= =======
+Family         Paths                                            G1 (ns) G2 (ns) G3 (ns)
+============== ================================================ ======= ======= =======
+bank read      ``u_corner_turn.u_ct_bank*`` data out to         +0.119  +0.427  +0.431
                ``bank_capture``
-window select  ``u_col_pass.select_index`` to ``sample``        +0.690       +0.962
-row product    ``u_row_pass.u_coef_row.coef`` to                +0.343       +0.702
+window select  ``u_col_pass.select_index`` to ``sample``        +0.827  +0.962  +0.655
+row product    ``u_row_pass.u_coef_row.coef`` to                +0.668  +0.702  +0.631
                ``u_filter.product``
-descan product ``u_descan.step`` to ``product``                 +0.156       +0.534
-============== ================================================ ============ ============
+descan product ``u_descan.step`` to ``product``                 +0.438  +0.534  +0.639
+============== ================================================ ======= ======= =======
+
+Every family keeps more than 0.4 ns at slow on the sign-off extraction, so
+no RTL change was made for the grade.

@@ -14,6 +14,21 @@ gangway_dcr,setup_slack_ns,1.04112
 gangway_dcr,synth_cells,34156
 gangway_dcr,timed_endpoints,30470
 gangway_dcr,wire_length_um,2.89549e+06
+gangway_dcr_130,bench_frame_cycles,4352
+gangway_dcr_130,bench_latency_cycles,4191
+gangway_dcr_130,cell_area_um2,768955
+gangway_dcr_130,core_area_um2,2.81784e+06
+gangway_dcr_130,die_area_um2,2.92626e+06
+gangway_dcr_130,excepted_endpoints,2492
+gangway_dcr_130,exceptions,20
+gangway_dcr_130,hold_slack_ns,0.039008
+gangway_dcr_130,max_delays_ns,67.692
+gangway_dcr_130,period_ns,7.692
+gangway_dcr_130,power_mw,48.0153
+gangway_dcr_130,setup_slack_ns,0.430915
+gangway_dcr_130,synth_cells,34410
+gangway_dcr_130,timed_endpoints,30470
+gangway_dcr_130,wire_length_um,2.8659e+06
 gangway_dcr_eco1,bench_frame_cycles,4352
 gangway_dcr_eco1,bench_latency_cycles,4191
 gangway_dcr_eco1,cell_area_um2,762331
