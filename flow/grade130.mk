@@ -13,7 +13,7 @@ G130_SETTINGS = flow/grade_130.tcl
 
 G130_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(G130_SYNTH_DIR) RTL='$(ECO1_RTL)' TAPS=4 \
   SYNTH_FUNC_SDC=$(G130_FUNC_SDC) FLOW_NETLIST=$(G130_NETLIST) FLOW_BUILD=$(G130_BUILD) \
-  SDC=$(G130_SDC) FUNC_SDC=$(G130_FUNC_SDC) FLOW_SETTINGS=$(G130_SETTINGS)
+  SDC=$(G130_SDC) FUNC_SDC=$(G130_FUNC_SDC) FLOW_SETTINGS=$(G130_SETTINGS) CLOCK_TREE_OPTIONS=--banks
 
 G130_STAGES = synth cells floorplan pdn scan gpl stitch dpl timing image check-floorplan utilization \
   cts grt route eco final gds final-image clock-tree clock-tree-final reset-timing

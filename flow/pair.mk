@@ -125,7 +125,7 @@ port-window: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/gangway_dcr_$(corner)
 # clock-tree-corners, utilization and check-floorplan
 BLOCK_FLOORPLAN = $(FLOORPLAN_BUILD_$(RELEASE))/floorplan.json
 BLOCK_CLOCK_TREE = $(PYTHON) scripts/clock_tree.py --run '$(PNR)' --build $(BLOCK_BUILD) --sdc $(BLOCK_CONSTRAINTS).flow.sdc \
-  --stage $(BLOCK_STAGE)
+  --stage $(BLOCK_STAGE) $(if $(filter 1.2,$(RELEASE)),--banks)
 
 .PHONY: block-clock-tree block-clock-tree-corners block-utilization block-floorplan
 

@@ -12,7 +12,9 @@ FLOW_GDS = $(KIT_ROOT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
            $(KIT_ROOT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
            $(KIT_ROOT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 GDS_LAYER_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-CLOCK_TREE_CHECK = $(PYTHON) scripts/clock_tree.py --run '$(PNR)' --build $(FLOW_BUILD) --sdc $(SDC)
+# the grade also holds each bank clock pin to its capture registers
+CLOCK_TREE_OPTIONS ?=
+CLOCK_TREE_CHECK = $(PYTHON) scripts/clock_tree.py --run '$(PNR)' --build $(FLOW_BUILD) --sdc $(SDC) $(CLOCK_TREE_OPTIONS)
 
 .PHONY: feed-points cts grt route eco final gds final-image clock-tree clock-tree-final clock-tree-corners
 

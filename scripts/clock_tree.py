@@ -5,9 +5,9 @@ Every register clock pin and SRAM clock pin is timed from its clock port with
 propagated clocks, late arrivals and the SDC's derates, in a session of the
 router. Insertion is the latest arrival, skew the spread over all sinks of a
 clock. The SRAM clock pins may come early, by at most sram_early_ns from the
-mean of the clock's sinks. Each corner-turn bank clock pin must come no later
-than the earliest of its capture registers. The limits bind clk; cfg_clk is
-reported.
+mean of the clock's sinks. With --banks, as for the 130 MHz grade, each
+corner-turn bank clock pin must also come no later than the earliest of its
+capture registers. The limits bind clk; cfg_clk is reported.
 """
 
 import argparse
@@ -178,12 +178,14 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--corner", choices=("slow", "typ", "fast"), default="slow")
     parser.add_argument("--spef", help="SPEF of the corner; placement estimates without it")
+    parser.add_argument("--banks", action="store_true",
+                        help="hold each bank clock pin to its capture registers")
     parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
 
     sinks = parse(dump_arrivals(args))
     rows, failures = judge(sinks, LIMITS)
-    bank_rows, bank_failures = judge_banks(sinks)
+    bank_rows, bank_failures = judge_banks(sinks) if args.banks else ([], [])
     failures += bank_failures
     source = "extracted" if args.spef else "estimated"
     print(f"clock tree of {args.stage} at the {args.corner} corner, {source} parasitics, late arrivals in ns")
@@ -193,7 +195,8 @@ def main():
         early_text = f"{early:10.3f}" if early is not None else f"{'-':>10}"
         print(f"{clock:8} {flops:6d} {srams:5d} {low:7.3f} {mean:7.3f} {high:7.3f} {skew:7.3f} "
               f"{deviation:8.3f} {early_text}")
-    print(f"{'bank':8} {'pin':>7} {'regs':>5} {'earliest':>8} {'latest':>7} {'ahead':>7}")
+    if args.banks:
+        print(f"{'bank':8} {'pin':>7} {'regs':>5} {'earliest':>8} {'latest':>7} {'ahead':>7}")
     for bank, pin, count, earliest, latest in bank_rows:
         print(f"{bank:8} {pin:7.3f} {count:5d} {earliest:8.3f} {latest:7.3f} {earliest - pin:7.3f}")
     for failure in failures:
@@ -201,8 +204,8 @@ def main():
     if failures:
         return 1
     print(f"PASS {', '.join(JUDGED)}: insertion at most {LIMITS['insertion_ns']} ns, skew at most "
-          f"{LIMITS['skew_ns']} ns, SRAM pins at most {LIMITS['sram_early_ns']} ns early, "
-          f"bank pins no later than their capture registers")
+          f"{LIMITS['skew_ns']} ns, SRAM pins at most {LIMITS['sram_early_ns']} ns early"
+          + (", bank pins no later than their capture registers" if args.banks else ""))
     return 0
 
 

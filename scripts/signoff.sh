@@ -85,9 +85,12 @@ run_check build_views_grade make views RELEASE=1.2
 run_check build_pair_grade make pair synth-pair pair-image RELEASE=1.2 SYNTH_THREADS="$JOBS"
 run_check signoff_pair_grade run_signoff signoff/gangway_pair_130.toml
 
-# the abstract of release 1.1 must equal that of release 1.0
+# the abstract of release 1.1 must equal that of release 1.0, and the pair of
+# release 1.0 on it
 run_check build_views make views RELEASE=1.0
 run_check lef_compare make lef-compare
+run_check build_pair_1.0 make pair synth-pair pair-image RELEASE=1.0 SYNTH_THREADS="$JOBS"
+run_check signoff_pair_1.0 run_signoff signoff/gangway_pair.toml
 
 # own checks, on the block and the pair of release 1.1
 run_check scan_flush make scan-flush SCAN_NETLIST=$ECO1/11_eco1.v SCAN_DIR=build/eco1/scanflush
@@ -103,6 +106,20 @@ run_check pair_flat make pair-flat RELEASE=1.1
 run_check lane_slack make lane-slack RELEASE=1.1
 run_check port_window make port-window RELEASE=1.1
 run_check equivalence_eco1 make eco1-equivalence SYNTH_THREADS="$JOBS"
+
+# own checks on the block and the pair of release 1.0
+FLOW=build/flow/gangway_dcr
+run_check scan_flush_1.0 make scan-flush SCAN_NETLIST=$FLOW/10_final.v SCAN_DIR=build/scanflush
+run_check reset_known_1.0 make bench-reset-known RESET_CHECK_RTL=$FLOW/10_final.v SIM_DIR=build/bench
+run_check clock_tree_1.0 make block-clock-tree RELEASE=1.0
+run_check clock_tree_corners_1.0 make block-clock-tree-corners RELEASE=1.0
+run_check utilization_1.0 make block-utilization RELEASE=1.0
+run_check floorplan_1.0 make block-floorplan RELEASE=1.0
+run_check tm2_spacing_1.0 make tm2-spacing RELEASE=1.0
+run_check pair_flat_1.0 make pair-flat RELEASE=1.0
+run_check lane_slack_1.0 make lane-slack RELEASE=1.0
+run_check port_window_1.0 make port-window RELEASE=1.0
+run_check equivalence_1.0 make equivalence EQUIV_NETLIST=$FLOW/10_final.v SYNTH_THREADS="$JOBS"
 
 # own checks on the grade and its pair
 run_check lef_compare_grade make g130-lef-compare
@@ -120,7 +137,9 @@ run_check lane_slack_grade make lane-slack RELEASE=1.2
 run_check port_window_grade make port-window RELEASE=1.2
 run_check equivalence_grade make g130-equivalence G130_EQUIV_NETLIST=$GRADE/10_final.v SYNTH_THREADS="$JOBS"
 
-# the views of release 1.1 and of the grade that go to chip integration, read back
+# the views of releases 1.0 and 1.1 and of the grade that go to chip integration, read back
+run_check handoff_1.0 make handoff HANDOFF_RELEASE=1.0 RUN_NAME="$RUN_NAME"
+run_check handoff_check_1.0 make handoff-check HANDOFF_RELEASE=1.0
 run_check handoff make handoff HANDOFF_RELEASE=1.1 RUN_NAME="$RUN_NAME"
 run_check handoff_check make handoff-check HANDOFF_RELEASE=1.1
 run_check handoff_grade make handoff HANDOFF_RELEASE=1.2 RUN_NAME="$RUN_NAME"
