@@ -69,30 +69,38 @@ run_check build_eco1 make eco1-synth eco1 eco1-gds SYNTH_THREADS="$JOBS"
 run_check signoff_eco1 run_signoff signoff/gangway_dcr_eco1.toml --release
 run_check build_views_eco1 make views RELEASE=1.1
 
-# the 130 MHz grade to GDS; its sign-off runs beside the pair of release 1.1
+# the 130 MHz grade to GDS; its sign-off runs beside the pairs
 run_check build_grade make g130-gds g130-final-image SYNTH_THREADS="$JOBS"
 run_check signoff_block started_signoff $block_signoff signoff/gangway_dcr.toml
 signoff run signoff/gangway_dcr_130.toml --release -j "$JOBS" > build/signoff_gangway_dcr_130.log 2>&1 &
 grade_signoff=$!
 
-# the pair on the views of release 1.1, and its sign-off
-run_check build_pair make pair synth-pair pair-image RELEASE=1.1 SYNTH_THREADS="$JOBS"
-run_check signoff_pair run_signoff signoff/gangway_pair_eco1.toml
+# The pairs' sign-offs run the whole deck, most of it on one core each, so
+# they run side by side at PAIR_JOBS threads while the blocks' own checks go on.
+PAIR_JOBS=${SIGNOFF_PAIR_JOBS:-4}
 
-# the grade's views and its pair
-run_check signoff_grade started_signoff $grade_signoff signoff/gangway_dcr_130.toml
-run_check build_views_grade make views RELEASE=1.2
-run_check build_pair_grade make pair synth-pair pair-image RELEASE=1.2 SYNTH_THREADS="$JOBS"
-run_check signoff_pair_grade run_signoff signoff/gangway_pair_130.toml
+# the pair on the views of release 1.1
+run_check build_pair make pair synth-pair pair-image RELEASE=1.1 SYNTH_THREADS="$JOBS"
+signoff run signoff/gangway_pair_eco1.toml -j "$PAIR_JOBS" > build/signoff_gangway_pair_eco1.log 2>&1 &
+pair_signoff=$!
 
 # the abstract of release 1.1 must equal that of release 1.0, and the pair of
 # release 1.0 on it
 run_check build_views make views RELEASE=1.0
 run_check lef_compare make lef-compare
 run_check build_pair_1.0 make pair synth-pair pair-image RELEASE=1.0 SYNTH_THREADS="$JOBS"
-run_check signoff_pair_1.0 run_signoff signoff/gangway_pair.toml
+signoff run signoff/gangway_pair.toml -j "$PAIR_JOBS" > build/signoff_gangway_pair.log 2>&1 &
+pair_signoff_1_0=$!
 
-# own checks, on the block and the pair of release 1.1
+# the grade's views and its pair
+run_check signoff_grade started_signoff $grade_signoff signoff/gangway_dcr_130.toml
+run_check build_views_grade make views RELEASE=1.2
+run_check build_pair_grade make pair synth-pair pair-image RELEASE=1.2 SYNTH_THREADS="$JOBS"
+signoff run signoff/gangway_pair_130.toml -j "$PAIR_JOBS" > build/signoff_gangway_pair_130.log 2>&1 &
+pair_signoff_grade=$!
+
+# own checks on the blocks, while the pairs are signed off
+FLOW=build/flow/gangway_dcr
 run_check scan_flush make scan-flush SCAN_NETLIST=$ECO1/11_eco1.v SCAN_DIR=build/eco1/scanflush
 run_check scan_chains make eco1-chains
 run_check reset_known make bench-reset-known RESET_CHECK_RTL=$ECO1/11_eco1.v SIM_DIR=build/eco1/bench
@@ -102,13 +110,7 @@ run_check clock_tree_corners make block-clock-tree-corners RELEASE=1.1
 run_check utilization make block-utilization RELEASE=1.1
 run_check floorplan make block-floorplan RELEASE=1.1
 run_check tm2_spacing make tm2-spacing RELEASE=1.1
-run_check pair_flat make pair-flat RELEASE=1.1
-run_check lane_slack make lane-slack RELEASE=1.1
-run_check port_window make port-window RELEASE=1.1
 run_check equivalence_eco1 make eco1-equivalence SYNTH_THREADS="$JOBS"
-
-# own checks on the block and the pair of release 1.0
-FLOW=build/flow/gangway_dcr
 run_check scan_flush_1.0 make scan-flush SCAN_NETLIST=$FLOW/10_final.v SCAN_DIR=build/scanflush
 run_check reset_known_1.0 make bench-reset-known RESET_CHECK_RTL=$FLOW/10_final.v SIM_DIR=build/bench
 run_check clock_tree_1.0 make block-clock-tree RELEASE=1.0
@@ -116,12 +118,7 @@ run_check clock_tree_corners_1.0 make block-clock-tree-corners RELEASE=1.0
 run_check utilization_1.0 make block-utilization RELEASE=1.0
 run_check floorplan_1.0 make block-floorplan RELEASE=1.0
 run_check tm2_spacing_1.0 make tm2-spacing RELEASE=1.0
-run_check pair_flat_1.0 make pair-flat RELEASE=1.0
-run_check lane_slack_1.0 make lane-slack RELEASE=1.0
-run_check port_window_1.0 make port-window RELEASE=1.0
 run_check equivalence_1.0 make equivalence EQUIV_NETLIST=$FLOW/10_final.v SYNTH_THREADS="$JOBS"
-
-# own checks on the grade and its pair
 run_check lef_compare_grade make g130-lef-compare
 run_check scan_flush_grade make scan-flush SCAN_NETLIST=$GRADE/10_final.v SCAN_DIR=build/g130/scanflush
 run_check reset_known_grade make bench-reset-known RESET_CHECK_RTL=$GRADE/10_final.v SIM_DIR=build/g130/bench
@@ -132,16 +129,28 @@ run_check families_grade make g130-families g130-families-signoff
 run_check utilization_grade make block-utilization RELEASE=1.2
 run_check floorplan_grade make block-floorplan RELEASE=1.2
 run_check tm2_spacing_grade make tm2-spacing RELEASE=1.2
+run_check equivalence_grade make g130-equivalence G130_EQUIV_NETLIST=$GRADE/10_final.v SYNTH_THREADS="$JOBS"
+
+# each pair's sign-off, its flat timing and lanes, and the release's hand-off,
+# read back
+run_check signoff_pair started_signoff $pair_signoff signoff/gangway_pair_eco1.toml
+run_check pair_flat make pair-flat RELEASE=1.1
+run_check lane_slack make lane-slack RELEASE=1.1
+run_check port_window make port-window RELEASE=1.1
+run_check handoff make handoff HANDOFF_RELEASE=1.1 RUN_NAME="$RUN_NAME"
+run_check handoff_check make handoff-check HANDOFF_RELEASE=1.1
+
+run_check signoff_pair_1.0 started_signoff $pair_signoff_1_0 signoff/gangway_pair.toml
+run_check pair_flat_1.0 make pair-flat RELEASE=1.0
+run_check lane_slack_1.0 make lane-slack RELEASE=1.0
+run_check port_window_1.0 make port-window RELEASE=1.0
+run_check handoff_1.0 make handoff HANDOFF_RELEASE=1.0 RUN_NAME="$RUN_NAME"
+run_check handoff_check_1.0 make handoff-check HANDOFF_RELEASE=1.0
+
+run_check signoff_pair_grade started_signoff $pair_signoff_grade signoff/gangway_pair_130.toml
 run_check pair_flat_grade make pair-flat RELEASE=1.2
 run_check lane_slack_grade make lane-slack RELEASE=1.2
 run_check port_window_grade make port-window RELEASE=1.2
-run_check equivalence_grade make g130-equivalence G130_EQUIV_NETLIST=$GRADE/10_final.v SYNTH_THREADS="$JOBS"
-
-# the views of releases 1.0 and 1.1 and of the grade that go to chip integration, read back
-run_check handoff_1.0 make handoff HANDOFF_RELEASE=1.0 RUN_NAME="$RUN_NAME"
-run_check handoff_check_1.0 make handoff-check HANDOFF_RELEASE=1.0
-run_check handoff make handoff HANDOFF_RELEASE=1.1 RUN_NAME="$RUN_NAME"
-run_check handoff_check make handoff-check HANDOFF_RELEASE=1.1
 run_check handoff_grade make handoff HANDOFF_RELEASE=1.2 RUN_NAME="$RUN_NAME"
 run_check handoff_check_grade make handoff-check HANDOFF_RELEASE=1.2
 
