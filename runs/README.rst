@@ -4,7 +4,8 @@ Runs
 Each run that decided something has a record beside this file, named after the
 run. Layout figures are at the slow corner unless the note says otherwise.
 The RTL is frozen at commit ``8e6e029`` (run R2), and the die is 2:1 from run
-R5 on. Revision 2 (release 1.1) is ECO 1 on the layout of R5, from run E1 on.
+R5 on. Revision 2 (release 1.1) is ECO 1 on the layout of R5, from run E1 on. Runs G1
+to G4 are the 130 MHz grade of revision 2, laid out anew at 7.692 ns.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 configuration, written by ``signoff run --record``.
 
@@ -181,3 +182,43 @@ configuration, written by ``signoff run --record``.
      - 0
      - 25 cells added, none moved
      - every step passes; both blocks PASS with ``--release``; pair open on input hold only; no survivor on the changed lines
+   * - G1
+     - 9d37316
+     - the grade on the stages of 1.0, sign-off slack and electrical
+     - +0.119
+     - 0.000
+     - +0.044 (fast)
+     - 446 congested gcells at global route, routed clean
+     - n/a
+     - 34,418 cells
+     - bank pins 0.03 to 0.14 ns after their capture registers
+   * - G2
+     - d21c048
+     - bank clock subtrees, full sign-off with the release bars
+     - +0.428
+     - 0.000
+     - +0.039 (fast)
+     - routed clean (global figure not kept)
+     - 0
+     - die 2.926 mm2
+     - bank pins 0.17 to 0.20 ns ahead; every check passes but ``record``
+   * - G3
+     - e25ed59
+     - reset tree, full sign-off and its record
+     - +0.431
+     - 0.000
+     - +0.039 (fast)
+     - 968 congested gcells at global route, routed clean
+     - 0
+     - die 2.926 mm2
+     - ``gangway_dcr_130`` PASS, every rule of the deck; worst reset pin +5.054 ns
+   * - G4
+     - 88eb216
+     - the grade's views, pair, flat timing and lanes
+     - +0.332 (flat)
+     - 0.000
+     - +0.032 (fast, flat)
+     - routed clean
+     - 0
+     - n/a
+     - pair open on input hold (-1.314 ns), flat timing met, lanes within 25 ps
