@@ -50,8 +50,8 @@ These figures are from runs E1 and R8 (release 1.1, commit ``52de073``).
 Release 1.2, the 130 MHz grade
 ------------------------------
 
-Release 1.2 is revision 2 of the block laid out again for a core clock of
-130 MHz. It has the function and the ``ID`` of release 1.1 and keeps the
+Release 1.2 holds release 1.1 and adds a 130 MHz grade, revision 2 of the
+block laid out again for a core clock of 130 MHz. The grade has the function and the ``ID`` of release 1.1 and keeps the
 module and macro name ``gangway_dcr``, the abstract and the placement of its
 memories, so that chip integration swaps one part for the other without
 touching its floorplan. The sections below give the figures of the 115 MHz
@@ -64,11 +64,11 @@ For chip integration, these change:
   out) are 3.846 ns, half the period as before, and the stream budgets
   (``m_axis_tready`` in, ``m_axis_t*`` out) are 3.45 ns, the share of the
   period that 3.9 ns had at 115 MHz. The minimum budgets stay at 0.0 ns.
-- The block's clock tree is new. At slow its insertion from the ``clk`` pin
-  spans 1.455 to 1.903 ns, a skew of 0.448 ns (run G2), against 1.504 to
-  1.795 ns and 0.291 ns for release 1.1 (run R8). The corner-turn bank clock
-  pins come ahead of their capture registers and at most 0.229 ns ahead of
-  the mean (run G2). The chip balances its lane and stream logic to the mean
+- The block's clock tree is new. At slow on its sign-off extraction the
+  insertion from the ``clk`` pin spans 1.473 to 1.796 ns, a skew of
+  0.323 ns (run G3), against 1.504 to 1.795 ns and 0.291 ns for release 1.1
+  (run R8). The corner-turn bank clock pins come 0.166 to 0.199 ns ahead of
+  their capture registers and at most 0.207 ns ahead of the mean (run G3). The chip balances its lane and stream logic to the mean
   register arrival as before. The mean at each corner is the sign-off
   command's figure (``clock_arrival_*``) in the package's sign-off summary.
 - The GDS and the netlist are those of a new layout, synthesized at the
@@ -78,10 +78,14 @@ For chip integration, these change:
 - The Liberty views and the parasitics are written from the grade's
   sign-off extraction at slow, typical and fast, and the input windows follow
   from them (``make port-window RELEASE=1.2``).
-- Sign-off at slow gives +0.408 ns of setup slack on a corner-turn bank read,
-  and the worst hold slack is +0.039 ns (run G2).
-- The power at 130 MHz on the workload, with its static drop, is given in the
-  README's table of targets.
+- Sign-off at slow gives +0.431 ns of setup slack on a corner-turn bank read,
+  and the worst hold slack is +0.039 ns at fast (run G3).
+- The power on the bench's workload at the typical corner is 48.02 mW at
+  130 MHz, against 42.96 mW at 115 MHz, and the static drop in the block is
+  0.066% per rail (run G3).
+- The synchronized resets reach their pins through trees of their own, the
+  core reset at most 9 buffers deep; the worst assertion keeps +5.054 ns at
+  slow against one period less the recovery time (run G3).
 
 These stay as they are:
 
