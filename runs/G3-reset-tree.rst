@@ -46,3 +46,30 @@ With the clear arcs enabled, the same ``rst_n`` bound would also cover paths
 from the registers' reset-to-output arcs into logic. Those fail it (-0.961 ns
 at placement before the tree). Sign-off leaves them untimed, as does this
 report, which bounds only the reset pins.
+
+The worst path of each family that sets the grade, on this run's layout
+(``make g130-families g130-families-signoff``; setup slack in ns at slow):
+
+==================  =========  ==========  ============  ===========  ===========
+Family              Placement  Clock tree  Global route  Routed       Sign-off
+                                                         (flow RC)    extraction
+==================  =========  ==========  ============  ===========  ===========
+bank read           +0.140     +0.450      +0.428        +0.432       +0.431
+window select       +2.131     +2.246      +0.379        +0.848       +0.655
+row-pass product    +0.558     +0.959      +0.478        +0.438       +0.631
+descan product      +0.556     +0.862      +0.437        +0.400       +0.639
+==================  =========  ==========  ============  ===========  ===========
+
+The full sign-off of this layout, without the release bars so that every rule
+of the kit's deck ran, and with ``--record``::
+
+  PASS  drc          3 of 3 items passed, 1364 s
+  SIGNOFF PASS gangway_dcr_130: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  figures: synth_cells=34410 power_mw=48.015 period_ns=7.692 setup_slack_ns=0.43091 hold_slack_ns=0.039008
+
+Density was not checked. Mutants of revision 2's draw: 93.3% of all and 90% of
+control caught, the survivors of release 1.1 (8, 29, 95 and 103); lines 100%,
+branches 99.72%. Scan flush passed on all eight chains of the final netlist,
+the four-state reset check passed on it, and the equivalence checker proved
+it equal to revision 2's RTL.
+
