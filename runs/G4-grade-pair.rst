@@ -45,7 +45,17 @@ insertion falls on the inputs::
   fail hold/func/slow_1p08V_125C: -1.3136 ns (at least 0), lane_s_data[7] to u_lane0/lane_s_data[7]
   fail hold/func/fast_1p32V_m40C: -0.64316 ns (at least 0), scan_in[10] to u_lane1/scan_in[2]
 
-The pending row of ``signoff/pending`` now gives these figures beside those
-of release 1.1, with the flat timing above standing in. Every other check of
+The same count from the pin clock leaves the pair's lane outputs +0.012 ns
+of setup at slow (``u_lane1/lane_n_data[12]``), where flat timing gives the
+pair +0.332 ns. The pending row of ``signoff/pending`` now gives these figures
+beside those of release 1.1, with the flat timing above standing in. Every other check of
 the pair passed. One mutant of the pair's draw survives, number 17 in the read
 data logic of bank 1 of ``u_lane0``, the survivor of run R8.
+
+The full sign-off of the pair took 28 minutes, most of it in the deck's
+extra rules, and failed only ``record``, which had no row for the pair yet.
+The row was written by a second run with ``--record`` and ``--only`` on the
+checks that give the pair's 13 figures, which came out equal to the full
+run's (setup +0.0123 ns, hold -1.3136 ns, 96.43 mW for both blocks). The
+hand-off of the grade (``make handoff HANDOFF_RELEASE=1.2 RUN_NAME=G4``) holds
+71 files, and its read-back passed 412 checks.

@@ -57,6 +57,19 @@ gangway_pair,setup_slack_ns,0.718138
 gangway_pair,synth_cells,2
 gangway_pair,timed_endpoints,808
 gangway_pair,wire_length_um,41116.3
+gangway_pair_130,cell_area_um2,7827.32
+gangway_pair_130,core_area_um2,6.23421e+06
+gangway_pair_130,die_area_um2,6.2555e+06
+gangway_pair_130,excepted_endpoints,64
+gangway_pair_130,exceptions,14
+gangway_pair_130,hold_slack_ns,-1.31359
+gangway_pair_130,max_delays_ns,67.692
+gangway_pair_130,period_ns,7.692
+gangway_pair_130,power_mw,96.4298
+gangway_pair_130,setup_slack_ns,0.0123
+gangway_pair_130,synth_cells,2
+gangway_pair_130,timed_endpoints,808
+gangway_pair_130,wire_length_um,41138.5
 gangway_pair_eco1,cell_area_um2,7827.32
 gangway_pair_eco1,core_area_um2,6.23421e+06
 gangway_pair_eco1,die_area_um2,6.2555e+06
