@@ -61,7 +61,7 @@ Checks of revision 2
   PASS  coverage     100% / 99.72% (block), 100% / 99.16% (pair)
   PASS  mutants      93.3% / 90% (block; survivors 8, 29, 95, 103), 96.7% / 100% (pair; survivor 17)
 
-  eqcheck, ECO netlist against the patched RTL: Verdict: EQUIVALENT (exit 0)
+  equivalence, ECO netlist against the patched RTL: equivalent (exit 0)      (make eco1-equivalence)
   CHAINS PASS: 8 chains, 6759 flops, same flops in the same order     (make eco1-chains)
   SCAN FLUSH PASS: 8 chains, 6759 flops, 2926 shift cycles             (on 11_eco1.v)
   test=reset_known pass                                                 (on 11_eco1.v)
