@@ -222,3 +222,13 @@ configuration, written by ``signoff run --record``.
      - 0
      - n/a
      - pair open on input hold (-1.314 ns), flat timing met, lanes within 25 ps
+   * - R9
+     - 834ebd3
+     - release 1.2, ``make signoff`` from a clean checkout
+     - +1.041 (115 MHz), +0.431 (grade)
+     - 0.000
+     - +0.033 (fast, 115 MHz), +0.039 (grade)
+     - routed clean
+     - 0
+     - die 2.926 mm2 each
+     - every step passes; three blocks PASS with ``--release``; three pairs open on input hold only; every recorded figure again
