@@ -118,8 +118,8 @@ report_cts -out_file $build_dir/7_cts.rpt
 # bank subtrees
 # The 512 x 64 read leaves little beyond its clock-to-output at 130 MHz, and
 # the tree puts a bank's clock pin behind some of its capture registers. Each
-# bank gets a trunk buffer, hung where its leaf buffer's parent was fed, that
-# drives the bank's clock pin and new leaf buffers for its capture registers,
+# bank gets trunk buffers, hung where its leaf buffer's parent was fed, that
+# drive the bank's clock pin and new leaf buffers for its capture registers,
 # eight to a leaf in order along the pins. The bank pin then comes one leaf
 # buffer ahead of every capture register, which stay as deep as the other
 # registers. Buffers that are left without loads are removed.
