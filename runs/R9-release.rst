@@ -67,3 +67,8 @@ names run R9 and commit ``834ebd3`` with a clean tree.
 Under the release bars the sign-off command ran 590 of the deck's 862 rules on
 each block. Every rule ran on the grade's layout in run G3 and on the grade's
 pair in this run and in G4, with no violation; density was checked in no run.
+
+A first start of this run, on commit ``a521827``, was stopped after its
+first two steps, once the full sign-off of the grade's pair (run G4) had shown
+that ``runs/signoff.csv`` held no row for it, which would have failed
+``record``. Commit ``834ebd3`` adds the row.
