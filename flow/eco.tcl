@@ -65,13 +65,13 @@ if {$step == "extract"} {
 # The libraries are read by corner, so that setup and limits at the slow
 # corner hold while hold is repaired at the fast one.
 set build_dir $::env(FLOW_BUILD)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file join [file dirname [info script]] libraries.tcl]
 set_thread_count $::env(PNR_THREADS)
 define_corners slow fast
 foreach {corner cells srams} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
-  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  read_liberty -corner $corner $stdcell_lib_dir/sg13g2_stdcell_$cells.lib
   foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-    read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$srams.lib
+    read_liberty -corner $corner $sram_lib_dir/${master}_$srams.lib
   }
 }
 set input $::env(ECO_INPUT)

@@ -16,11 +16,11 @@ proc report_corner {report} {
 # as sign-off does.
 if {$corner == "fast"} {
   set build_dir $::env(FLOW_BUILD)
-  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  source [file join [file dirname [info script]] libraries.tcl]
   set_thread_count $::env(PNR_THREADS)
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty $stdcell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
   foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-    read_liberty $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+    read_liberty $sram_lib_dir/${master}_fast_1p32V_m55C.lib
   }
   read_db $build_dir/10_final.odb
   set ::clock_tree_built 1

@@ -10,9 +10,12 @@ PYTHON ?= python3
 # flow/setup.tcl reads after its own (the 130 MHz grade's); none for 1.0
 FUNC_SDC ?= constraints/gangway_dcr.func.sdc
 FLOW_SETTINGS ?=
+# the Liberty that the flow times with: the kit's, or the flow platform's
+# (platform), which sign-off reads
+FLOW_LIBERTY ?=
 FLOW_ENV = FLOW_BUILD=$(abspath $(FLOW_BUILD)) NETLIST=$(abspath $(FLOW_NETLIST)) SDC=$(abspath $(SDC)) \
-  FLOW_SETTINGS=$(if $(FLOW_SETTINGS),$(abspath $(FLOW_SETTINGS)))
-FLOW_COMMON = flow/setup.tcl $(SDC) $(FUNC_SDC) $(FLOW_SETTINGS)
+  FLOW_SETTINGS=$(if $(FLOW_SETTINGS),$(abspath $(FLOW_SETTINGS))) FLOW_LIBERTY=$(FLOW_LIBERTY)
+FLOW_COMMON = flow/setup.tcl flow/libraries.tcl $(SDC) $(FUNC_SDC) $(FLOW_SETTINGS)
 
 # stage NAME, run by SCRIPT with extra environment
 define run_stage

@@ -1,14 +1,14 @@
 set step $::env(HANDOFF_STEP)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file join [file dirname [info script]] libraries.tcl]
 
 # libraries of the corner, as the views were written
 set corner_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix.lib
+read_liberty $stdcell_lib_dir/sg13g2_stdcell_$corner_suffix.lib
 foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${master}_$sram_suffix.lib
+  read_liberty $sram_lib_dir/${master}_$sram_suffix.lib
 }
 
 # final netlist and its parasitics

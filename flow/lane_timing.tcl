@@ -1,12 +1,12 @@
 set corner $::env(LANE_CORNER)
 set mode $::env(LANE_MODE)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file join [file dirname [info script]] libraries.tcl]
 set_thread_count [expr {[info exists ::env(PAIR_THREADS)] ? $::env(PAIR_THREADS) : 4}]
 
 # one corner a session, as the views were written
 set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
+read_liberty $stdcell_lib_dir/sg13g2_stdcell_$corner_name.lib
 
 # The pair level sees each block through its view. The flat run reads the
 # block's own netlist and parasitics under both instances. Both read the
@@ -15,7 +15,7 @@ if {$mode eq "views"} {
   read_liberty $::env(VIEWS_DIR)/gangway_dcr_$corner.lib
 } elseif {$mode eq "flat"} {
   foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-    read_liberty $kit/sg13g2_sram/lib/${master}_$sram_suffix.lib
+    read_liberty $sram_lib_dir/${master}_$sram_suffix.lib
   }
   read_verilog $::env(BLOCK_OUT)/layout/final.v
 } else {

@@ -1,7 +1,7 @@
 set design gangway_dcr
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(FLOW_BUILD)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file join [file dirname [info script]] libraries.tcl]
 file mkdir $build_dir
 set_thread_count 8
 
@@ -15,9 +15,9 @@ read_lef $lef_dir/sg13g2_stdcell.lef
 foreach master $sram_masters {
   read_lef $lef_dir/$master.lef
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $stdcell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach master $sram_masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  read_liberty $sram_lib_dir/${master}_slow_1p08V_125C.lib
 }
 
 # floorplan
@@ -53,6 +53,8 @@ set signal_layers Metal2-Metal5
 
 # placement
 set place_density 0.60
+# spare cells, added after global placement (flow/spares.tcl)
+set spare_cells 0
 
 # scan
 set scan_map {
@@ -68,6 +70,9 @@ set sync_first_stage_pattern {*.stage1*}
 # clock tree
 # a subtree of its own for each corner-turn bank and its capture registers
 set bank_clock_subtree 0
+# clock gates of SRAM capture registers placed again once the registers have
+# moved to the SRAM pins
+set capture_gates_follow 0
 
 # reset tree
 # a buffer tree of its own for each synchronized reset, built before the

@@ -1,6 +1,6 @@
 set corner $::env(VIEW_CORNER)
 set views_dir $::env(VIEWS_DIR)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file join [file dirname [info script]] libraries.tcl]
 set_thread_count [expr {[info exists ::env(PAIR_THREADS)] ? $::env(PAIR_THREADS) : 4}]
 file mkdir $views_dir
 
@@ -9,9 +9,9 @@ file mkdir $views_dir
 # clock-to-output, which hides hold at the pair.
 set corner_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix.lib
+read_liberty $stdcell_lib_dir/sg13g2_stdcell_$corner_suffix.lib
 foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${master}_$sram_suffix.lib
+  read_liberty $sram_lib_dir/${master}_$sram_suffix.lib
 }
 read_db $::env(BLOCK_DB)
 set block [ord::get_db_block]
