@@ -323,22 +323,28 @@ def check_scan(check, layout):
     # scan enable
     enable = port_net.get("scan_en")
     if check.expect(enable is not None, "scan_en has no net"):
-        tree = set()
-        pending = [enable]
+        # Repair may put a pair of inverters into the tree, so each net keeps
+        # the number of inversions from the port, and a flop must see none.
+        tree = {}
+        pending = [(enable, False)]
         widest = 0
         while pending:
-            net = pending.pop()
+            net, inverted = pending.pop()
             if net in tree:
+                check.expect(tree[net] == inverted, f"scan_en reaches net {net} both inverted and not")
                 continue
-            tree.add(net)
+            tree[net] = inverted
             widest = max(widest, len(net_loads.get(net, [])))
             for inst, pin in net_loads.get(net, []):
                 if SINGLE_INPUT.match(components[inst]["master"]) and pin == "A":
-                    output = pin_net.get((inst, "X"))
+                    inverter = components[inst]["master"].startswith("sg13g2_inv")
+                    output = pin_net.get((inst, "Y" if inverter else "X"))
                     if output:
-                        pending.append(output)
+                        pending.append((output, inverted != inverter))
         for flop in flops:
-            check.expect(pin_net.get((flop, "SCE")) in tree, f"scan enable of {flop} does not come from scan_en")
+            net = pin_net.get((flop, "SCE"))
+            if check.expect(net in tree, f"scan enable of {flop} does not come from scan_en"):
+                check.expect(not tree[net], f"scan enable of {flop} is scan_en inverted")
         check.expect(widest <= MAX_SCAN_ENABLE_FANOUT,
                      f"scan_en tree has a net with {widest} loads, over {MAX_SCAN_ENABLE_FANOUT}")
 

@@ -44,3 +44,35 @@ def test_unparsed_settings_fail(tmp_path):
     result = run_check(CASE / "layout.def", CASE / "floorplan.json", settings)
     assert result.returncode == 1
     assert "settings: macro_halo is not set" in result.stdout
+
+
+def scan_enable_layout(tmp_path, inverters):
+    text = (CASE / "layout.def").read_text()
+    count = len(inverters)
+    cells = "".join(f"    - se_inv{i} {master} + PLACED ( 200000 {20000 + 3780 * i} ) N ;\n"
+                    for i, master in enumerate(inverters))
+    text = text.replace("COMPONENTS 12 ;", f"COMPONENTS {12 + count} ;")
+    text = text.replace("END COMPONENTS", cells + "END COMPONENTS")
+    nets = ["scan_en ( PIN scan_en )"]
+    for i, master in enumerate(inverters):
+        output = "Y" if master.startswith("sg13g2_inv") else "X"
+        nets[-1] += f" ( se_inv{i} A )"
+        nets.append(f"se_net{i} ( se_inv{i} {output} )")
+    nets[-1] += " ( u_regs.ack_level SCE ) ( u_cfg_port.u_sync_ack.stage1 SCE )"
+    old = "    - scan_en ( PIN scan_en ) ( u_regs.ack_level SCE ) ( u_cfg_port.u_sync_ack.stage1 SCE ) + USE SIGNAL ;\n"
+    assert old in text
+    text = text.replace(old, "".join(f"    - {net} + USE SIGNAL ;\n" for net in nets))
+    text = text.replace("NETS 6 ;", f"NETS {6 + count} ;")
+    layout = tmp_path / "layout.def"
+    layout.write_text(text)
+    return run_check(layout, CASE / "floorplan.json", CASE / "settings.tcl")
+
+
+def test_scan_enable_through_inverter_pair(tmp_path):
+    result = scan_enable_layout(tmp_path, ["sg13g2_inv_2", "sg13g2_buf_1", "sg13g2_inv_4"])
+    assert "scan enable of" not in result.stdout, result.stdout
+
+
+def test_scan_enable_inverted_fails(tmp_path):
+    result = scan_enable_layout(tmp_path, ["sg13g2_buf_1", "sg13g2_inv_2"])
+    assert "scan enable of u_regs.ack_level is scan_en inverted" in result.stdout, result.stdout
