@@ -136,3 +136,35 @@ bench-counters:
 	@mkdir -p $(SIM_DIR)/poppy/counters
 	@$(call run_all,+test=counters,$(SIM_DIR)/poppy/counters,poppy sim $(POPPY_FLAGS) --top tb_gw_regs_counters \
 	  $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v $(COUNTERS_RTL) $(COUNTERS_BENCH))
+
+# unit benches of revision 3's new logic, four-state, from a patched copy of
+# the sources, with the expected words written by that copy's model.
+# LP_UNITS_DEFINES=-DWITHOUT_SCAN_EN runs them on revision 2's modules.
+LP_UNITS_SRC ?= build/lp/src
+LP_UNITS_DEFINES ?=
+LP_UNITS_TAPS ?= 4 6 8
+LP_UNITS_DIR = $(SIM_DIR)/poppy/lp_units
+LP_UNITS_RTL = $(addprefix $(LP_UNITS_SRC)/rtl/,gw_sram_64x64.sv gw_sram_512x64.sv gw_clock_gate.sv \
+                 gw_poly_filter.sv gw_coef_mem.sv)
+LP_UNITS_POPPY = poppy sim $(POPPY_FLAGS) $(LP_UNITS_DEFINES) $(SIM_MODELS) $(LP_UNITS_RTL) +data_dir=$(LP_UNITS_DIR)/data
+
+# one TAPS value: the coefficient memory and the row pass
+define lp_units_taps
+mkdir -p $(LP_UNITS_DIR)/taps$(1); \
+( $(call run_all,+test=coef_mem +taps=$(1),$(LP_UNITS_DIR)/taps$(1),$(LP_UNITS_POPPY) \
+  --top tb_gw_coef_mem -G TAPS=$(1) lp/bench/tb_gw_coef_mem.sv) ) || failed=1; \
+( $(call run_all,+test=row_pass +taps=$(1),$(LP_UNITS_DIR)/taps$(1),$(LP_UNITS_POPPY) \
+  --top tb_gw_row_pass -G TAPS=$(1) $(LP_UNITS_SRC)/rtl/gw_row_pass.sv lp/bench/tb_gw_row_pass.sv) ) || failed=1;
+endef
+
+.PHONY: bench-lp-units
+
+bench-lp-units:
+	@rm -rf $(LP_UNITS_DIR) && mkdir -p $(LP_UNITS_DIR)/corner_turn
+	@python3 lp/bench/gen_unit_data.py --model $(LP_UNITS_SRC)/model --out $(LP_UNITS_DIR)/data
+	@failed=0; \
+	$(foreach taps,$(LP_UNITS_TAPS),$(call lp_units_taps,$(taps))) \
+	( $(call run_all,+test=corner_turn +seed=1;+test=corner_turn +seed=2,$(LP_UNITS_DIR)/corner_turn,$(LP_UNITS_POPPY) \
+	  --top tb_gw_corner_turn $(LP_UNITS_SRC)/rtl/gw_col_pass.sv $(LP_UNITS_SRC)/rtl/gw_corner_turn.sv \
+	  lp/bench/tb_gw_corner_turn.sv) ) || failed=1; \
+	[ $$failed -eq 0 ] || { echo "unit benches of revision 3 failed, logs in $(LP_UNITS_DIR)"; exit 1; }
