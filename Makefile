@@ -9,11 +9,14 @@ TAPS ?=
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/power.mk
 include flow/flow.mk
 include flow/route.mk
 include flow/pair.mk
 include flow/eco1.mk
 include flow/grade130.mk
+include flow/lp.mk
+include flow/power.mk
 include flow/reset.mk
 
 .PHONY: check signoff handoff handoff-check synth synth-pair cells equivalence FORCE
@@ -38,6 +41,7 @@ endif
 HANDOFF_DIR_1.0 = build/handoff
 HANDOFF_DIR_1.1 = build/eco1/handoff
 HANDOFF_DIR_1.2 = build/g130/handoff
+HANDOFF_DIR_1.3 = build/lp/handoff
 HANDOFF_DIR ?= $(HANDOFF_DIR_$(HANDOFF_RELEASE))
 HANDOFF_GRADE = $(if $(filter 1.2,$(HANDOFF_RELEASE)),'130 MHz')
 HANDOFF_BLOCK = $(BLOCK_BUILD_$(HANDOFF_RELEASE))
@@ -76,6 +80,10 @@ synth-pair: $(PAIR_SYNTH)
 ifeq ($(RELEASE),1.1)
 $(PAIR_SYNTH): $(ECO1_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
 	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(ECO1_RTL)'
+endif
+ifeq ($(RELEASE),1.3)
+$(PAIR_SYNTH): $(LP_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
+	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(LP_RTL)'
 endif
 ifeq ($(RELEASE),1.2)
 $(PAIR_SYNTH): $(ECO1_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair_130.func.sdc

@@ -22,27 +22,31 @@ buffer_ports -inputs -outputs
 # The placer leaves each clock gate near its enable logic, which for the
 # column buffer is 600 um from most of its flops. Each gate moves to the
 # middle of its flops, so that its tree is shallow. Its enable has slack to spare.
+proc gates_to_loads {gates} {
+  foreach gate $gates {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] == $gate} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+      incr count
+    }
+    $gate setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  }
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match "sg13g2_*lgcp*" [[$inst getMaster] getName]]} {
     lappend gates $inst
   }
 }
-foreach gate $gates {
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm getInst] == $gate} {
-      continue
-    }
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    set sum_x [expr {$sum_x + $load_x}]
-    set sum_y [expr {$sum_y + $load_y}]
-    incr count
-  }
-  $gate setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
-}
+gates_to_loads $gates
 puts "clock gates moved to their loads: [llength $gates]"
 
 # capture registers at the SRAM pins
@@ -106,6 +110,24 @@ foreach sram [sram_instances] {
   }
 }
 puts "sram capture registers moved to their pins: $moved"
+
+# gates of the capture registers
+# A capture register behind a clock gate of its own has just left the gate's
+# first place, up to 900 um away, so its gate follows it to the SRAM pins.
+if {$capture_gates_follow} {
+  set capture_gates {}
+  foreach gate $gates {
+    foreach flops [dict values $capture_flops] {
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[lsearch -exact $flops [$iterm getInst]] >= 0 && [lsearch -exact $capture_gates $gate] < 0} {
+          lappend capture_gates $gate
+        }
+      }
+    }
+  }
+  gates_to_loads $capture_gates
+  puts "capture register gates moved to their registers: [llength $capture_gates]"
+}
 detailed_placement
 
 # tree

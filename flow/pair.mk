@@ -32,19 +32,33 @@ PAIR_BUILD_1.2 = build/g130/pair
 PAIR_SYNTH_1.2 = build/g130/pair/synth/gangway_pair.synth.v
 REVISION_1.2 = 2
 
+# Release 1.3 adds revision 3, laid out anew at 115 MHz from its own
+# synthesis (lp.mk); RELEASE=1.3 works on it.
+BLOCK_BUILD_1.3 = build/lp/flow
+BLOCK_STAGE_1.3 = 10_final
+SIGNOFF_BLOCK_1.3 = build/signoff/gangway_dcr_lp
+SIGNOFF_PAIR_1.3 = build/signoff/gangway_pair_lp
+VIEWS_DIR_1.3 = build/lp/views
+PAIR_BUILD_1.3 = build/lp/pair
+PAIR_SYNTH_1.3 = build/lp/pair/synth/gangway_pair.synth.v
+REVISION_1.3 = 3
+
 # constraints of each release's block and pair, and the folder of the block's
 # floorplan; the ECO keeps the floorplan of release 1.0
 CONSTRAINTS_1.0 = constraints/gangway_dcr
 CONSTRAINTS_1.1 = constraints/gangway_dcr
 CONSTRAINTS_1.2 = constraints/gangway_dcr_130
+CONSTRAINTS_1.3 = constraints/gangway_dcr
 PAIR_CONSTRAINTS_1.0 = constraints/gangway_pair
 PAIR_CONSTRAINTS_1.1 = constraints/gangway_pair
 PAIR_CONSTRAINTS_1.2 = constraints/gangway_pair_130
+PAIR_CONSTRAINTS_1.3 = constraints/gangway_pair
 FLOORPLAN_BUILD_1.0 = $(BLOCK_BUILD_1.0)
 FLOORPLAN_BUILD_1.1 = $(BLOCK_BUILD_1.0)
 FLOORPLAN_BUILD_1.2 = $(BLOCK_BUILD_1.2)
+FLOORPLAN_BUILD_1.3 = $(BLOCK_BUILD_1.3)
 
-RELEASES = 1.0 1.1 1.2
+RELEASES = 1.0 1.1 1.2 1.3
 RELEASE ?= 1.0
 ifeq ($(filter $(RELEASES),$(RELEASE)),)
 $(error RELEASE is one of $(RELEASES), not '$(RELEASE)')
@@ -70,6 +84,9 @@ PAIR_SDC ?= $(PAIR_CONSTRAINTS).func.sdc
 PAIR_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 VIEW_CORNERS = slow typ fast
+# revision 3's views are written with the Liberty that its flow and sign-off
+# time with
+VIEW_LIBERTY_1.3 = platform
 VIEW_FILES = $(VIEWS_DIR)/gangway_dcr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/gangway_dcr_$(corner).lib)
 
 PAIR_ENV = PAIR_BUILD=$(abspath $(PAIR_BUILD)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) PAIR_SDC=$(abspath $(PAIR_SDC)) \
@@ -98,7 +115,7 @@ $(VIEWS_DIR)/gangway_dcr_$(1).lib: $(BLOCK_DB) $(call view_spef,$(1)) flow/views
 	mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=$(1) VIEWS_DIR=$(abspath $(VIEWS_DIR)) BLOCK_DB=$(abspath $(BLOCK_DB)) \
 	  VIEW_SDC=$(abspath $(BLOCK_CONSTRAINTS).func.sdc) VIEW_SPEF=$(if $(VIEW_SPEF_DIR),$(abspath $(call view_spef,$(1)))) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) PAIR_THREADS=$(PAIR_THREADS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PAIR_THREADS=$(PAIR_THREADS) FLOW_LIBERTY=$(VIEW_LIBERTY_$(RELEASE)) \
 	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$(1).log 2>&1 || (tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1)
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))

@@ -13,6 +13,10 @@ if {$step == "gpl"} {
   remove_buffers
   global_placement -density $place_density -routability_driven
 
+  if {$spare_cells} {
+    source [file join $flow_dir spares.tcl]
+  }
+
   save_stage 4_gpl
   exit
 }
