@@ -53,23 +53,30 @@ BLOCK_REPORT ?= $(SIGNOFF_BLOCK_$(HANDOFF_RELEASE))/report.json
 PAIR_REPORT ?= $(SIGNOFF_PAIR_$(HANDOFF_RELEASE))/report.json
 HANDOFF_LEF_COMPARE_1.1 = $(LEF_COMPARE_REPORT)
 HANDOFF_LEF_COMPARE_1.2 = $(G130_LEF_COMPARE_REPORT)
+HANDOFF_LEF_COMPARE_1.3 = $(LP_LEF_COMPARE_REPORT)
 HANDOFF_LEF_COMPARE = $(HANDOFF_LEF_COMPARE_$(HANDOFF_RELEASE))
+# revision 3 carries spare cells, and its constraints are resolved with the
+# Liberty that its views were written with
+HANDOFF_SPARES_1.3 = $(LP_SPARES)
+HANDOFF_SPARES = $(HANDOFF_SPARES_$(HANDOFF_RELEASE))
 HANDOFF_JOBS ?= 3
 
 handoff:
-	$(PYTHON) scripts/handoff.py package --out $(HANDOFF_DIR) --run '$(RUN_NAME)' \
+	FLOW_LIBERTY=$(VIEW_LIBERTY_$(HANDOFF_RELEASE)) $(PYTHON) scripts/handoff.py package --out $(HANDOFF_DIR) --run '$(RUN_NAME)' \
 	  --release $(HANDOFF_RELEASE) --revision $(REVISION_$(HANDOFF_RELEASE)) \
 	  --flow $(HANDOFF_BLOCK) --stage $(HANDOFF_STAGE) --gds $(HANDOFF_GDS) --views $(HANDOFF_VIEWS) \
 	  --block-report $(BLOCK_REPORT) --pair-report $(PAIR_REPORT) \
 	  --lanes $(HANDOFF_PAIR)/flat/lanes --pair-flat $(HANDOFF_PAIR)/flat \
 	  --pair-def $(HANDOFF_PAIR)/6_final.def --pair-gds $(HANDOFF_PAIR)/6_final.gds \
 	  --constraints $(CONSTRAINTS_$(HANDOFF_RELEASE)).{mode}.sdc $(if $(HANDOFF_GRADE),--grade $(HANDOFF_GRADE)) \
-	  $(if $(HANDOFF_LEF_COMPARE),--lef-compare $(HANDOFF_LEF_COMPARE)) --jobs $(HANDOFF_JOBS)
+	  $(if $(HANDOFF_LEF_COMPARE),--lef-compare $(HANDOFF_LEF_COMPARE)) $(if $(HANDOFF_SPARES),--spares $(HANDOFF_SPARES)) \
+	  --jobs $(HANDOFF_JOBS)
 
 # the package read back with standard tools against the final layout
 handoff-check:
 	$(PYTHON) scripts/handoff_check.py --package $(HANDOFF_DIR) --def $(HANDOFF_BLOCK)/$(HANDOFF_STAGE).def \
-	  --release $(HANDOFF_RELEASE) --revision $(REVISION_$(HANDOFF_RELEASE)) $(if $(HANDOFF_GRADE),--grade $(HANDOFF_GRADE))
+	  --release $(HANDOFF_RELEASE) --revision $(REVISION_$(HANDOFF_RELEASE)) $(if $(HANDOFF_GRADE),--grade $(HANDOFF_GRADE)) \
+	  $(if $(HANDOFF_SPARES),--spares)
 
 synth: $(SYNTH_DIR)/gangway_dcr.synth.v
 

@@ -48,6 +48,30 @@ LP_EQUIV_NETLIST ?= $(LP_BUILD)/6_dpl.v
 lp-equivalence: lp-source
 	$(LP_MAKE) equivalence EQUIV_NETLIST=$(LP_EQUIV_NETLIST) EQUIV_DIR=$(LP_DIR)/equivalence
 
+# the spare cells of the final layout, checked and listed for the hand-off,
+# and those of the placed one
+LP_SPARES = $(LP_DIR)/spare_cells.tsv
+
+.PHONY: lp-spares lp-spares-placed lp-lef-compare lp-power-groups
+
+lp-spares:
+	$(PYTHON) scripts/spare_cells.py $(LP_BUILD)/10_final.def --out $(LP_SPARES)
+
+lp-spares-placed:
+	$(PYTHON) scripts/spare_cells.py $(LP_BUILD)/6_dpl.def --out $(LP_DIR)/spare_cells_placed.tsv
+
+# revision 3's abstract against that of release 1.1, which it stands in for
+LP_LEF_COMPARE_REPORT = $(VIEWS_DIR_1.3)/lef_compare.txt
+
+lp-lef-compare:
+	$(MAKE) --no-print-directory lef-compare LEF_COMPARE_FIRST=$(VIEWS_DIR_1.1)/gangway_dcr.lef \
+	  LEF_COMPARE_SECOND=$(VIEWS_DIR_1.3)/gangway_dcr.lef LEF_COMPARE_REPORT=$(LP_LEF_COMPARE_REPORT)
+
+# power of the plan's groups in the sign-offs of release 1.1 and revision 3
+lp-power-groups:
+	$(PYTHON) scripts/power_groups.py 1.1=$(SIGNOFF_BLOCK_1.1) 1.3=$(SIGNOFF_BLOCK_1.3) --out $(LP_DIR)/power_groups.rst
+	cat $(LP_DIR)/power_groups.rst
+
 # unit benches of the new logic: coefficient memory and row pass at TAPS 4, 6 and 8, corner-turn capture
 .PHONY: lp-units
 lp-units: lp-source

@@ -505,6 +505,13 @@ def package_all(args):
     for row in rows:
         print(f"chain {row[0]}: {row[3]} flops on {row[4]}")
 
+    if args.spares:
+        lines = Path(args.spares).read_text().splitlines()
+        if len(lines) < 2:
+            raise HandoffError(f"{args.spares} lists no spare cells")
+        package.copy(args.spares, f"{TOP}.spares.txt", f"copy of {args.spares}, scripts/spare_cells.py on the final DEF")
+        print(f"spare cells: {len(lines) - 1}")
+
     if args.lef_compare:
         text = Path(args.lef_compare).read_text()
         if not re.search(r"^PASS ", text, re.M):
@@ -542,6 +549,7 @@ def main():
     build.add_argument("--pair-def", required=True)
     build.add_argument("--pair-gds", required=True)
     build.add_argument("--lef-compare", help="the LEF against that of the last release, from scripts/compare_lef.py")
+    build.add_argument("--spares", help="the spare-cell list of the final layout, from scripts/spare_cells.py")
     build.add_argument("--grade", help="the speed grade that the package delivers, such as '130 MHz'")
     build.add_argument("--constraints", default=str(ROOT / "constraints" / f"{TOP}.{{mode}}.sdc"),
                        help="the block's committed constraints, with {mode} in the name")

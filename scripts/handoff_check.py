@@ -364,6 +364,31 @@ def check_layout(check, package, top, layout, layer_map):
                  f"{FORBIDDEN_LAYER} is used, though it is left to the chip")
 
 
+def check_spares(check, package, top, def_file):
+    listing = package / f"{top}.spares.txt"
+    if not check.expect(listing.is_file(), f"{top}.spares.txt is missing from the package"):
+        return
+    units, places = 1000, {}
+    with open(def_file) as handle:
+        for line in handle:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+            if match:
+                name, master, x, y, orientation = match.groups()
+                places[name] = (master, int(x) / units, int(y) / units, orientation)
+    rows = listing.read_text().splitlines()
+    check.expect(rows[:1] == ["instance\tmaster\tx_um\ty_um\torientation"], f"{listing.name} has no header")
+    for row in rows[1:]:
+        name, master, x, y, orientation = row.split("\t")
+        found = places.get(name)
+        check.expect(found is not None and found[0] == master and abs(found[1] - float(x)) < 0.001
+                     and abs(found[2] - float(y)) < 0.001 and found[3] == orientation,
+                     f"spare {name} is not the DEF's {master} at ({x}, {y}) {orientation}")
+    print(f"spares: {len(rows) - 1} listed")
+
+
 def main():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     parser = argparse.ArgumentParser(description=__doc__)
@@ -372,6 +397,7 @@ def main():
     parser.add_argument("--release", help="the release that the manifest must name, such as 1.1")
     parser.add_argument("--revision", type=int, help="the block's revision that the manifest must name")
     parser.add_argument("--grade", help="the speed grade that the manifest must name, such as '130 MHz'")
+    parser.add_argument("--spares", action="store_true", help="the package must list the layout's spare cells")
     parser.add_argument("--map", default=os.path.join(flow_home, "platforms/ihp-sg13g2/sg13g2.map"),
                         help="layer map of the LEF, DEF and GDS")
     args = parser.parse_args()
@@ -389,6 +415,8 @@ def main():
         with tempfile.TemporaryDirectory() as folder:
             check_liberty(check, package, top, layout, folder)
         check_layout(check, package, top, layout, args.map)
+        if args.spares:
+            check_spares(check, package, top, args.def_file)
     except (HandoffError, OSError, ValueError, IndexError, KeyError, RuntimeError) as error:
         check.expect(False, f"cannot check: {error}")
 

@@ -185,3 +185,35 @@ def test_manifest_without_the_grade_fails(tmp_path):
     result = check(package, "--release", "1.2", "--revision", "2", "--grade", "130 MHz")
     assert result.returncode == 1
     assert "not release 1.2, revision 2, grade 130 MHz" in result.stdout
+
+
+def spare_case(tmp_path, listing):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import handoff_check
+
+    package = tmp_path / "package"
+    package.mkdir()
+    (package / "mini.spares.txt").write_text(listing)
+    layout = tmp_path / "mini.def"
+    layout.write_text("VERSION 5.8 ;\nDESIGN mini ;\nUNITS DISTANCE MICRONS 1000 ;\nCOMPONENTS 2 ;\n"
+                      "    - spare_0_tie sg13g2_tielo + PLACED ( 1920 3780 ) N ;\n"
+                      "    - spare_0_0 sg13g2_nand2_1 + PLACED ( 3840 3780 ) FS ;\nEND COMPONENTS\nEND DESIGN\n")
+    check = handoff_check.Check()
+    handoff_check.check_spares(check, package, "mini", layout)
+    return check
+
+
+HEADER = "instance\tmaster\tx_um\ty_um\torientation\n"
+
+
+def test_spare_list_of_the_layout_passes(tmp_path):
+    check = spare_case(tmp_path, HEADER + "spare_0_tie\tsg13g2_tielo\t1.920\t3.780\tN\n"
+                       "spare_0_0\tsg13g2_nand2_1\t3.840\t3.780\tFS\n")
+    assert not check.failures, check.failures
+
+
+def test_spare_list_off_the_layout_fails(tmp_path):
+    check = spare_case(tmp_path, HEADER + "spare_0_tie\tsg13g2_tielo\t1.920\t3.780\tN\n"
+                       "spare_0_0\tsg13g2_nand2_1\t4.320\t3.780\tFS\nspare_9_0\tsg13g2_inv_2\t1.0\t1.0\tN\n")
+    assert check.failures == ["spare spare_0_0 is not the DEF's sg13g2_nand2_1 at (4.320, 3.780) FS",
+                              "spare spare_9_0 is not the DEF's sg13g2_inv_2 at (1.0, 1.0) N"]
