@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # the checks of every change: model, bench, mutants, synthesis and placement of gangway_dcr,
 # equivalence, early sign-off of both levels and the floorplan check, the function of
-# revision 2 on its patched sources, and the same layout steps on the 130 MHz grade
+# revision 2 on its patched sources, the same layout steps on the 130 MHz grade, and
+# revision 3 from its unit benches through placement
 set -u
 cd "$(dirname "$0")/.."
 
@@ -51,7 +52,7 @@ mkdir -p build/ci
 step model-tests python3 -m pytest -q model/test_model.py tests/test_check_floorplan.py tests/test_pair_scripts.py \
   tests/test_handoff_check.py tests/test_handoff_sdc.py tests/test_port_window.py tests/test_compare_lef.py \
   tests/test_compare_chains.py tests/test_clock_tree.py tests/test_families.py \
-  tests/test_reset_assertion.py
+  tests/test_reset_assertion.py tests/test_spare_cells.py tests/test_power_groups.py
 step cases-current python3 model/gen_cases.py --check
 step function-block signoff_only signoff/gangway_dcr.toml lock,design,bench build/ci/function_block
 step function-pair signoff_only signoff/gangway_pair.toml lock,design,bench build/ci/function_pair
@@ -80,6 +81,19 @@ step grade-early-block signoff_early signoff/gangway_dcr_130.toml build/g130/flo
 step grade-synthesis-pair make synth-pair RELEASE=1.2 SYNTH_THREADS=$THREADS
 step grade-early-pair signoff_early signoff/gangway_pair_130.toml build/g130/pair/synth/gangway_pair.synth.v \
   build/ci/early_grade_pair
+
+# revision 3 on its patched copy of the sources, from its own synthesis
+# through placement with its spare cells
+step lp-units make lp-units SIM_THREADS=$THREADS
+step lp-function-block signoff_only signoff/gangway_dcr_lp.toml lock,design,bench build/ci/lp_function_block
+step lp-function-pair signoff_only signoff/gangway_pair_lp.toml lock,design,bench build/ci/lp_function_pair
+step lp-mutants-coverage signoff_only signoff/gangway_dcr_lp.toml mutants,coverage build/ci/lp_mutants
+step lp-placement make lp-dpl lp-timing lp-check-floorplan lp-spares-placed SYNTH_THREADS=$THREADS
+step lp-equivalence make lp-equivalence SYNTH_THREADS=$THREADS
+step lp-early-block signoff_early signoff/gangway_dcr_lp.toml build/lp/flow/6_dpl.def build/ci/early_lp_block
+step lp-synthesis-pair make synth-pair RELEASE=1.3 SYNTH_THREADS=$THREADS
+step lp-early-pair signoff_early signoff/gangway_pair_lp.toml build/lp/pair/synth/gangway_pair.synth.v \
+  build/ci/early_lp_pair
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"

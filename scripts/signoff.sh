@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # release 1.0 from the sources to GDS, ECO 1 on it for release 1.1 and the pair on that, the 130 MHz grade
-# of release 1.2 from its own synthesis and its pair, then the sign-off command and the project's own checks
+# of release 1.2 and revision 3 of release 1.3, each from its own synthesis, with their pairs, then the
+# sign-off command and the project's own checks
 set -u
 cd "$(dirname "$0")/.."
 
@@ -52,14 +53,31 @@ started_signoff() {
   [ $status -eq 0 ]
 }
 
+# a build started in the background, judged once it ends
+started_build() {
+  local pid=$1 log=$2
+  wait "$pid"
+  local status=$?
+  tail -n 20 "$log"
+  [ $status -eq 0 ]
+}
+
 RUN_NAME=${RUN_NAME:-}
 ECO1=build/eco1/flow
 GRADE=build/g130/flow
+LP=build/lp/flow
+
+# revision 3 to GDS, beside release 1.0's block
+# Both patched copies of the sources are made first, so that no two makes
+# write them at once.
+mkdir -p build
+run_check source_lp make eco1-source lp-source
+make lp-gds lp-final-image SYNTH_THREADS="$JOBS" > build/build_lp.log 2>&1 &
+lp_build=$!
 
 # release 1.0: the block to GDS and its sign-off
 # The sign-off of 1.0 needs only its layout, as does ECO 1, so it runs beside
 # ECO 1 and the ECO's sign-off, each at JOBS threads.
-mkdir -p build
 run_check build_block make gds final-image SYNTH_THREADS="$JOBS"
 signoff run signoff/gangway_dcr.toml --release -j "$JOBS" > build/signoff_gangway_dcr.log 2>&1 &
 block_signoff=$!
@@ -99,6 +117,14 @@ run_check build_pair_grade make pair synth-pair pair-image RELEASE=1.2 SYNTH_THR
 signoff run signoff/gangway_pair_130.toml -j "$PAIR_JOBS" > build/signoff_gangway_pair_130.log 2>&1 &
 pair_signoff_grade=$!
 
+# revision 3, its views and its pair
+run_check build_lp started_build $lp_build build/build_lp.log
+run_check signoff_lp run_signoff signoff/gangway_dcr_lp.toml --release
+run_check build_views_lp make views RELEASE=1.3
+run_check build_pair_lp make pair synth-pair pair-image RELEASE=1.3 SYNTH_THREADS="$JOBS"
+signoff run signoff/gangway_pair_lp.toml -j "$PAIR_JOBS" > build/signoff_gangway_pair_lp.log 2>&1 &
+pair_signoff_lp=$!
+
 # own checks on the blocks, while the pairs are signed off
 FLOW=build/flow/gangway_dcr
 run_check scan_flush make scan-flush SCAN_NETLIST=$ECO1/11_eco1.v SCAN_DIR=build/eco1/scanflush
@@ -130,6 +156,19 @@ run_check utilization_grade make block-utilization RELEASE=1.2
 run_check floorplan_grade make block-floorplan RELEASE=1.2
 run_check tm2_spacing_grade make tm2-spacing RELEASE=1.2
 run_check equivalence_grade make g130-equivalence G130_EQUIV_NETLIST=$GRADE/10_final.v SYNTH_THREADS="$JOBS"
+run_check lef_compare_lp make lp-lef-compare
+run_check units_lp make lp-units
+run_check scan_flush_lp make scan-flush SCAN_NETLIST=$LP/10_final.v SCAN_DIR=build/lp/scanflush
+run_check reset_known_lp make bench-reset-known RESET_CHECK_RTL=$LP/10_final.v SIM_DIR=build/lp/bench
+run_check counters_lp make bench-counters COUNTERS_SRC=build/lp/src SIM_DIR=build/lp/bench
+run_check spares_lp make lp-spares
+run_check power_groups_lp make lp-power-groups
+run_check clock_tree_lp make block-clock-tree RELEASE=1.3
+run_check clock_tree_corners_lp make block-clock-tree-corners RELEASE=1.3
+run_check utilization_lp make block-utilization RELEASE=1.3
+run_check floorplan_lp make block-floorplan RELEASE=1.3
+run_check tm2_spacing_lp make tm2-spacing RELEASE=1.3
+run_check equivalence_lp make lp-equivalence LP_EQUIV_NETLIST=$LP/10_final.v SYNTH_THREADS="$JOBS"
 
 # each pair's sign-off, its flat timing and lanes, and the release's hand-off,
 # read back
@@ -153,6 +192,13 @@ run_check lane_slack_grade make lane-slack RELEASE=1.2
 run_check port_window_grade make port-window RELEASE=1.2
 run_check handoff_grade make handoff HANDOFF_RELEASE=1.2 RUN_NAME="$RUN_NAME"
 run_check handoff_check_grade make handoff-check HANDOFF_RELEASE=1.2
+
+run_check signoff_pair_lp started_signoff $pair_signoff_lp signoff/gangway_pair_lp.toml
+run_check pair_flat_lp make pair-flat RELEASE=1.3
+run_check lane_slack_lp make lane-slack RELEASE=1.3
+run_check port_window_lp make port-window RELEASE=1.3
+run_check handoff_lp make handoff HANDOFF_RELEASE=1.3 RUN_NAME="$RUN_NAME"
+run_check handoff_check_lp make handoff-check HANDOFF_RELEASE=1.3
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
