@@ -25,11 +25,12 @@ if {$::env(FAMILY_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# the four families of paths that set the grade
+# the four families of paths that set the grade; revision 3 captures the
+# row coefficients in one register for each SRAM
 set families {
   bank_read      {^u_corner_turn\.u_ct_bank\d\.u_macro$}  {^u_corner_turn\.bank_capture\[}
   window_select  {^u_col_pass\.select_index\[}            {^u_col_pass\.sample\[}
-  row_product    {^u_row_pass\.u_coef_row\.coef\[}        {^u_row_pass\.u_filter\.product\[}
+  row_product    {^u_row_pass\.u_coef_row\.(g_whole\.coef_(low|high)|coef)\[} {^u_row_pass\.u_filter\.product\[}
   descan_product {^u_descan\.step\[}                      {^u_descan\.product\[}
 }
 set registers [all_registers]

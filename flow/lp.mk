@@ -72,6 +72,14 @@ lp-power-groups:
 	$(PYTHON) scripts/power_groups.py 1.1=$(SIGNOFF_BLOCK_1.1) 1.3=$(SIGNOFF_BLOCK_1.3) --out $(LP_DIR)/power_groups.rst
 	cat $(LP_DIR)/power_groups.rst
 
+# the worst path of each family of the 130 MHz grade in revision 3's layout,
+# on its sign-off extraction at slow, among them the bank read
+.PHONY: lp-families-signoff
+lp-families-signoff:
+	FAMILY_LIBRARIES='$(SIGNOFF_LIBRARIES)' $(PYTHON) scripts/families.py --run '$(PNR)' --build $(LP_BUILD) \
+	  --stage 10_final --sdc constraints/gangway_dcr.func.sdc --spef $(SIGNOFF_BLOCK_1.3)/parasitics/slow_1p08V_125C.spef \
+	  --out $(LP_DIR)/families_signoff.txt
+
 # unit benches of the new logic: coefficient memory and row pass at TAPS 4, 6 and 8, corner-turn capture
 .PHONY: lp-units
 lp-units: lp-source
