@@ -139,7 +139,8 @@ bench-counters:
 
 # unit benches of revision 3's new logic, four-state, from a patched copy of
 # the sources, with the expected words written by that copy's model.
-# LP_UNITS_DEFINES=-DWITHOUT_SCAN_EN runs them on revision 2's modules.
+# LP_UNITS_DEFINES=-DWITHOUT_SCAN_EN runs them on revision 2's modules, where
+# the slot-write run fails because revision 2's slots are shift registers.
 LP_UNITS_SRC ?= build/lp/src
 LP_UNITS_DEFINES ?=
 LP_UNITS_TAPS ?= 4 6 8
@@ -160,10 +161,12 @@ endef
 .PHONY: bench-lp-units
 
 bench-lp-units:
-	@rm -rf $(LP_UNITS_DIR) && mkdir -p $(LP_UNITS_DIR)/corner_turn
+	@rm -rf $(LP_UNITS_DIR) && mkdir -p $(LP_UNITS_DIR)/slot_writes $(LP_UNITS_DIR)/corner_turn
 	@python3 lp/bench/gen_unit_data.py --model $(LP_UNITS_SRC)/model --out $(LP_UNITS_DIR)/data
 	@failed=0; \
 	$(foreach taps,$(LP_UNITS_TAPS),$(call lp_units_taps,$(taps))) \
+	( $(call run_all,+test=slot_writes +taps=4,$(LP_UNITS_DIR)/slot_writes,$(LP_UNITS_POPPY) \
+	  --top tb_gw_row_slot_writes -G TAPS=4 $(LP_UNITS_SRC)/rtl/gw_row_pass.sv lp/bench/tb_gw_row_slot_writes.sv) ) || failed=1; \
 	( $(call run_all,+test=corner_turn +seed=1;+test=corner_turn +seed=2,$(LP_UNITS_DIR)/corner_turn,$(LP_UNITS_POPPY) \
 	  --top tb_gw_corner_turn $(LP_UNITS_SRC)/rtl/gw_col_pass.sv $(LP_UNITS_SRC)/rtl/gw_corner_turn.sv \
 	  lp/bench/tb_gw_corner_turn.sv) ) || failed=1; \
