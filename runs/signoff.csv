@@ -44,6 +44,21 @@ gangway_dcr_eco1,setup_slack_ns,1.04138
 gangway_dcr_eco1,synth_cells,34087
 gangway_dcr_eco1,timed_endpoints,30470
 gangway_dcr_eco1,wire_length_um,2.89936e+06
+gangway_dcr_lp,bench_frame_cycles,4352
+gangway_dcr_lp,bench_latency_cycles,4191
+gangway_dcr_lp,cell_area_um2,800085
+gangway_dcr_lp,core_area_um2,2.81784e+06
+gangway_dcr_lp,die_area_um2,2.92626e+06
+gangway_dcr_lp,excepted_endpoints,2512
+gangway_dcr_lp,exceptions,20
+gangway_dcr_lp,hold_slack_ns,0.021791
+gangway_dcr_lp,max_delays_ns,68.695
+gangway_dcr_lp,period_ns,8.695
+gangway_dcr_lp,power_mw,33.2827
+gangway_dcr_lp,setup_slack_ns,0.87419
+gangway_dcr_lp,synth_cells,35321
+gangway_dcr_lp,timed_endpoints,31562
+gangway_dcr_lp,wire_length_um,3.17726e+06
 gangway_pair,cell_area_um2,7827.32
 gangway_pair,core_area_um2,6.23421e+06
 gangway_pair,die_area_um2,6.2555e+06
@@ -83,3 +98,16 @@ gangway_pair_eco1,setup_slack_ns,0.717792
 gangway_pair_eco1,synth_cells,2
 gangway_pair_eco1,timed_endpoints,808
 gangway_pair_eco1,wire_length_um,41116.3
+gangway_pair_lp,cell_area_um2,7827.32
+gangway_pair_lp,core_area_um2,6.23421e+06
+gangway_pair_lp,die_area_um2,6.2555e+06
+gangway_pair_lp,excepted_endpoints,64
+gangway_pair_lp,exceptions,14
+gangway_pair_lp,hold_slack_ns,-1.72663
+gangway_pair_lp,max_delays_ns,68.695
+gangway_pair_lp,period_ns,8.695
+gangway_pair_lp,power_mw,66.9109
+gangway_pair_lp,setup_slack_ns,0.274424
+gangway_pair_lp,synth_cells,1
+gangway_pair_lp,timed_endpoints,808
+gangway_pair_lp,wire_length_um,41125.1
