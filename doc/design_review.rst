@@ -262,3 +262,86 @@ below, all of low severity, changed the grade's plan.
      - ``make g130-families`` and ``g130-families-signoff``
        (``scripts/families.py``), which fail where a family is not found.
        Runs G1 and G2 record them (the plan, section 130 MHz grade).
+
+Low-power revision
+------------------
+
+The plan of revision 3 (the plan, section Revision 3) was reviewed against the
+requirements, the plan of the 115 MHz part, the RTL and scripts of release
+1.1, its sign-off power report and the kit's SRAM Liberty. Three findings were
+serious and two minor. Each changed the plan before any RTL of revision 3 was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - Spare cells of about 1% that include flops with tied inputs, added
+       after global placement: the scan stitch stops on a flop whose clock
+       traces to no port, and flops added after the stitch are on no chain,
+       so the scan flush and the floorplan check fail.
+     - serious
+     - Spares are gates, inverters, buffers and multiplexers only, with
+       their inputs on a tie-low cell of their cluster. A spare flop would
+       have to be a scan flop on ``clk`` with its data input tied low,
+       stitched into a chain.
+     - ``make scan-flush`` through all eight chains and ``make
+       block-floorplan RELEASE=1.3`` on the final netlist and DEF, and
+       ``make lp-spares`` (``scripts/spare_cells.py``), which counts the
+       spares against the standard cells and fails on a spare flop, an open
+       or untied input or a spare that drives anything (run L1).
+   * - 18
+     - The grade's bank clock check fails at 115 MHz on release 1.1's tree
+       (bank pins 0.09 to 0.25 ns after their earliest capture register), and
+       the grade's bank subtrees hang the capture registers on leaves from
+       the ungated clock, which loses the capture gate's saving and leaves
+       the netlist apart from the RTL's enable.
+     - serious
+     - At 115 MHz the bank pins are not held to their capture registers and
+       the bank read is judged on sign-off slack. Revision 3 does not use the
+       bank subtrees (``bank_clock_subtree`` stays 0).
+     - Sign-off setup at slow with the bank read's worst path in run L1,
+       equivalence of the final netlist against revision 3's RTL, and the
+       capture registers under their gates in the sign-off's per-instance
+       power (``make lp-power-groups``).
+   * - 19
+     - In-place writes with the 12-bit pixel bus on all 2,304 slot data
+       inputs toggle with every pixel, about 0.9 mW of pin load and 0.3 mW
+       of net switching, so the slots' saving falls from 2.5 to about
+       1.5 mW.
+     - serious
+     - Each slot has its own copy of the pixel bus and of the in-group pixel
+       select, both held low while another slot is written.
+     - The row-slot group in revision 3's sign-off power beside release
+       1.1's (``make lp-power-groups``, run L1), and the unit bench of the
+       row slots (``make lp-units``, run B6).
+   * - 20
+     - One phase per SRAM makes each SRAM deliver 64 bits instead of 32 at
+       ``TAPS`` 4, 128 more capture registers clocked every cycle (about
+       +0.6 mW), and the plan's own sum was 34.56 mW, not 34.
+     - minor
+     - Each SRAM's capture registers load only in the cycle after their own
+       SRAM is read, through a gate of their own. The total is restated as
+       about 34.6 mW with 2.4 mW of margin.
+     - The coefficient SRAM and capture groups in revision 3's sign-off
+       power beside release 1.1's (run L1), and the unit bench of the
+       coefficient memory at ``TAPS`` 4, 6 and 8 (run B6).
+   * - 21
+     - The tree step moves each clock gate to the middle of its loads and
+       only then moves the corner-turn capture registers to the SRAM pins,
+       up to 900 um away, so a capture gate would stay far from its
+       registers.
+     - minor
+     - Once the capture registers have moved, the gates that clock them are
+       placed again at the middle of their registers
+       (``capture_gates_follow`` in ``flow/cts.tcl``).
+     - The clock tree at slow, typical and fast on the sign-off extraction
+       with the capture registers' insertion (``make
+       block-clock-tree-corners RELEASE=1.3``), and the bank read and the
+       paths from the capture registers on sign-off slack (run L1).

@@ -115,6 +115,81 @@ views. Its manifest names release 1.2, revision 2 and grade 130 MHz, and its
 ``gangway_dcr.lef_compare.txt`` compares the LEF with that of release 1.1.
 ``make handoff-check HANDOFF_RELEASE=1.2`` reads the package back.
 
+Release 1.3, revision 3
+-----------------------
+
+Release 1.3 holds release 1.2 and adds revision 3 of the 115 MHz part, which
+draws 33.28 mW on the bench's workload at the typical corner against
+42.96 mW for release 1.1 (runs L2 and R8). It has the function, the cycle
+behaviour at every port and the ``ID`` (version 2) of release 1.1, so chip
+integration can put it in place of that part. Releases 1.0 to 1.2 are
+unchanged and keep building.
+
+For chip integration, these change:
+
+- The supply current falls with the power: 33.28 mW on the workload, of
+  which 11.70 mW in the SRAMs, against 16.92 mW. The static drop in the
+  block is 0.061% on VDD and 0.046% on VSS (run L2).
+- The block gates its clocks more finely: 266 clock gates against 18, all
+  ``sg13g2_slgcp_1`` with their test enable on ``scan_en``. In scan shift
+  every register is clocked as before.
+- The block's clock tree is new and deeper. At slow on its sign-off
+  extraction the insertion from the ``clk`` pin spans 1.886 to 2.295 ns, a
+  skew of 0.409 ns, and the mean register arrival is 1.883 ns at slow,
+  1.189 ns at typical and 0.792 ns at fast, against 1.503, 0.952 and
+  0.636 ns for release 1.1. The chip balances its lane and stream logic to
+  that mean, as before.
+- The GDS and the netlist are those of a new layout, synthesized from
+  revision 3's sources (35,329 cells, 6,905 of them registers, run L2). The
+  scan chains keep their structure; their lengths and order come from the
+  new netlist (``gangway_dcr.scan.txt``).
+- The layout carries 430 spare cells in 43 clusters, about 1% of its
+  standard cells, for later fixes in the metal layers only: ``nand2``,
+  ``nor2``, ``inv_2``, ``buf_2``, ``and2``, ``o21ai`` and ``mux2`` with their
+  inputs on a tie-low cell of their cluster and their outputs open. Their
+  names start with ``spare_``, and ``gangway_dcr.spares.txt`` in the package
+  gives each one's master, place and orientation.
+- The Liberty views and parasitics are written from revision 3's sign-off
+  extraction at slow, typical and fast, with the flow platform's Liberty that
+  sign-off reads, and the input windows follow from them (``make port-window
+  RELEASE=1.3``).
+- Sign-off at slow gives +0.874 ns of setup slack (``u_descan`` product) and
+  +1.065 ns on the corner-turn bank read, and the worst hold slack is
+  +0.022 ns at fast (run L2).
+- At the pair, the blocks' registers are reached 2.136 ns after the pair's
+  ``clk`` pin at slow and 0.914 ns at fast (``make pair-flat RELEASE=1.3``).
+  Flat timing of the pair meets every endpoint of both modes at the three
+  corners, with +0.015 ns of hold at fast inside the blocks and +0.040 ns from
+  the pair's inputs, and the lane paths through the views agree with it
+  within 40 ps at slow and 28 ps at fast (run L2).
+
+These stay as they are:
+
+===================================== ================================================
+Item                                  Release 1.3 against 1.1
+===================================== ================================================
+module and macro name                 ``gangway_dcr``
+pins                                  every pin with its layer, place and order, and
+                                      the obstructions (``make lp-lef-compare``)
+die, core, orientation, pitch         2,419.20 x 1,209.60 um, core 2,374.08 x
+                                      1,186.92 um, R0, 1,209.60 um
+SRAMs                                 places and orientation
+power grid                            TopMetal1 straps and the feed points of the drop
+                                      analysis
+scan                                  8 chains, chains 0 to 6 on ``clk`` and chain 7 on
+                                      ``cfg_clk``, shift at 40 ns with 8 ns at every
+                                      port
+clocks and budgets                    115 MHz and 50 MHz, every port budget of release 1.0
+registers and ``ID``                  the register map of the interface specification,
+                                      ``ID`` version 2
+===================================== ================================================
+
+``make handoff HANDOFF_RELEASE=1.3 RUN_NAME=NAME`` builds revision 3's
+package in ``build/lp/handoff``, with the files listed under Hand-off views
+and the spare-cell list. Its manifest names release 1.3 and revision 3, and
+``make handoff-check HANDOFF_RELEASE=1.3`` reads it back and checks every
+listed spare against the final layout.
+
 Placement
 ---------
 
@@ -294,7 +369,10 @@ File                                       Contents
                                            reference resolved to a register clock pin, which
                                            a standard timer reads with nothing else
 ``gangway_dcr.scan.txt``                   scan chains
-``gangway_dcr.lef_compare.txt``            the LEF against that of release 1.0
+``gangway_dcr.lef_compare.txt``            the LEF against that of release 1.0 (1.1 for the
+                                           130 MHz grade and revision 3)
+``gangway_dcr.spares.txt``                 revision 3's spare cells, with master, place and
+                                           orientation
 ``abutment/``                              the pair's flat timing, lane comparison, TopMetal2
                                            spacing and sign-off summary
 ``signoff/``                               the block's sign-off report and summary

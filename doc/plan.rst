@@ -496,3 +496,156 @@ descan product ``u_descan.step`` to ``product``                 +0.438  +0.534  
 
 Every family keeps more than 0.4 ns at slow on the sign-off extraction, so
 no RTL change was made for the grade.
+
+Revision 3
+----------
+
+Revision 3 has the function of revision 2 at 115 MHz and draws less power on
+the bench's workload, so that a processor with four lanes can take it in place
+of the part of release 1.1. It keeps the module and macro name
+``gangway_dcr``, the pins and their order, the outline, the SRAM places and
+orientation, the power grid, the scan ports and chain count, the register map,
+``ID`` (version 2) and the cycle behavior at every port. It is delivered as
+release 1.3 and signed off as the levels ``gangway_dcr_lp`` and
+``gangway_pair_lp``, whose limits are those of the 115 MHz part with a goal of
+at most 37.0 mW on ``power_mw``.
+
+Power budget
+~~~~~~~~~~~~
+
+The sign-off of release 1.1 (run R8) gives 42.96 mW on the workload at the
+typical corner. Its per-instance power, sorted into groups by ``make
+lp-power-groups``, sets the starting point of each group below. The budget
+takes the saving of each measure from the kit's Liberty and the workload's
+activity.
+
+=========================== ============ ============ =====================================================
+Group                       Release 1.1  Budget       Measure
+=========================== ============ ============ =====================================================
+coefficient SRAMs           10.53 mW     5.4 mW       one SRAM of a pass read per output pixel
+corner-turn SRAMs           6.39 mW      6.4 mW       none
+row-pass slot registers     3.19 mW      0.9 mW       written in place, clocked by group and pixel
+corner-turn read capture    1.18 mW      0.1 mW       loaded only after a read of its bank
+column buffer halves        0.35 mW      0.35 mW      none, already gated by region
+coefficient capture         0.75 mW      0.7 mW       twice the registers, each half loaded after its read
+clock gates                 0.04 mW      0.3 mW       about 250 gates added
+other registers             9.47 mW      9.5 mW       none
+clock network               6.81 mW      6.6 mW       idle gated subtrees
+other combinational logic   4.26 mW      4.3 mW       none
+total                       42.96 mW     34.6 mW      limit 37.0 mW
+=========================== ============ ============ =====================================================
+
+A read of a 64 x 64 coefficient SRAM costs 39.05 pJ in the kit's Liberty, and
+each SRAM's enable is high in 58% of the cycles of the workload. Reading one
+SRAM of each pass instead of two saves 2 x 39.05 pJ x 0.58 x 115 MHz = 5.2 mW.
+The corner-turn banks are read in about 4% of their cycles, so their capture
+registers, clocked every cycle in release 1.1, lose almost all of their
+1.18 mW. Each row slot moved all 768 bits of the slot being filled in every
+pixel cycle; in place, 12 registers load per pixel. The 2.4 mW between the
+budget and the limit covers the error of these estimates.
+
+Coefficient memory
+~~~~~~~~~~~~~~~~~~
+
+At ``TAPS`` up to 4 the coefficient words of a phase fit one 64-bit word, so
+each phase is stored whole, tap k in lane k, in one SRAM of its pass: even
+phases in the ``_lo`` SRAM and odd phases in the ``_hi`` one, at the phase's
+address. A filter read or a configuration read enables only the SRAM of the
+phase's parity, and a configuration write enables only that SRAM with the
+tap's lane mask. Each SRAM has an address register of its own that loads only
+with its own access, so the idle SRAM's address pins hold. The write data and
+lane mask load only on a configuration write.
+
+Each SRAM's 64 capture registers sit on its output pins with no logic between
+and are clocked through a gate of their own, enabled by a register that is set
+in exactly the cycle after that SRAM was read. A select register loaded with
+the capture records which SRAM was read last, and ``coef`` is the selection
+between the two capture registers. ``coef`` therefore changes in the same
+cycle as in release 1.1 and holds between reads. The selection adds one
+multiplexer to the paths from the capture registers into the filter
+multipliers. Above 4 taps both SRAMs are read as in release 1.1. The
+configuration port keeps its addresses, order and results.
+
+Row slots
+~~~~~~~~~
+
+Each pixel is written once into its own position of the slot being filled.
+Behind each slot's gate (enable: a pixel for this slot) there is a gate for
+each group of four pixels (enable: ``pix_x[5:2]``) and, behind that, a gate
+for each pixel (enable: ``pix_x[1:0]``), so that 12 registers are clocked per
+pixel and none needs a hold multiplexer. Each slot has its own copy of the
+pixel bus and of the pixel select, both held low while another slot is
+written, so that the data and enable pins of the idle slots hold. The window
+multiplexers are those of release 1.1.
+
+Corner-turn read capture
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 64 capture registers of each bank are clocked through a gate of their
+own, enabled by a register that is set in exactly the cycle after that bank
+was read. The gate delays the capture clock of the bank read, which gains
+setup slack on the block's worst path, and the clock of the paths that leave
+the capture registers, which have more than 1.8 ns at slow. The tree step
+moves the capture registers next to the SRAM pins and then places each
+capture gate at the middle of its registers (``capture_gates_follow``). The
+bank clock subtrees of the 130 MHz grade are not used, because they would hang
+the capture registers on leaves of the ungated clock. At 115 MHz the bank
+read is judged on sign-off slack and the bank pins are not held to their
+capture registers.
+
+Every clock gate is ``gw_clock_gate`` with its test enable on ``scan_en``, so
+that scan shift clocks every register.
+
+Layout
+~~~~~~
+
+Revision 3 runs the stages of release 1.0 on its own netlist, synthesized at
+8.695 ns from the patched sources, with the settings file ``flow/lp.tcl``. The
+floorplan, pins, SRAM places and orientation, halos, regions, grid and scan
+structure are those of release 1.1, made by the same scripts, in the core of
+2,374.08 x 1,186.92 um. The flow times with the standard-cell and SRAM
+Liberty of the flow platform, which sign-off reads, so that repair stops
+where sign-off is met (``FLOW_LIBERTY=platform``).
+
+Spare cells are added after global placement (``flow/spares.tcl``) for later
+fixes in the metal layers only: clusters of ten cells (two ``nand2``, two
+``nor2``, two ``inv_2``, a ``buf_2``, an ``and2``, an ``o21ai`` and a
+``mux2``) with a tie-low cell each, whose inputs are tied low and whose
+outputs are open. The clusters are spread over the logic regions so that each
+serves about the same number of cells, clear of SRAM halos, channels and the
+port edges. They are 1.3% of the cells at global placement, which repair and
+the clock tree grow by about a third, so that they are about 1% of the final
+standard cells. Every spare name starts with ``spare_``, and the cells and
+their tie nets are kept from repair. There are no spare flops.
+
+Results
+~~~~~~~
+
+The sign-off of revision 3 (run L2) gives 33.28 mW on the workload, 9.68 mW
+less than release 1.1 and 3.72 mW under the limit. By group, from the two
+sign-offs' per-instance power (``make lp-power-groups``):
+
+=========================== ============ ============ ============
+Group                       Release 1.1  Revision 3   Difference
+=========================== ============ ============ ============
+coefficient SRAMs           10.53 mW     5.32 mW      -5.21 mW
+corner-turn SRAMs           6.39 mW      6.39 mW      0.00 mW
+row-pass slot registers     3.19 mW      0.70 mW      -2.49 mW
+corner-turn read capture    1.18 mW      0.11 mW      -1.07 mW
+column buffer halves        0.35 mW      0.35 mW      0.00 mW
+coefficient capture         0.75 mW      0.55 mW      -0.20 mW
+clock gates                 0.04 mW      0.19 mW      +0.15 mW
+other registers             9.47 mW      9.64 mW      +0.17 mW
+clock network               6.81 mW      5.41 mW      -1.40 mW
+other combinational logic   4.26 mW      4.62 mW      +0.36 mW
+total                       42.96 mW     33.28 mW     -9.68 mW
+=========================== ============ ============ ============
+
+The sign-off's own split is 11.71 mW in the SRAMs (16.92), 11.35 mW in
+registers (14.94), 5.60 mW in the clock network (6.85) and 4.62 mW in
+combinational logic (4.26). The clock network fell by more than the budget,
+because the buffers below the new gates switch only with their gates. The
+coefficient capture registers doubled in number but each half loads only
+after its own SRAM's read. Combinational logic rose by the selection of the
+coefficient captures, the slots' own copies of the pixel bus and the gate
+enables.

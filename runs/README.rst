@@ -5,7 +5,8 @@ Each run that decided something has a record beside this file, named after the
 run. Layout figures are at the slow corner unless the note says otherwise.
 The RTL is frozen at commit ``8e6e029`` (run R2), and the die is 2:1 from run
 R5 on. Revision 2 (release 1.1) is ECO 1 on the layout of R5, from run E1 on. Runs G1
-to G4 are the 130 MHz grade of revision 2, laid out anew at 7.692 ns.
+to G4 are the 130 MHz grade of revision 2, laid out anew at 7.692 ns, and
+runs B6, L1 and L2 are revision 3, laid out anew at 8.695 ns.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 configuration, written by ``signoff run --record``.
 
@@ -232,3 +233,33 @@ configuration, written by ``signoff run --record``.
      - 0
      - die 2.926 mm2 each
      - every step passes; three blocks PASS with ``--release``; three pairs open on input hold only; every recorded figure again
+   * - B6
+     - c89f988
+     - revision 3 at RTL: unit benches, locked bench, lockstep against revision 2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unit benches 8 of 8, fail on 9 broken copies; block 12/12, pair 10/10; 0 of 2.1 million half-cycles differ
+   * - L1
+     - dd1134e
+     - revision 3, first layout and a partial sign-off
+     - +0.996 (flow)
+     - 0.000
+     - +0.054 (fast, flow)
+     - 1,445 tracks over the adjusted capacity, routed clean
+     - 0
+     - 38,255 cells
+     - 33.42 mW; rtl check error on an inferred memory; floorplan check fails at 58.4% utilization
+   * - L2
+     - c89f988
+     - revision 3 with a gate for each slot pixel, full sign-off and its record
+     - +0.874
+     - 0.000
+     - +0.022 (fast)
+     - 143 tracks over the adjusted capacity, routed clean
+     - 0
+     - 35,329 cells, 56.9% routed
+     - 33.28 mW; every check passes; bank read +1.065 ns
