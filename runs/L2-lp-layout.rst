@@ -88,6 +88,41 @@ standard cells, and the LEF equals release 1.1's in pins, order, outline and
 obstructions (antenna figures of 237 pins differ and are not judged). The
 counters' unit bench and the unit benches of revision 3 pass on its sources.
 
+Pair
+----
+
+The views were written from the sign-off extraction at slow, typical and
+fast, with the flow platform's Liberty (``make views RELEASE=1.3``), and
+``gangway_pair_lp`` was routed on them (``make pair RELEASE=1.3``, 0 routing
+violations). Its sign-off gave::
+
+  SIGNOFF OPEN gangway_pair_lp (not signed off): 29 passed; open: slack
+  OPEN  slack  hold/func/slow_1p08V_125C: -1.7266 ns, lane_s_data[9] to u_lane0/lane_s_data[9]
+
+which is the pending row's fault of the command (budgets counted from the
+pair's pin clock), larger than on the other pairs because the blocks' mean
+arrival is now 1.883 ns at slow. Mutants of the pair's draw: 93.3% of all
+(28 of 30) and 100% of control; the two survivors are in the new slot logic
+and are caught by a unit bench (run B6). Lines 100%, branches 99.20%. The
+row was recorded by a run with ``--record`` and ``--only`` on the checks that
+give the 13 figures, equal to the full run's.
+
+Flat timing of the pair (``make pair-flat RELEASE=1.3``) meets every endpoint
+of both modes at the three corners:
+
+====== ======= ======= ======= ==========
+Corner Setup   Hold    Input   ``clk``
+                       hold    arrival
+====== ======= ======= ======= ==========
+slow   +0.486  +0.150  +0.264  2.136 ns
+typ    +2.441  +0.093  +0.129  1.358 ns
+fast   +3.161  +0.015  +0.040  0.914 ns
+====== ======= ======= ======= ==========
+
+The lane paths through the views agree with flat timing within 40 ps at slow
+and 28 ps at fast, with no violation (``make lane-slack RELEASE=1.3``), and the
+pair's TopMetal2 straps pass the spacing check in its DEF and merged GDS.
+
 Power by group
 --------------
 
@@ -95,8 +130,14 @@ See the table in ``doc/plan.rst`` (section Revision 3) and the README; both
 come from ``make lp-power-groups`` on the sign-offs of release 1.1 and of
 this layout.
 
-Not checked here
-----------------
+Full deck
+---------
 
-The deck ran 590 of its rules in this sign-off (a block of over 10,000
-cells); density was not checked.
+The sign-off ran 590 of the deck's rules (a block of over 10,000 cells). The
+``drc`` check alone, without the release bars, ran every rule on the same
+GDS, 7 threads, 27 minutes::
+
+  signoff run signoff/gangway_dcr_lp.toml --only drc -j 7 --out build/signoff_drc_all/gangway_dcr_lp
+  PASS  drc          3 of 3 items passed, 1622 s      (deck: ran 862 KLayout rules, 0 violations)
+
+Density was not checked in any run.
