@@ -24,15 +24,16 @@ The estimate reads about 4.9 mW below sign-off on release 1.1's final
 layout, nearly all of it in the router's sequential internal power, so the
 stages are compared with each other only.
 
-=================================== ========= ========= =========
-Figure                              6_dpl     7_cts     8_grt
-=================================== ========= ========= =========
-worst setup slack at slow           +0.782 ns  0.000 ns  +0.977 ns
-                                    (ideal)   (no miss)
-worst hold slack                    n/a       +0.102 ns +0.060 ns
-power estimate, revision 3          23.29 mW  29.25 mW  29.79 mW
-power estimate, grade at 8.695 ns   30.71 mW  38.08 mW  38.40 mW
-=================================== ========= ========= =========
+=================================== ========== ========== ==========
+Figure                              6_dpl      7_cts      8_grt
+=================================== ========== ========== ==========
+worst setup slack at slow           +0.782 ns  no miss    +0.977 ns
+worst hold slack                    n/a        +0.102 ns  +0.060 ns
+power estimate, revision 3          23.29 mW   29.25 mW   29.79 mW
+power estimate, grade at 8.695 ns   30.71 mW   38.08 mW   38.40 mW
+=================================== ========== ========== ==========
+
+Placement slack is on ideal clocks.
 
 The clock tree on placement estimates spanned 1.343 to 1.566 ns at slow, a
 skew of 0.223 ns. Global routing left 1,445 tracks over the adjusted capacity

@@ -18,14 +18,15 @@ below sign-off (run L1).
 Figure                              6_dpl      7_cts      8_grt
 =================================== ========== ========== ==========
 worst setup slack at slow           +0.858 ns  no miss    +0.890 ns
-                                    (ideal)
 worst hold slack                    n/a        +0.100 ns  +0.061 ns
-clock insertion at slow (estimate)  n/a        1.499 to 1.777 ns, skew 0.278 ns
-utilization                         54.8%
+utilization                         54.8%      n/a        n/a
 power estimate                      23.30 mW   29.08 mW   29.59 mW
 of it, SRAMs                        11.72 mW   11.72 mW   11.72 mW
 of it, clock network                0.23 mW    5.58 mW    5.74 mW
 =================================== ========== ========== ==========
+
+Placement slack is on ideal clocks. After the tree the clock spanned 1.499 to
+1.777 ns at slow on placement estimates, a skew of 0.278 ns.
 
 Global routing left 143 tracks over the adjusted capacity on 131 gcell
 edges, all with free tracks (1,445 in run L1). Detailed routing was clean, with

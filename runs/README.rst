@@ -6,7 +6,8 @@ run. Layout figures are at the slow corner unless the note says otherwise.
 The RTL is frozen at commit ``8e6e029`` (run R2), and the die is 2:1 from run
 R5 on. Revision 2 (release 1.1) is ECO 1 on the layout of R5, from run E1 on. Runs G1
 to G4 are the 130 MHz grade of revision 2, laid out anew at 7.692 ns, and
-runs B6, L1 and L2 are revision 3, laid out anew at 8.695 ns.
+runs B6, L1 and L2 are revision 3, laid out anew at 8.695 ns. R10 is the
+release run of release 1.3.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 configuration, written by ``signoff run --record``.
 
@@ -263,3 +264,13 @@ configuration, written by ``signoff run --record``.
      - 0
      - 35,329 cells, 56.9% routed
      - 33.28 mW; every check passes; bank read +1.065 ns
+   * - R10
+     - a9b00c0
+     - release 1.3, ``make signoff`` from a clean checkout
+     - +1.041 (115 MHz), +0.431 (grade), +0.874 (revision 3)
+     - 0.000
+     - +0.033 (fast, 115 MHz), +0.039 (grade), +0.022 (revision 3)
+     - routed clean
+     - 0
+     - die 2.926 mm2 each
+     - every step passes; four blocks PASS with ``--release``; four pairs open on input hold only; every recorded figure again
