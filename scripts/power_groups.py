@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Power of the low-power plan's groups from two sign-off runs, side by side."""
+"""Power of the groups of the plan (section Revision 3) from two sign-off runs, side by side."""
 
 import argparse
 import json
