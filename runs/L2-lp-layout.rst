@@ -59,6 +59,15 @@ lp-families-signoff``)::
   row_product        1.367  u_row_pass.u_coef_row.g_whole.coef_high[34]$_DFF_P_/Q -> u_row_pass.u_filter.product[2][27]$_DFF_P_/D
   descan_product     0.874  u_descan.step[2]$_DFFE_PP0P_/Q -> u_descan.product[31]$_DFF_P_/D
 
+Revision 3 is timed with the functional and shift constraints of release
+1.0, unchanged. The enables of all 266 clock gates are timed by the gate
+cell's own setup and hold checks. On the sign-off extraction at slow, the
+worst enable setup is +2.65 ns (a row-slot pixel gate,
+``u_row_pass.g_slot[2].g_group[3].g_pixel[3].u_gate.u_cell/GATE``) and the
+worst enable hold +0.88 ns (``u_corner_turn.g_bank[3].u_gate.u_cell/GATE``),
+from a session of the router on the final database with the sign-off
+Liberty and SPEF.
+
 The bank read keeps +1.065 ns with its capture registers behind their gates
 and without bank subtrees (release 1.1: +1.041 ns). The worst hold slack is
 +0.022 ns at fast (release 1.1: +0.033 ns).
