@@ -4,8 +4,8 @@ Gangway-DCR interface specification
 Gangway-DCR resamples each 64 x 64 detector frame of lane 0 through an affine
 warp that corrects the descan of a 4D-STEM scan, and streams the corrected
 frame to the east. Lanes 1 to 3 pass through to the north. This document gives
-everything that is seen at the ports and registers of ``gangway_dcr``, in both
-revisions of the block. The reference model (``model/gangway_model.py``)
+everything that is seen at the ports and registers of ``gangway_dcr``, in
+revisions 1 to 4 of the block. The reference model (``model/gangway_model.py``)
 follows it bit for bit, with the revision as an option.
 
 Ports
@@ -286,12 +286,13 @@ left anywhere in the block (``STATUS.IDLE``).
 Address Name               Access     Reset           Fields
 ======= ================== ========== =============== ==================================================
 0x00    ``ID``             RO         0x4757_0vTT     [31:16] 0x4757, [15:8] version v (1 in revision 1,
-                                                      2 in revision 2), [7:0] ``TAPS``
+                                                      2 in revisions 2 and 3, 3 in revision 4), [7:0] ``TAPS``
 0x01    ``CTRL``           RW always  0               [0] ``ENABLE``; [1] ``ABORT``, [2] ``CLEAR_STATUS``,
                                                       [3] ``CLEAR_COUNTS``, each acts when written 1 and reads 0
 0x02    ``STATUS``         RO         see fields      [0] ``IDLE``, [1] ``RECEIVING``, [3:2] buffers in use;
                                                       sticky, cleared by ``CLEAR_STATUS``: [8] ``MALFORMED``,
-                                                      [9] ``NO_BUFFER``, [10] ``ABORTED``, [11] ``REFUSED``
+                                                      [9] ``NO_BUFFER``, [10] ``ABORTED``, [11] ``REFUSED``;
+                                                      not sticky: [12] ``SATURATED`` (revision 4)
 0x03    ``FRAMES_IN``      RO         0               [15:0] frames admitted
 0x04    ``FRAMES_OUT``     RO         0               [15:0] output frames whose last beat was taken
 0x05    ``DROP_MALFORMED`` RO         0               [15:0]
@@ -312,12 +313,23 @@ Address Name               Access     Reset           Fields
 ======= ================== ========== =============== ==================================================
 
 16-bit registers read back with bits 31 to 16 zero. ``FRAMES_IN`` and
-``FRAMES_OUT`` wrap at 2^16 in both revisions, because the frame number in the
+``FRAMES_OUT`` wrap at 2^16 in every revision, because the frame number in the
 output header is ``FRAMES_IN`` modulo 2^16. The three drop counters wrap at
-2^16 in revision 1. In revision 2 they hold at 0xFFFF, and an event at 0xFFFF
-leaves 0xFFFF. ``CLEAR_COUNTS`` clears all five counters together.
+2^16 in revision 1. From revision 2 on they hold at 0xFFFF, and an event at
+0xFFFF leaves 0xFFFF. ``CLEAR_COUNTS`` clears all five counters together.
 ``CLEAR_STATUS`` clears the four sticky bits. An event in the same cycle as its
 clear is lost. ``STATUS`` bits 3 and 2 give buffer 1 and buffer 0 in use.
+
+In revision 4, ``SATURATED`` reads 1 while at least one of ``DROP_MALFORMED``,
+``DROP_NO_BUFFER`` and ``DROP_ABORT`` holds 0xFFFF, and 0 while none does.
+``FRAMES_IN`` and ``FRAMES_OUT`` have no effect on it. The bit is not sticky.
+It follows the drop counters, so ``CLEAR_COUNTS`` and the core reset clear it
+together with them, and ``CLEAR_STATUS`` leaves it unchanged. In revisions 1
+to 3 bit 12 reads 0.
+
+A read of a counter or of ``STATUS`` returns the values from before the ``clk``
+edge at which the core serves the request. An event in the cycle that ends at
+that edge therefore shows only in the next read.
 
 Every access to ``COEF_DATA``, read or write, that is accepted moves
 ``COEF_ADDR`` on by one coefficient: the tap counts up, and after tap
@@ -347,6 +359,12 @@ Requests that meet
 Requests in the same cycle                     Outcome
 ============================================== =====================================================
 ``CLEAR_COUNTS`` and a counted event           The event is lost; the counter reads 0.
+``STATUS`` read and the drop that brings a     The read returns ``SATURATED`` 0, because the
+drop counter to 0xFFFF (revision 4)            counter still reads 0xFFFE in that cycle. A read
+                                               in any later cycle returns 1 until the counters
+                                               are cleared.
+``CLEAR_COUNTS`` and the drop that would       The clear has priority, so the counter reads 0 and
+bring a drop counter to 0xFFFF (revision 4)    ``SATURATED`` reads 0.
 ``CLEAR_STATUS`` and a sticky event            The event is lost; the bit reads 0.
 ``ABORT`` and the word that completes or drops The lane word is handled first; ``ABORT`` then finds
 the frame                                      no frame being received and has no effect.
@@ -439,16 +457,23 @@ reset ends, the first access is taken within about eight ``cfg_clk`` cycles.
 Revisions
 ---------
 
-Revision 1 is release 1.0. Revision 2 is release 1.1, made as a functional ECO
-on the layout of release 1.0. The two differ only in the ``ID`` version and in
-the drop counters:
+The block has four revisions. They differ only in the ``ID`` version, in the
+drop counters at 0xFFFF and in ``SATURATED``:
 
-======== ======= ============= ==========================================
-Revision Release ``ID``        Drop counter event at 0xFFFF
-======== ======= ============= ==========================================
-1        1.0     0x4757_01TT   counter wraps to 0
-2        1.1     0x4757_02TT   counter stays at 0xFFFF
-======== ======= ============= ==========================================
+======== ======== ============= ================ ===================== ==========================================
+Revision Release  ``ID``        Drop counter     ``SATURATED``         Made as
+                                event at 0xFFFF  (``STATUS`` bit 12)
+======== ======== ============= ================ ===================== ==========================================
+1        1.0      0x4757_01TT   wraps to 0       reads 0               first layout
+2        1.1, 1.2 0x4757_02TT   stays at 0xFFFF  reads 0               functional ECO on the layout of release
+                                                                       1.0 (release 1.1), and a new layout at
+                                                                       130 MHz (the grade of release 1.2)
+3        1.3      0x4757_02TT   stays at 0xFFFF  reads 0               same function and ``ID`` as revision 2, on
+                                                                       a new low-power layout
+4        1.4      0x4757_03TT   stays at 0xFFFF  1 while a drop        metal-only ECO on the layout of release 1.3
+                                                 counter holds 0xFFFF
+======== ======== ============= ================ ===================== ==========================================
 
-The ports, the frame format, the throughput of one frame per 4,352 cycles and
-the latency of at most 4,500 cycles are the same in both revisions.
+The ports, every other register and field, the frame format, the throughput
+of one frame per 4,352 cycles, the latency of at most 4,500 cycles and the
+cycle behaviour at every port are the same in every revision.
