@@ -16,6 +16,7 @@ include flow/pair.mk
 include flow/eco1.mk
 include flow/grade130.mk
 include flow/lp.mk
+include flow/eco2.mk
 include flow/power.mk
 include flow/reset.mk
 
