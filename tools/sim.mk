@@ -124,18 +124,21 @@ bench-reset-known:
 	@$(call run_all,+test=reset_known,$(SIM_DIR)/poppy/reset_known,poppy sim $(POPPY_FLAGS) --top tb_reset_known \
 	  $(SIM_MODELS) $(RESET_CHECK_RTL) tb/tb_reset_known.sv)
 
-# unit bench of the register unit's counters in revision 2, four-state, from
-# the patched copy of the sources
+# unit bench of the register unit, four-state, from a patched copy of the
+# sources: the counters of revision 2 (tb_gw_regs_counters.sv), or with
+# COUNTERS_UNIT=status the STATUS and ID of revision 4 (tb_gw_regs_status.sv)
 COUNTERS_SRC ?= build/eco1/src
+COUNTERS_UNIT ?= counters
 COUNTERS_RTL ?= $(addprefix $(COUNTERS_SRC)/rtl/,gw_regs.sv gw_sync.sv gw_cfg_word.sv gw_clock_gate.sv)
-COUNTERS_BENCH ?= $(COUNTERS_SRC)/tb/tb_gw_regs_counters.sv
+COUNTERS_BENCH ?= $(COUNTERS_SRC)/tb/tb_gw_regs_$(COUNTERS_UNIT).sv
 
 .PHONY: bench-counters
 
 bench-counters:
-	@mkdir -p $(SIM_DIR)/poppy/counters
-	@$(call run_all,+test=counters,$(SIM_DIR)/poppy/counters,poppy sim $(POPPY_FLAGS) --top tb_gw_regs_counters \
-	  $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v $(COUNTERS_RTL) $(COUNTERS_BENCH))
+	@mkdir -p $(SIM_DIR)/poppy/$(COUNTERS_UNIT)
+	@$(call run_all,+test=$(COUNTERS_UNIT),$(SIM_DIR)/poppy/$(COUNTERS_UNIT),poppy sim $(POPPY_FLAGS) \
+	  --top tb_gw_regs_$(COUNTERS_UNIT) $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v $(COUNTERS_RTL) \
+	  $(COUNTERS_BENCH))
 
 # unit benches of revision 3's new logic, four-state, from a patched copy of
 # the sources, with the expected words written by that copy's model.
