@@ -107,3 +107,15 @@ $(ECO2_NETLIST): $(ECO2_BASE_DIR)/gangway_dcr.synth.v $(ECO2_DIR)/source.stamp
 eco2-equivalence: eco2-source
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(ECO2_BUILD)/11_eco2.v RTL='$(ECO2_RTL)' TAPS=4 \
 	  SYNTH_DIR=$(ECO2_SYNTH_DIR) EQUIV_DIR=$(ECO2_DIR)/equivalence
+
+# the unit benches of revision 4's register unit, four-state: the counters,
+# and SATURATED and ID (tb_gw_regs_status.sv of the bench patch). Both run
+# before the verdict, so that one failure does not hide the other.
+.PHONY: eco2-units
+
+eco2-units: eco2-source
+	failed=0; \
+	$(MAKE) --no-print-directory bench-counters COUNTERS_SRC=$(ECO2_SRC) SIM_DIR=$(ECO2_DIR)/bench || failed=1; \
+	$(MAKE) --no-print-directory bench-counters COUNTERS_SRC=$(ECO2_SRC) COUNTERS_UNIT=status \
+	  SIM_DIR=$(ECO2_DIR)/bench || failed=1; \
+	exit $$failed
