@@ -1,5 +1,8 @@
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
+# the flow platform's LEF, Liberty and layer map, which the layout and sign-off read
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 SYNTH_THREADS ?= 8
 SYNTH_DIR := build/synth
 RTL ?= $(wildcard rtl/*.sv)
@@ -92,6 +95,10 @@ endif
 ifeq ($(RELEASE),1.3)
 $(PAIR_SYNTH): $(LP_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
 	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(LP_RTL)'
+endif
+ifeq ($(RELEASE),1.4)
+$(PAIR_SYNTH): $(ECO2_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
+	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(ECO2_RTL)'
 endif
 ifeq ($(RELEASE),1.2)
 $(PAIR_SYNTH): $(ECO1_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair_130.func.sdc

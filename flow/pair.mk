@@ -43,22 +43,36 @@ PAIR_BUILD_1.3 = build/lp/pair
 PAIR_SYNTH_1.3 = build/lp/pair/synth/gangway_pair.synth.v
 REVISION_1.3 = 3
 
+# Release 1.4 is revision 4, made by ECO 2 on the layout of release 1.3 in
+# the metal and via layers only (eco2.mk); RELEASE=1.4 works on it.
+BLOCK_BUILD_1.4 = build/eco2/flow
+BLOCK_STAGE_1.4 = 11_eco2
+SIGNOFF_BLOCK_1.4 = build/signoff/gangway_dcr_eco2
+SIGNOFF_PAIR_1.4 = build/signoff/gangway_pair_eco2
+VIEWS_DIR_1.4 = build/eco2/views
+PAIR_BUILD_1.4 = build/eco2/pair
+PAIR_SYNTH_1.4 = build/eco2/pair/synth/gangway_pair.synth.v
+REVISION_1.4 = 4
+
 # constraints of each release's block and pair, and the folder of the block's
 # floorplan; the ECO keeps the floorplan of release 1.0
 CONSTRAINTS_1.0 = constraints/gangway_dcr
 CONSTRAINTS_1.1 = constraints/gangway_dcr
 CONSTRAINTS_1.2 = constraints/gangway_dcr_130
 CONSTRAINTS_1.3 = constraints/gangway_dcr
+CONSTRAINTS_1.4 = constraints/gangway_dcr
 PAIR_CONSTRAINTS_1.0 = constraints/gangway_pair
 PAIR_CONSTRAINTS_1.1 = constraints/gangway_pair
 PAIR_CONSTRAINTS_1.2 = constraints/gangway_pair_130
 PAIR_CONSTRAINTS_1.3 = constraints/gangway_pair
+PAIR_CONSTRAINTS_1.4 = constraints/gangway_pair
 FLOORPLAN_BUILD_1.0 = $(BLOCK_BUILD_1.0)
 FLOORPLAN_BUILD_1.1 = $(BLOCK_BUILD_1.0)
 FLOORPLAN_BUILD_1.2 = $(BLOCK_BUILD_1.2)
 FLOORPLAN_BUILD_1.3 = $(BLOCK_BUILD_1.3)
+FLOORPLAN_BUILD_1.4 = $(BLOCK_BUILD_1.3)
 
-RELEASES = 1.0 1.1 1.2 1.3
+RELEASES = 1.0 1.1 1.2 1.3 1.4
 RELEASE ?= 1.0
 ifeq ($(filter $(RELEASES),$(RELEASE)),)
 $(error RELEASE is one of $(RELEASES), not '$(RELEASE)')
@@ -73,7 +87,7 @@ SIGNOFF_BLOCK ?= $(SIGNOFF_BLOCK_$(RELEASE))
 SIGNOFF_PAIR ?= $(SIGNOFF_PAIR_$(RELEASE))
 # a routed block's views take its sign-off extraction at each corner; a
 # placed block has none
-ROUTED_STAGES = 10_final 11_eco1
+ROUTED_STAGES = 10_final 11_eco1 11_eco2
 VIEW_SPEF_DIR ?= $(if $(filter $(ROUTED_STAGES),$(BLOCK_STAGE)),$(SIGNOFF_BLOCK)/parasitics)
 VIEWS_DIR ?= $(VIEWS_DIR_$(RELEASE))
 PAIR_BUILD ?= $(PAIR_BUILD_$(RELEASE))
@@ -87,6 +101,7 @@ VIEW_CORNERS = slow typ fast
 # revision 3's views are written with the Liberty that its flow and sign-off
 # time with
 VIEW_LIBERTY_1.3 = platform
+VIEW_LIBERTY_1.4 = platform
 VIEW_FILES = $(VIEWS_DIR)/gangway_dcr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/gangway_dcr_$(corner).lib)
 
 PAIR_ENV = PAIR_BUILD=$(abspath $(PAIR_BUILD)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) PAIR_SDC=$(abspath $(PAIR_SDC)) \
