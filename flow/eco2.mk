@@ -119,3 +119,24 @@ eco2-units: eco2-source
 	$(MAKE) --no-print-directory bench-counters COUNTERS_SRC=$(ECO2_SRC) COUNTERS_UNIT=status \
 	  SIM_DIR=$(ECO2_DIR)/bench || failed=1; \
 	exit $$failed
+
+# revision 4's abstract against that of release 1.3, which it stands in for
+ECO2_LEF_COMPARE_REPORT = $(VIEWS_DIR_1.4)/lef_compare.txt
+
+.PHONY: eco2-lef-compare eco2-chains
+
+eco2-lef-compare:
+	$(MAKE) --no-print-directory lef-compare LEF_COMPARE_FIRST=$(VIEWS_DIR_1.3)/gangway_dcr.lef \
+	  LEF_COMPARE_SECOND=$(VIEWS_DIR_1.4)/gangway_dcr.lef LEF_COMPARE_REPORT=$(ECO2_LEF_COMPARE_REPORT)
+
+# the scan chains of the ECO netlist against those of revision 3: the same
+# flops in the same order. Neither netlist is a prerequisite, so that the
+# comparison never rebuilds a layout; a missing file fails it.
+eco2-chains:
+	python3 scripts/compare_chains.py $(LP_BUILD)/10_final.v $(ECO2_BUILD)/11_eco2.v --out $(ECO2_DIR)/chains.txt
+
+# the clock trees of the ECO and of release 1.3: the same cells in the same
+# places, driving the same sinks
+.PHONY: eco2-clock-tree-compare
+eco2-clock-tree-compare:
+	python3 scripts/compare_clock_tree.py $(LP_BUILD)/10_final.def $(ECO2_BUILD)/11_eco2.def --out $(ECO2_DIR)/clock_tree_compare.txt

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # the checks of every change: model, bench, mutants, synthesis and placement of gangway_dcr,
 # equivalence, early sign-off of both levels and the floorplan check, the function of
-# revision 2 on its patched sources, the same layout steps on the 130 MHz grade, and
-# revision 3 from its unit benches through placement
+# revision 2 on its patched sources, the same layout steps on the 130 MHz grade,
+# revision 3 from its unit benches through placement, and the function of revision 4
 set -u
 cd "$(dirname "$0")/.."
 
@@ -52,7 +52,7 @@ mkdir -p build/ci
 step model-tests python3 -m pytest -q model/test_model.py tests/test_check_floorplan.py tests/test_pair_scripts.py \
   tests/test_handoff_check.py tests/test_handoff_sdc.py tests/test_port_window.py tests/test_compare_lef.py \
   tests/test_compare_chains.py tests/test_clock_tree.py tests/test_families.py \
-  tests/test_reset_assertion.py tests/test_spare_cells.py tests/test_power_groups.py
+  tests/test_reset_assertion.py tests/test_spare_cells.py tests/test_power_groups.py tests/test_compare_clock_tree.py
 step cases-current python3 model/gen_cases.py --check
 step function-block signoff_only signoff/gangway_dcr.toml lock,design,bench build/ci/function_block
 step function-pair signoff_only signoff/gangway_pair.toml lock,design,bench build/ci/function_pair
@@ -94,6 +94,14 @@ step lp-early-block signoff_early signoff/gangway_dcr_lp.toml build/lp/flow/6_dp
 step lp-synthesis-pair make synth-pair RELEASE=1.3 SYNTH_THREADS=$THREADS
 step lp-early-pair signoff_early signoff/gangway_pair_lp.toml build/lp/pair/synth/gangway_pair.synth.v \
   build/ci/early_lp_pair
+
+# revision 4 on its patched copy of the sources; its layout is a change of
+# revision 3's routed database, which make signoff builds
+step eco2-model make eco2-model-check
+step eco2-units make eco2-units SIM_THREADS=$THREADS
+step eco2-function-block signoff_only signoff/gangway_dcr_eco2.toml lock,design,bench build/ci/eco2_function_block
+step eco2-function-pair signoff_only signoff/gangway_pair_eco2.toml lock,design,bench build/ci/eco2_function_pair
+step eco2-mutants-coverage signoff_only signoff/gangway_dcr_eco2.toml mutants,coverage build/ci/eco2_mutants
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
