@@ -46,6 +46,7 @@ HANDOFF_DIR_1.0 = build/handoff
 HANDOFF_DIR_1.1 = build/eco1/handoff
 HANDOFF_DIR_1.2 = build/g130/handoff
 HANDOFF_DIR_1.3 = build/lp/handoff
+HANDOFF_DIR_1.4 = build/eco2/handoff
 HANDOFF_DIR ?= $(HANDOFF_DIR_$(HANDOFF_RELEASE))
 HANDOFF_GRADE = $(if $(filter 1.2,$(HANDOFF_RELEASE)),'130 MHz')
 HANDOFF_BLOCK = $(BLOCK_BUILD_$(HANDOFF_RELEASE))
@@ -58,11 +59,21 @@ PAIR_REPORT ?= $(SIGNOFF_PAIR_$(HANDOFF_RELEASE))/report.json
 HANDOFF_LEF_COMPARE_1.1 = $(LEF_COMPARE_REPORT)
 HANDOFF_LEF_COMPARE_1.2 = $(G130_LEF_COMPARE_REPORT)
 HANDOFF_LEF_COMPARE_1.3 = $(LP_LEF_COMPARE_REPORT)
+HANDOFF_LEF_COMPARE_1.4 = $(ECO2_LEF_COMPARE_REPORT)
 HANDOFF_LEF_COMPARE = $(HANDOFF_LEF_COMPARE_$(HANDOFF_RELEASE))
 # revision 3 carries spare cells, and its constraints are resolved with the
 # Liberty that its views were written with
 HANDOFF_SPARES_1.3 = $(LP_SPARES)
+HANDOFF_SPARES_1.4 = $(ECO2_SPARES)
 HANDOFF_SPARES = $(HANDOFF_SPARES_$(HANDOFF_RELEASE))
+# revision 4 lists which spares it uses, and the layers that differ from the
+# GDS of release 1.3
+HANDOFF_GDS_COMPARE_1.4 = $(ECO2_GDS_COMPARE)
+HANDOFF_GDS_COMPARE = $(HANDOFF_GDS_COMPARE_$(HANDOFF_RELEASE))
+HANDOFF_RELEASED_GDS_1.4 = $(BLOCK_BUILD_1.3)/gangway_dcr.gds
+HANDOFF_RELEASED_GDS = $(HANDOFF_RELEASED_GDS_$(HANDOFF_RELEASE))
+HANDOFF_SPARE_CHECK_1.4 = --spare-use
+HANDOFF_SPARE_CHECK = $(if $(HANDOFF_SPARES),$(or $(HANDOFF_SPARE_CHECK_$(HANDOFF_RELEASE)),--spares))
 HANDOFF_JOBS ?= 3
 
 handoff:
@@ -74,13 +85,13 @@ handoff:
 	  --pair-def $(HANDOFF_PAIR)/6_final.def --pair-gds $(HANDOFF_PAIR)/6_final.gds \
 	  --constraints $(CONSTRAINTS_$(HANDOFF_RELEASE)).{mode}.sdc $(if $(HANDOFF_GRADE),--grade $(HANDOFF_GRADE)) \
 	  $(if $(HANDOFF_LEF_COMPARE),--lef-compare $(HANDOFF_LEF_COMPARE)) $(if $(HANDOFF_SPARES),--spares $(HANDOFF_SPARES)) \
-	  --jobs $(HANDOFF_JOBS)
+	  $(if $(HANDOFF_GDS_COMPARE),--gds-compare $(HANDOFF_GDS_COMPARE)) --jobs $(HANDOFF_JOBS)
 
 # the package read back with standard tools against the final layout
 handoff-check:
 	$(PYTHON) scripts/handoff_check.py --package $(HANDOFF_DIR) --def $(HANDOFF_BLOCK)/$(HANDOFF_STAGE).def \
 	  --release $(HANDOFF_RELEASE) --revision $(REVISION_$(HANDOFF_RELEASE)) $(if $(HANDOFF_GRADE),--grade $(HANDOFF_GRADE)) \
-	  $(if $(HANDOFF_SPARES),--spares)
+	  $(HANDOFF_SPARE_CHECK) $(if $(HANDOFF_RELEASED_GDS),--gds-compare $(HANDOFF_RELEASED_GDS))
 
 synth: $(SYNTH_DIR)/gangway_dcr.synth.v
 

@@ -140,3 +140,20 @@ eco2-chains:
 .PHONY: eco2-clock-tree-compare
 eco2-clock-tree-compare:
 	python3 scripts/compare_clock_tree.py $(LP_BUILD)/10_final.def $(ECO2_BUILD)/11_eco2.def --out $(ECO2_DIR)/clock_tree_compare.txt
+
+# the spares used and still free, and the mask layers that the change alters;
+# only the metal and via layers of the signal routing and the grid may differ
+ECO2_SPARES = $(ECO2_DIR)/spare_cells.tsv
+ECO2_SPARE_USE = $(ECO2_DIR)/spare_use.txt
+ECO2_GDS_COMPARE = $(ECO2_DIR)/gds_compare.txt
+ECO2_LAYERS = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1
+
+.PHONY: eco2-spares eco2-gds-compare
+
+eco2-spares:
+	$(PYTHON) scripts/spare_cells.py $(ECO2_BUILD)/11_eco2.def --start $(LP_BUILD)/10_final.def \
+	  --out $(ECO2_SPARES) --summary $(ECO2_SPARE_USE)
+
+eco2-gds-compare:
+	$(PYTHON) scripts/compare_gds.py $(LP_BUILD)/gangway_dcr.gds $(ECO2_BUILD)/gangway_dcr.gds \
+	  --allow $(ECO2_LAYERS) --jobs 4 --out $(ECO2_GDS_COMPARE)

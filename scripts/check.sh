@@ -52,7 +52,8 @@ mkdir -p build/ci
 step model-tests python3 -m pytest -q model/test_model.py tests/test_check_floorplan.py tests/test_pair_scripts.py \
   tests/test_handoff_check.py tests/test_handoff_sdc.py tests/test_port_window.py tests/test_compare_lef.py \
   tests/test_compare_chains.py tests/test_clock_tree.py tests/test_families.py \
-  tests/test_reset_assertion.py tests/test_spare_cells.py tests/test_power_groups.py tests/test_compare_clock_tree.py
+  tests/test_reset_assertion.py tests/test_spare_cells.py tests/test_power_groups.py tests/test_compare_clock_tree.py \
+  tests/test_compare_gds.py
 step cases-current python3 model/gen_cases.py --check
 step function-block signoff_only signoff/gangway_dcr.toml lock,design,bench build/ci/function_block
 step function-pair signoff_only signoff/gangway_pair.toml lock,design,bench build/ci/function_pair

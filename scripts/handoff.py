@@ -16,6 +16,7 @@ from pathlib import Path
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_flush import Netlist, NetlistError, trace  # noqa: E402
+from spare_cells import USE_COLUMNS, LayoutError, read_use, use_table  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 TOP = "gangway_dcr"
@@ -61,6 +62,7 @@ class Package:
         self.out = Path(out)
         self.origins = {}
         self.notes = []
+        self.statements = []
 
     def path(self, name):
         path = self.out / name
@@ -77,6 +79,9 @@ class Package:
 
     def note(self, text):
         self.notes.append(text)
+
+    def state(self, text):
+        self.statements.append(text)
 
 
 # inputs
@@ -428,6 +433,50 @@ def table(heading, rows):
     return ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [heading] + rows]
 
 
+# spare cells and layers after a metal-only ECO
+
+def spare_statement(spares, clusters, used):
+    return (f"spare cells: {spares} in {clusters} clusters, {used} used and {spares - used} free "
+            f"({TOP}.spares.txt, by cluster and kind in {TOP}.spare_use.txt)")
+
+
+def gds_statement(first, verdict):
+    return f"layers against {first}: {verdict} ({TOP}.gds_compare.txt)"
+
+
+def gds_comparison(path, gds, released=None):
+    """The first file and the verdict of a table of scripts/compare_gds.py whose second file is gds."""
+    text = Path(path).read_text()
+    first = re.search(r"^first:  (\S+) \(sha256 ([0-9a-f]{64})\)$", text, re.M)
+    second = re.search(r"^second: (\S+) \(sha256 ([0-9a-f]{64})\)$", text, re.M)
+    verdicts = re.findall(r"^(?:PASS|FAIL) .*$", text, re.M)
+    if not first or not second or not verdicts:
+        raise HandoffError(f"{path} is not a layer comparison of scripts/compare_gds.py")
+    if not verdicts[-1].startswith("PASS "):
+        raise HandoffError(f"{path}: {verdicts[-1]}")
+    if second.group(2) != sha256(gds):
+        raise HandoffError(f"{path} compares {second.group(1)} of sha256 {second.group(2)[:12]}, not {gds}")
+    if released and first.group(2) != sha256(released):
+        raise HandoffError(f"{path} compares against {first.group(1)} of sha256 {first.group(2)[:12]}, "
+                           f"not against {released}")
+    return first.group(1), verdicts[-1].removeprefix("PASS ")
+
+
+def spare_use(args, package):
+    try:
+        rows = read_use(args.spares)
+    except LayoutError as error:
+        raise HandoffError(str(error)) from None
+    spares = [row for row in rows if row["state"] != "tie"]
+    if not spares:
+        raise HandoffError(f"{args.spares} lists no spare cells")
+    source = Path(args.flow) / f"{args.stage}.def"
+    package.write(f"{TOP}.spare_use.txt", use_table(rows, source), f"scripts/handoff.py from {TOP}.spares.txt")
+    used = sum(row["state"] == "used" for row in spares)
+    package.state(spare_statement(len(spares), len({row["cluster"] for row in rows}), used))
+    print(f"spare cells: {used} used and {len(spares) - used} free")
+
+
 # manifest
 
 def relative(path):
@@ -437,7 +486,7 @@ def relative(path):
         return str(path)
 
 
-def write_manifest(out, run, origins=None, release=None, grade=None):
+def write_manifest(out, run, origins=None, release=None, grade=None, statements=()):
     out = Path(out)
     head, changed = commit()
     label = commit_label(head, changed)
@@ -453,10 +502,16 @@ def write_manifest(out, run, origins=None, release=None, grade=None):
     lines = [f"{TOP} hand-off, {name}run {run}",
              f"commit {head}, " + (f"tree not clean ({len(changed)} changed: {', '.join(changed[:8])})"
                                    if changed else "tree clean"),
-             f"written {when} by scripts/handoff.py", ""]
+             f"written {when} by scripts/handoff.py", *statements, ""]
     lines += table(["file", "bytes", "sha256", "run", "commit", "origin"], rows)
     (out / MANIFEST).write_text("\n".join(lines) + "\n")
     return len(rows)
+
+
+def read_statements(path):
+    """The lines that a manifest states between its heading and its file table."""
+    lines = Path(path).read_text().splitlines()
+    return lines[3:lines.index("")] if "" in lines else []
 
 
 def read_manifest(path):
@@ -511,6 +566,8 @@ def package_all(args):
             raise HandoffError(f"{args.spares} lists no spare cells")
         package.copy(args.spares, f"{TOP}.spares.txt", f"copy of {args.spares}, scripts/spare_cells.py on the final DEF")
         print(f"spare cells: {len(lines) - 1}")
+        if tuple(lines[0].split("\t")) == USE_COLUMNS:
+            spare_use(args, package)
 
     if args.lef_compare:
         text = Path(args.lef_compare).read_text()
@@ -518,11 +575,18 @@ def package_all(args):
             raise HandoffError(f"{args.lef_compare} does not show the LEF equal to that of the last release")
         package.copy(args.lef_compare, f"{TOP}.lef_compare.txt", f"copy of {args.lef_compare}, scripts/compare_lef.py")
 
+    if args.gds_compare:
+        first, verdict = gds_comparison(args.gds_compare, args.gds)
+        package.copy(args.gds_compare, f"{TOP}.gds_compare.txt", f"copy of {args.gds_compare}, scripts/compare_gds.py")
+        package.state(gds_statement(first, verdict))
+        print(f"layers against {first}: {verdict}")
+
     abutment(args, package, block_files)
     arrivals = constraints(args, package, label)
     for mode, corner, clock, mean, pin, early, late in arrivals:
         print(f"{mode} {corner} {clock}: mean {mean} ns, {pin} at {early} to {late} ns")
-    count = write_manifest(out, args.run, package.origins, (args.release, args.revision), args.grade)
+    count = write_manifest(out, args.run, package.origins, (args.release, args.revision), args.grade,
+                           package.statements)
     grade = f", grade {args.grade}" if args.grade else ""
     print(f"{out}: {count} files, release {args.release}, revision {args.revision}{grade}, run {args.run}, "
           f"commit {label}")
@@ -549,7 +613,9 @@ def main():
     build.add_argument("--pair-def", required=True)
     build.add_argument("--pair-gds", required=True)
     build.add_argument("--lef-compare", help="the LEF against that of the last release, from scripts/compare_lef.py")
-    build.add_argument("--spares", help="the spare-cell list of the final layout, from scripts/spare_cells.py")
+    build.add_argument("--spares", help="the spare-cell list of the final layout, from scripts/spare_cells.py "
+                                        "(with --eco, the used and free spares by cluster and kind as well)")
+    build.add_argument("--gds-compare", help="the GDS against that of the last release, from scripts/compare_gds.py")
     build.add_argument("--grade", help="the speed grade that the package delivers, such as '130 MHz'")
     build.add_argument("--constraints", default=str(ROOT / "constraints" / f"{TOP}.{{mode}}.sdc"),
                        help="the block's committed constraints, with {mode} in the name")
@@ -571,6 +637,7 @@ def main():
     manifest.add_argument("--release")
     manifest.add_argument("--revision", type=int)
     manifest.add_argument("--grade")
+    manifest.add_argument("--statement", action="append", default=[], help="a line that the manifest states")
     args = parser.parse_args()
 
     if not args.run or not re.fullmatch(r"[\w.-]+", args.run):
@@ -587,7 +654,8 @@ def main():
             package_all(args)
         elif args.command == "manifest":
             release = (args.release, args.revision) if args.release else None
-            print(f"{args.out}: {write_manifest(args.out, args.run, release=release, grade=args.grade)} files")
+            count = write_manifest(args.out, args.run, release=release, grade=args.grade, statements=args.statement)
+            print(f"{args.out}: {count} files")
         else:
             label = commit_label(*commit())
             if args.command == "sdc":

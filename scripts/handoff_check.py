@@ -13,10 +13,13 @@ from pathlib import Path
 import klayout.db as db
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from handoff import CORNERS, MANIFEST, MODES, HandoffError, read_manifest, sha256  # noqa: E402
+from handoff import (CORNERS, MANIFEST, MODES, HandoffError, gds_comparison, gds_statement,  # noqa: E402
+                     read_manifest, read_statements, sha256, spare_statement)
+from spare_cells import USE_COLUMNS, use_table  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 FORBIDDEN_LAYER = "TopMetal2"
+SPARE = re.compile(r"spare_(\d+)_(tie|\d+)")
 ORIENTATIONS = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
     "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
@@ -364,7 +367,55 @@ def check_layout(check, package, top, layout, layer_map):
                  f"{FORBIDDEN_LAYER} is used, though it is left to the chip")
 
 
-def check_spares(check, package, top, def_file):
+def spare_states(def_file, names):
+    """{spare: used or free} from the nets of a DEF.
+
+    A spare is used once one of its pins shares a net with another pin, on
+    any net but the tie net of its cluster.
+    """
+    nets = []
+    inside = False
+    connections = None
+    with open(def_file) as handle:
+        for line in handle:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            if connections is None:
+                connections, heading = [], True
+            # connections end at the first option of the statement, before the wires
+            if heading:
+                part = re.split(r"(?:^|\s)\+\s", line, maxsplit=1)
+                pairs = re.findall(r"\( (\S+) (\S+) \)", part[0])
+                connections += [(inst.replace("\\", ""), pin) for inst, pin in pairs]
+                heading = len(part) == 1
+            if line.rstrip().endswith(";"):
+                nets.append(connections)
+                connections = None
+    if not inside:
+        raise HandoffError(f"{def_file}: no NETS section")
+    on_nets = defaultdict(set)
+    for index, connections in enumerate(nets):
+        for inst, _ in connections:
+            if inst in names:
+                on_nets[inst].add(index)
+    tie_nets = {}
+    for name in names:
+        match = SPARE.fullmatch(name)
+        if match and match.group(2) == "tie" and len(on_nets[name]) == 1:
+            tie_nets[match.group(1)] = next(iter(on_nets[name]))
+    states = {}
+    for name in names:
+        match = SPARE.fullmatch(name)
+        if match and match.group(2) != "tie":
+            tie = tie_nets.get(match.group(1))
+            states[name] = "used" if any(index != tie and len(nets[index]) > 1 for index in on_nets[name]) else "free"
+    return states
+
+
+def check_spares(check, package, top, def_file, use=False):
     listing = package / f"{top}.spares.txt"
     if not check.expect(listing.is_file(), f"{top}.spares.txt is missing from the package"):
         return
@@ -378,15 +429,64 @@ def check_spares(check, package, top, def_file):
             if match:
                 name, master, x, y, orientation = match.groups()
                 places[name] = (master, int(x) / units, int(y) / units, orientation)
-    rows = listing.read_text().splitlines()
-    check.expect(rows[:1] == ["instance\tmaster\tx_um\ty_um\torientation"], f"{listing.name} has no header")
-    for row in rows[1:]:
-        name, master, x, y, orientation = row.split("\t")
+    lines = listing.read_text().splitlines()
+    columns = USE_COLUMNS if use else ("instance", "master", "x_um", "y_um", "orientation")
+    if not check.expect(bool(lines) and tuple(lines[0].split("\t")) == columns,
+                        f"{listing.name} has no header {' '.join(columns)}"):
+        return
+    rows = []
+    for line in lines[1:]:
+        values = line.split("\t")
+        if len(values) != len(columns):
+            check.expect(False, f"{listing.name}: cannot read '{line}'")
+            continue
+        row = dict(zip(columns, values))
+        rows.append(row)
+        name, master, x, y, orientation = values[:5]
         found = places.get(name)
         check.expect(found is not None and found[0] == master and abs(found[1] - float(x)) < 0.001
                      and abs(found[2] - float(y)) < 0.001 and found[3] == orientation,
                      f"spare {name} is not the DEF's {master} at ({x}, {y}) {orientation}")
-    print(f"spares: {len(rows) - 1} listed")
+    print(f"spares: {len(lines) - 1} listed")
+    if use:
+        check_spare_use(check, package, top, def_file, rows, {name for name in places if SPARE.fullmatch(name)})
+
+
+def check_spare_use(check, package, top, def_file, rows, names):
+    listed = {row["instance"]: row for row in rows}
+    check.expect(set(listed) == names, f"spares {sorted(set(listed) ^ names)[:6]} are not in both the list and the DEF")
+    states = spare_states(def_file, names)
+    for name, row in listed.items():
+        match = SPARE.fullmatch(name)
+        if not check.expect(match is not None and match.group(1) == row["cluster"],
+                            f"spare {name} is listed in cluster {row['cluster']}"):
+            continue
+        expected = "tie" if match.group(2) == "tie" else states.get(name)
+        check.expect(row["state"] == expected, f"spare {name} is listed {row['state']}, but is {expected} in the DEF")
+    spares = [row for row in rows if row["state"] != "tie"]
+    used = sum(row["state"] == "used" for row in spares)
+    print(f"spares: {used} used and {len(spares) - used} free in {len({row['cluster'] for row in rows})} clusters")
+
+    summary = package / f"{top}.spare_use.txt"
+    if check.expect(summary.is_file(), f"{summary.name} is missing from the package"):
+        check.expect(summary.read_text().splitlines()[1:] == use_table(rows, def_file).splitlines()[1:],
+                     f"{summary.name} does not count the spares of {top}.spares.txt")
+    statement = spare_statement(len(spares), len({row["cluster"] for row in rows}), used)
+    check.expect(statement in read_statements(package / MANIFEST), f"the manifest does not state '{statement}'")
+
+
+def check_gds_compare(check, package, top, released):
+    table = package / f"{top}.gds_compare.txt"
+    if not check.expect(table.is_file(), f"{table.name} is missing from the package"):
+        return
+    try:
+        first, verdict = gds_comparison(table, package / f"{top}.gds", released)
+    except HandoffError as error:
+        check.expect(False, str(error))
+        return
+    print(f"layers against {first}: {verdict}")
+    statement = gds_statement(first, verdict)
+    check.expect(statement in read_statements(package / MANIFEST), f"the manifest does not state '{statement}'")
 
 
 def main():
@@ -398,6 +498,10 @@ def main():
     parser.add_argument("--revision", type=int, help="the block's revision that the manifest must name")
     parser.add_argument("--grade", help="the speed grade that the manifest must name, such as '130 MHz'")
     parser.add_argument("--spares", action="store_true", help="the package must list the layout's spare cells")
+    parser.add_argument("--spare-use", action="store_true",
+                        help="the spare list must give each spare's use after a metal-only ECO (implies --spares)")
+    parser.add_argument("--gds-compare", metavar="RELEASED_GDS",
+                        help="the package must hold a passing layer comparison of its GDS against this one")
     parser.add_argument("--map", default=os.path.join(flow_home, "platforms/ihp-sg13g2/sg13g2.map"),
                         help="layer map of the LEF, DEF and GDS")
     args = parser.parse_args()
@@ -415,8 +519,10 @@ def main():
         with tempfile.TemporaryDirectory() as folder:
             check_liberty(check, package, top, layout, folder)
         check_layout(check, package, top, layout, args.map)
-        if args.spares:
-            check_spares(check, package, top, args.def_file)
+        if args.spares or args.spare_use:
+            check_spares(check, package, top, args.def_file, args.spare_use)
+        if args.gds_compare:
+            check_gds_compare(check, package, top, args.gds_compare)
     except (HandoffError, OSError, ValueError, IndexError, KeyError, RuntimeError) as error:
         check.expect(False, f"cannot check: {error}")
 

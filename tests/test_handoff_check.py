@@ -4,6 +4,7 @@ import sys
 from pathlib import Path
 
 import klayout.db as db
+import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
 CASE = ROOT / "tests" / "cases" / "handoff"
@@ -217,3 +218,194 @@ def test_spare_list_off_the_layout_fails(tmp_path):
                        "spare_0_0\tsg13g2_nand2_1\t4.320\t3.780\tFS\nspare_9_0\tsg13g2_inv_2\t1.0\t1.0\tN\n")
     assert check.failures == ["spare spare_0_0 is not the DEF's sg13g2_nand2_1 at (4.320, 3.780) FS",
                               "spare spare_9_0 is not the DEF's sg13g2_inv_2 at (1.0, 1.0) N"]
+
+
+# release 1.4: spares used by a metal-only ECO, and the layers that changed
+
+USE_HEADER = "instance\tmaster\tx_um\ty_um\torientation\tcluster\tstate\n"
+ECO_COMPONENTS = ("    - spare_0_tie sg13g2_tielo + PLACED ( 1920 3780 ) N ;\n"
+                  "    - spare_0_0 sg13g2_nand2_1 + PLACED ( 3840 3780 ) FS ;\n"
+                  "    - spare_0_1 sg13g2_inv_2 + PLACED ( 5760 3780 ) N ;\n"
+                  "    - u_logic sg13g2_inv_2 + PLACED ( 7680 3780 ) N ;\n")
+ECO_NETS = ("    - spare_0_low ( spare_0_tie L_LO ) ( spare_0_0 A ) ( spare_0_0 B ) + USE SIGNAL\n"
+            "      + ROUTED Metal1 ( 2000 4000 ) ( 4000 * ) ;\n"
+            "    - d_in ( PIN d_in ) ( spare_0_1 A ) + USE SIGNAL ;\n"
+            "    - eco_n1 ( spare_0_1 Y )\n      ( u_logic A ) + USE SIGNAL\n"
+            "      + ROUTED Metal2 ( 6000 4000 ) ( 8000 * ) ;\n")
+ECO_ROWS = [
+    ("spare_0_tie", "sg13g2_tielo", "1.920", "N", "tie"),
+    ("spare_0_1", "sg13g2_inv_2", "5.760", "N", "used"),
+    ("spare_0_0", "sg13g2_nand2_1", "3.840", "FS", "free"),
+]
+
+
+def use_case(tmp_path, rows=ECO_ROWS, nets=ECO_NETS, statement=None, summary_rows=None):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import handoff_check
+    import spare_cells
+
+    package = tmp_path / "package"
+    package.mkdir()
+    listing = USE_HEADER + "".join(f"{name}\t{master}\t{x}\t3.780\t{orientation}\t0\t{state}\n"
+                                   for name, master, x, orientation, state in rows)
+    (package / "mini.spares.txt").write_text(listing)
+    layout = tmp_path / "mini.def"
+    layout.write_text(f"VERSION 5.8 ;\nDESIGN mini ;\nUNITS DISTANCE MICRONS 1000 ;\nCOMPONENTS 4 ;\n{ECO_COMPONENTS}"
+                      f"END COMPONENTS\nNETS {nets.count(' - ')} ;\n{nets}END NETS\nEND DESIGN\n")
+    listed = spare_cells.read_use(package / "mini.spares.txt")
+    (package / "mini.spare_use.txt").write_text(spare_cells.use_table(summary_rows or listed, layout))
+    statement = statement or ("spare cells: 2 in 1 clusters, 1 used and 1 free "
+                              "(gangway_dcr.spares.txt, by cluster and kind in gangway_dcr.spare_use.txt)")
+    manifest(package, "--release", "1.4", "--revision", "4", "--statement", statement)
+    check = handoff_check.Check()
+    handoff_check.check_spares(check, package, "mini", layout, use=True)
+    return check
+
+
+def test_spare_use_of_the_layout_passes(tmp_path):
+    check = use_case(tmp_path)
+    assert not check.failures, check.failures
+
+
+def test_spare_use_against_the_nets_fails(tmp_path):
+    rows = [(name, master, x, orientation, {"used": "free", "free": "used"}.get(state, state))
+            for name, master, x, orientation, state in ECO_ROWS]
+    check = use_case(tmp_path, rows=rows, statement="spare cells: 2 in 1 clusters, 1 used and 1 free "
+                                                    "(gangway_dcr.spares.txt, by cluster and kind in "
+                                                    "gangway_dcr.spare_use.txt)")
+    assert check.failures == ["spare spare_0_1 is listed free, but is used in the DEF",
+                              "spare spare_0_0 is listed used, but is free in the DEF"]
+
+
+def test_spare_off_its_tie_net_is_used(tmp_path):
+    nets = ECO_NETS.replace("( spare_0_0 B ) ", "") + "    - eco_n2 ( u_logic Y ) ( spare_0_0 B ) + USE SIGNAL ;\n"
+    check = use_case(tmp_path, nets=nets)
+    assert check.failures == ["spare spare_0_0 is listed free, but is used in the DEF"]
+
+
+def test_spare_use_missing_from_the_list_or_the_manifest_fails(tmp_path):
+    check = use_case(tmp_path, rows=ECO_ROWS[:2], statement="spare cells: 2 in 1 clusters, 2 used and 0 free")
+    assert "spares ['spare_0_0'] are not in both the list and the DEF" in check.failures
+    assert ("the manifest does not state 'spare cells: 1 in 1 clusters, 1 used and 0 free "
+            "(gangway_dcr.spares.txt, by cluster and kind in gangway_dcr.spare_use.txt)'") in check.failures
+
+
+def test_spare_use_summary_of_another_list_fails(tmp_path):
+    summary = [{"instance": "spare_0_0", "master": "sg13g2_nand2_1", "x_um": "3.840", "y_um": "3.780",
+                "orientation": "FS", "cluster": "0", "state": "used"}]
+    check = use_case(tmp_path, summary_rows=summary)
+    assert check.failures == ["mini.spare_use.txt does not count the spares of mini.spares.txt"]
+
+
+def test_spare_list_of_release_1_3_fails_as_a_use_list(tmp_path):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import handoff_check
+
+    package = tmp_path / "package"
+    package.mkdir()
+    (package / "mini.spares.txt").write_text(HEADER + "spare_0_tie\tsg13g2_tielo\t1.920\t3.780\tN\n")
+    check = handoff_check.Check()
+    handoff_check.check_spares(check, package, "mini", CASE / "layout.def", use=True)
+    assert check.failures == ["mini.spares.txt has no header instance master x_um y_um orientation cluster state"]
+
+
+def gds_case(tmp_path, extra=(), allow=()):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import handoff_check
+
+    package = make_package(tmp_path)
+    released = tmp_path / "released.gds"
+    write_gds(released, extra=extra)
+    table = package / "mini.gds_compare.txt"
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "compare_gds.py"), str(released),
+                             str(package / "mini.gds"), "--out", str(table), "--jobs", "1", *allow],
+                            capture_output=True, text=True)
+    lines = [line for line in result.stdout.splitlines() if line.startswith(("PASS ", "FAIL "))]
+    statement = f"layers against {released}: {lines[-1].removeprefix('PASS ')} (gangway_dcr.gds_compare.txt)"
+    manifest(package, "--statement", statement)
+    check = handoff_check.Check()
+    handoff_check.check_gds_compare(check, package, "mini", released)
+    return check, package
+
+
+def test_layer_comparison_of_the_package_passes(tmp_path):
+    check, _ = gds_case(tmp_path, extra=[(10, (50000, 30000, 60000, 30200))], allow=["--allow", "10"])
+    assert not check.failures, check.failures
+
+
+def test_layer_comparison_that_failed_fails(tmp_path):
+    check, _ = gds_case(tmp_path, extra=[(1, (50000, 30000, 60000, 30200))], allow=["--allow", "10"])
+    assert len(check.failures) == 1
+    assert "mini.gds_compare.txt: FAIL layers differ that may not: " in check.failures[0]
+    assert check.failures[0].endswith("(1/0)")
+
+
+def test_layer_comparison_of_another_gds_fails(tmp_path):
+    _, package = gds_case(tmp_path)
+    import handoff_check
+
+    write_gds(package / "mini.gds", extra=[(10, (50000, 30000, 60000, 30200))])
+    check = handoff_check.Check()
+    handoff_check.check_gds_compare(check, package, "mini", tmp_path / "released.gds")
+    assert len(check.failures) == 1
+    table, gds = package / "mini.gds_compare.txt", package / "mini.gds"
+    assert check.failures[0].startswith(f"{table} compares {gds} of sha256 ")
+    assert check.failures[0].endswith(f", not {gds}")
+
+
+def test_layer_comparison_missing_from_the_manifest_fails(tmp_path):
+    _, package = gds_case(tmp_path)
+    import handoff_check
+
+    manifest(package)
+    check = handoff_check.Check()
+    handoff_check.check_gds_compare(check, package, "mini", tmp_path / "released.gds")
+    assert len(check.failures) == 1
+    assert check.failures[0].startswith("the manifest does not state 'layers against ")
+
+
+def test_package_counts_the_spare_use_and_states_it(tmp_path):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import argparse
+    import handoff
+
+    listing = tmp_path / "spares.tsv"
+    listing.write_text(USE_HEADER + "".join(f"{name}\t{master}\t{x}\t3.780\t{orientation}\t0\t{state}\n"
+                                            for name, master, x, orientation, state in ECO_ROWS))
+    package = handoff.Package(tmp_path / "package")
+    handoff.spare_use(argparse.Namespace(spares=str(listing), flow="build/eco2/flow", stage="11_eco2"), package)
+    summary = (tmp_path / "package" / "gangway_dcr.spare_use.txt").read_text().splitlines()
+    assert summary[0] == "# spare cells of build/eco2/flow/11_eco2.def by cluster and kind, as used/all"
+    assert package.statements == ["spare cells: 2 in 1 clusters, 1 used and 1 free "
+                                  "(gangway_dcr.spares.txt, by cluster and kind in gangway_dcr.spare_use.txt)"]
+    handoff.write_manifest(tmp_path / "package", "T1", package.origins, ("1.4", 4), statements=package.statements)
+    lines = (tmp_path / "package" / "MANIFEST.txt").read_text().splitlines()
+    assert lines[0] == "gangway_dcr hand-off, release 1.4, revision 4, run T1"
+    assert lines[3] == package.statements[0] and lines[4] == ""
+    assert handoff.read_statements(tmp_path / "package" / "MANIFEST.txt") == package.statements
+    assert "gangway_dcr.spare_use.txt" in handoff.read_manifest(tmp_path / "package" / "MANIFEST.txt")
+
+
+def test_package_refuses_a_spare_list_without_spares(tmp_path):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import argparse
+    import handoff
+
+    listing = tmp_path / "spares.tsv"
+    listing.write_text(USE_HEADER + "spare_0_tie\tsg13g2_tielo\t1.920\t3.780\tN\t0\ttie\n")
+    with pytest.raises(handoff.HandoffError, match="lists no spare cells"):
+        handoff.spare_use(argparse.Namespace(spares=str(listing), flow="flow", stage="11_eco2"),
+                          handoff.Package(tmp_path / "package"))
+
+
+def test_layer_comparison_against_another_release_fails(tmp_path):
+    _, package = gds_case(tmp_path)
+    import handoff_check
+
+    other = tmp_path / "other.gds"
+    write_gds(other, extra=[(1, (50000, 30000, 60000, 30200))])
+    check = handoff_check.Check()
+    handoff_check.check_gds_compare(check, package, "mini", other)
+    assert len(check.failures) == 1
+    assert check.failures[0].endswith(f" of sha256 {handoff_check.sha256(tmp_path / 'released.gds')[:12]}, "
+                                      f"not against {other}")
