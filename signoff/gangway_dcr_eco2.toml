@@ -100,3 +100,23 @@ files = ["build/eco2/src/tb/tb_gangway_dcr.sv"]
 inc = ["build/eco2/src/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=saturate_abort"]
+
+# faults in revision 4's new logic, each of which the bench must catch
+[[fault]]
+patch = "tests/faults/eco2_id_version.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_saturated_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_saturated_any_ones.patch"
+fails = "bench"
+
+# From the ports only the extra saturate run brings DROP_ABORT to 0xFFFF, so
+# the unit bench of the register unit is the test that catches this one.
+[[fault]]
+patch = "tests/faults/eco2_saturated_no_abort.patch"
+command = "make eco2-units"
+says = "bench runs failed"
