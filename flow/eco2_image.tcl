@@ -60,6 +60,7 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Clock" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Flywires only" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
@@ -71,7 +72,7 @@ foreach spare $spares {
   lassign $spare gate master name
   set box [[$block findInst $name] getBBox]
   add_label -position [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 2}]] \
-    -anchor "bottom left" -color white -size 12 $gate
+    -anchor "bottom left" -color white -size 10 $gate
 }
 save_image -area $area -width 1600 $build_dir/${stage}_changes.png
 puts "picture of [llength $nets] changed nets and [llength $spares] spares in $area um"
