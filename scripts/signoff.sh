@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # release 1.0 from the sources to GDS, ECO 1 on it for release 1.1 and the pair on that, the 130 MHz grade
-# of release 1.2 and revision 3 of release 1.3, each from its own synthesis, with their pairs, then the
-# sign-off command and the project's own checks
+# of release 1.2 and revision 3 of release 1.3, each from its own synthesis, ECO 2 on revision 3 for
+# release 1.4, with their pairs, then the sign-off command and the project's own checks
 set -u
 cd "$(dirname "$0")/.."
 
@@ -66,12 +66,13 @@ RUN_NAME=${RUN_NAME:-}
 ECO1=build/eco1/flow
 GRADE=build/g130/flow
 LP=build/lp/flow
+ECO2=build/eco2/flow
 
 # revision 3 to GDS, beside release 1.0's block
 # Both patched copies of the sources are made first, so that no two makes
 # write them at once.
 mkdir -p build
-run_check source_lp make eco1-source lp-source
+run_check source_lp make eco1-source lp-source eco2-source
 make lp-gds lp-final-image SYNTH_THREADS="$JOBS" > build/build_lp.log 2>&1 &
 lp_build=$!
 
@@ -125,6 +126,15 @@ run_check build_pair_lp make pair synth-pair pair-image RELEASE=1.3 SYNTH_THREAD
 signoff run signoff/gangway_pair_lp.toml -j "$PAIR_JOBS" > build/signoff_gangway_pair_lp.log 2>&1 &
 pair_signoff_lp=$!
 
+# revision 4: ECO 2 on the routed layout of revision 3, judged at global
+# routing before it is routed, its sign-off, views and pair
+run_check build_eco2 make eco2-synth eco2-grt eco2-grt-image eco2 eco2-gds eco2-image SYNTH_THREADS="$JOBS"
+run_check signoff_eco2 run_signoff signoff/gangway_dcr_eco2.toml --release
+run_check build_views_eco2 make views RELEASE=1.4
+run_check build_pair_eco2 make pair synth-pair pair-image RELEASE=1.4 SYNTH_THREADS="$JOBS"
+signoff run signoff/gangway_pair_eco2.toml -j "$PAIR_JOBS" > build/signoff_gangway_pair_eco2.log 2>&1 &
+pair_signoff_eco2=$!
+
 # own checks on the blocks, while the pairs are signed off
 FLOW=build/flow/gangway_dcr
 run_check scan_flush make scan-flush SCAN_NETLIST=$ECO1/11_eco1.v SCAN_DIR=build/eco1/scanflush
@@ -169,6 +179,21 @@ run_check utilization_lp make block-utilization RELEASE=1.3
 run_check floorplan_lp make block-floorplan RELEASE=1.3
 run_check tm2_spacing_lp make tm2-spacing RELEASE=1.3
 run_check equivalence_lp make lp-equivalence LP_EQUIV_NETLIST=$LP/10_final.v SYNTH_THREADS="$JOBS"
+run_check model_eco2 make eco2-model-check
+run_check units_eco2 make eco2-units
+run_check lef_compare_eco2 make eco2-lef-compare
+run_check layers_eco2 make eco2-gds-compare
+run_check spares_eco2 make eco2-spares
+run_check scan_flush_eco2 make scan-flush SCAN_NETLIST=$ECO2/11_eco2.v SCAN_DIR=build/eco2/scanflush
+run_check scan_chains_eco2 make eco2-chains
+run_check reset_known_eco2 make bench-reset-known RESET_CHECK_RTL=$ECO2/11_eco2.v SIM_DIR=build/eco2/bench
+run_check clock_tree_same_eco2 make eco2-clock-tree-compare
+run_check clock_tree_eco2 make block-clock-tree RELEASE=1.4
+run_check clock_tree_corners_eco2 make block-clock-tree-corners RELEASE=1.4
+run_check utilization_eco2 make block-utilization RELEASE=1.4
+run_check floorplan_eco2 make block-floorplan RELEASE=1.4
+run_check tm2_spacing_eco2 make tm2-spacing RELEASE=1.4
+run_check equivalence_eco2 make eco2-equivalence SYNTH_THREADS="$JOBS"
 
 # each pair's sign-off, its flat timing and lanes, and the release's hand-off,
 # read back
@@ -199,6 +224,13 @@ run_check lane_slack_lp make lane-slack RELEASE=1.3
 run_check port_window_lp make port-window RELEASE=1.3
 run_check handoff_lp make handoff HANDOFF_RELEASE=1.3 RUN_NAME="$RUN_NAME"
 run_check handoff_check_lp make handoff-check HANDOFF_RELEASE=1.3
+
+run_check signoff_pair_eco2 started_signoff $pair_signoff_eco2 signoff/gangway_pair_eco2.toml
+run_check pair_flat_eco2 make pair-flat RELEASE=1.4
+run_check lane_slack_eco2 make lane-slack RELEASE=1.4
+run_check port_window_eco2 make port-window RELEASE=1.4
+run_check handoff_eco2 make handoff HANDOFF_RELEASE=1.4 RUN_NAME="$RUN_NAME"
+run_check handoff_check_eco2 make handoff-check HANDOFF_RELEASE=1.4
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
