@@ -190,6 +190,60 @@ and the spare-cell list. Its manifest names release 1.3 and revision 3, and
 ``make handoff-check HANDOFF_RELEASE=1.3`` reads it back and checks every
 listed spare against the final layout.
 
+Release 1.4, revision 4
+-----------------------
+
+Release 1.4 is revision 4 of the 115 MHz part, made as a change of the
+routed layout of release 1.3 in the metal and via layers only (run E2). It
+adds ``STATUS.SATURATED`` (bit 12), which reads 1 while a drop counter holds
+0xFFFF, and reads ``ID`` version 3 (0x4757_03TT). The interface
+specification gives every revision. The base layers of release 1.3 are
+reused: every cell keeps its master, place and orientation, fill included,
+and the new logic is ten of revision 3's spare cells.
+
+For chip integration, these change:
+
+- The metal and via masks. Against the GDS of release 1.3 only Metal2 to
+  Metal5 and Via1 to Via4 differ, by 22 to 64 shapes a layer (353 um2 of
+  Metal5 at most); every other layer, Metal1 and TopMetal1 included, is
+  unchanged (``make eco2-gds-compare``, ``gangway_dcr.gds_compare.txt``).
+- The netlist: ten spare cells are connected, and 21 nets were routed
+  again. The scan chains keep their flops and their order.
+- The Liberty views and parasitics, written from revision 4's sign-off
+  extraction. The input windows move by 1 ps at most.
+- Software that reads ``ID`` sees version 3, and ``STATUS`` bit 12.
+- The spare-cell list marks the ten used spares. 420 stay free in 43
+  clusters (``gangway_dcr.spare_use.txt``).
+
+These stay as they are:
+
+===================================== ================================================
+Item                                  Release 1.4 against 1.3
+===================================== ================================================
+pins, outline, obstructions (LEF)     equal, 271 pins, 319 pin shapes, 6 obstructions,
+                                      and the antenna figures (``make
+                                      eco2-lef-compare``)
+base layers                           the same cells in the same places, fill included
+power grid                            TopMetal1 and TopVia1 unchanged
+clock tree                            the same 2,538 cells in the same places and the
+                                      same 6,913 sinks (``make eco2-clock-compare``);
+                                      insertion at slow 1.886 to 2.296 ns, skew
+                                      0.410 ns, mean register arrival 1.883 ns
+input windows at slow                 ``lane_s_*`` setup -0.231 ns and hold 1.431 ns,
+                                      ``cfg_*`` setup 5.297 ns and hold -1.164 ns
+                                      (1.3: -0.230, 1.431, 5.296 and -1.164)
+timing at sign-off                    setup +0.873 ns at slow, hold +0.022 ns at fast
+power on the workload, static drop    33.28 mW, 0.061%
+pair                                  flat timing met, hold +0.015 ns at fast inside
+                                      the blocks and +0.039 ns from the pair's inputs,
+                                      lanes within 40 ps of the views
+===================================== ================================================
+
+``make handoff HANDOFF_RELEASE=1.4 RUN_NAME=NAME`` builds revision 4's
+package in ``build/eco2/handoff``, with the spare-cell list, the spares' use
+and the layer comparison. ``make handoff-check HANDOFF_RELEASE=1.4`` reads
+it back and checks each spare's use against the final layout.
+
 Placement
 ---------
 
@@ -372,7 +426,9 @@ File                                       Contents
 ``gangway_dcr.lef_compare.txt``            the LEF against that of release 1.0 (1.1 for the
                                            130 MHz grade and revision 3)
 ``gangway_dcr.spares.txt``                 revision 3's spare cells, with master, place and
-                                           orientation
+                                           orientation (in release 1.4 also cluster and use)
+``gangway_dcr.spare_use.txt``              release 1.4: spares used and free by cluster and kind
+``gangway_dcr.gds_compare.txt``            release 1.4: each GDS layer against release 1.3
 ``abutment/``                              the pair's flat timing, lane comparison, TopMetal2
                                            spacing and sign-off summary
 ``signoff/``                               the block's sign-off report and summary

@@ -649,3 +649,126 @@ coefficient capture registers doubled in number but each half loads only
 after its own SRAM's read. Combinational logic rose by the selection of the
 coefficient captures, the slots' own copies of the pixel bus and the gate
 enables.
+
+Revision 4
+----------
+
+Revision 4 adds ``STATUS.SATURATED`` and reads ``ID`` version 3 (interface
+specification, Revisions). It is made as a change of the routed layout of
+release 1.3 in the metal and via layers only: every cell of release 1.3, fill
+included, keeps its master, place and orientation, the new logic is built
+from revision 3's spare cells, and only the metal and via masks change. It is
+delivered as release 1.4 and signed off as ``gangway_dcr_eco2`` and
+``gangway_pair_eco2``, with the limits of revision 3 (its power goal
+included) and the ECO's own goals: no cell added, removed, resized or moved,
+and at most twice the estimated number of rerouted nets.
+
+The change in gates
+~~~~~~~~~~~~~~~~~~~
+
+A read of ``STATUS`` or ``ID`` loads the response register from the read
+multiplexer when a request is served (the synchronized request seen and
+settled, not yet acknowledged, no coefficient access under way), is a read,
+and has that address. Revision 3's multiplexer gives 0 in bit 12 of
+``STATUS`` and in bit 8 of ``ID``, so each new bit is ORed into the data pin
+of its response register:
+
+::
+
+  data12' = data12 | (!write & served & address == STATUS & saturated)
+  data8'  = data8  | (!write & served & address == ID)
+  saturated = full_malformed | full_no_buffer | full_abort
+
+The register loads whenever the new term is 1, so the OR at its data pin
+changes nothing else. Revision 3's netlist already holds each drop counter's
+all-ones detect (the hold at 0xFFFF), the served request and both address
+decodes as nets, so the change takes ten gates of the spare kinds:
+
+=============== ========== ===============================================
+Gate            Kind       Output
+=============== ========== ===============================================
+status_read     and2       served and the address of ``STATUS``
+not_full_mn     nor2       neither ``DROP_MALFORMED`` nor ``DROP_NO_BUFFER``
+                           at 0xFFFF
+not_full_a      inv_2      ``DROP_ABORT`` not at 0xFFFF
+saturated       nand2      any drop counter at 0xFFFF
+status_bit_n    nand2      not (status_read and saturated)
+data12_n        inv_2      old data of response bit 12, inverted
+data12          o21ai      new data of bit 12: not ((write or status_bit_n)
+                           and data12_n)
+id_read_n       nand2      not (served and the address of ``ID``)
+data8_n         inv_2      old data of response bit 8, inverted
+data8           o21ai      new data of bit 8: not ((write or id_read_n) and
+                           data8_n)
+=============== ========== ===============================================
+
+These are three ``nand2``, three ``inv_2``, two ``o21ai``, one ``and2`` and
+one ``nor2``. A cluster holds one ``o21ai``, so the change takes two
+clusters. ``flow/eco2.tcl`` finds the nets that it joins by their logic
+function. The candidates up to five gates after the named registers are
+evaluated from the Liberty functions of their gates, on every input pattern
+for up to ten inputs and, for the 16-bit detects, on all ones, all zeros, each single
+zero, each single one and 64 fixed random words. The equivalence proof of the
+patched netlist covers the rest.
+
+The change joins 21 nets: the outputs of the ten gates, nine nets that gain
+or lose a pin (the three detects, the served request, both address decodes,
+the write flag and both old data nets) and the tie nets of the two clusters.
+The estimate of rerouted nets is therefore 21, and the goal allows 42.
+
+Spare choice
+~~~~~~~~~~~~
+
+The cost of a spare for a gate is the distance, in x plus y, to the nearest
+pin of each net that the gate joins and to the data pin that it drives, plus
+the distance to the spares chosen for the gates with which it shares a new
+net. The gates are taken from the register back, and the choice is made three
+times over with every other gate in place. A tie goes to the spare whose
+cluster keeps more free cells of its kind, then to the name. The choice
+(run E2):
+
+=============== ============ ====================== ==========
+Gate            Spare        Place (um)             Cost (um)
+=============== ============ ====================== ==========
+status_read     spare_16_7   761.52, 542.43         315.6
+not_full_mn     spare_17_2   908.64, 531.09         310.4
+not_full_a      spare_17_5   914.40, 531.09         211.9
+saturated       spare_17_1   906.72, 531.09         18.2
+status_bit_n    spare_17_0   898.08, 531.09         168.2
+data12_n        spare_17_4   912.48, 531.09         142.8
+data12          spare_17_8   902.16, 538.65         374.9
+id_read_n       spare_16_0   761.76, 534.87         138.4
+data8_n         spare_16_4   776.16, 538.65         215.2
+data8           spare_16_8   759.12, 538.65         321.7
+=============== ============ ====================== ==========
+
+Both clusters lie within 200 um of the response registers, so no net needed
+a spare buffer. 420 spares stay free, 4 of them in
+cluster 17 and 6 in cluster 16.
+
+Results
+~~~~~~~
+
+Run E2 applies the change to the routed database of release 1.3 and routes
+the 21 nets again, first globally and then in detail, in under a minute. Its
+sign-off gives:
+
+=================================== ======================= ==================
+Figure                              Release 1.3 (run L2)    Revision 4 (E2)
+=================================== ======================= ==================
+cells added, removed, resized,      n/a                     0, 0, 0, 0
+moved
+nets rerouted                       n/a                     21 (goal 42)
+base layers, TopMetal1 and TopVia1  n/a                     unchanged
+global routing overflow             0                       0
+setup slack at slow                 +0.874 ns               +0.873 ns
+hold slack at fast                  +0.022 ns               +0.022 ns
+paths through the used spares       n/a                     setup +2.393 ns,
+(flow extraction, slow)                                     hold +1.228 ns
+power on the workload, typical      33.283 mW               33.275 mW
+clock insertion at slow             1.886 to 2.295 ns       1.886 to 2.296 ns
+=================================== ======================= ==================
+
+The new nets are 14 to 245 um long at global routing. The longest changed
+net is the write flag, 691 um with its two new pins.
+

@@ -137,8 +137,8 @@ eco2-chains:
 
 # the clock trees of the ECO and of release 1.3: the same cells in the same
 # places, driving the same sinks
-.PHONY: eco2-clock-tree-compare
-eco2-clock-tree-compare:
+.PHONY: eco2-clock-compare
+eco2-clock-compare:
 	python3 scripts/compare_clock_tree.py $(LP_BUILD)/10_final.def $(ECO2_BUILD)/11_eco2.def --out $(ECO2_DIR)/clock_tree_compare.txt
 
 # the spares used and still free, and the mask layers that the change alters;
@@ -157,3 +157,12 @@ eco2-spares:
 eco2-gds-compare:
 	$(PYTHON) scripts/compare_gds.py $(LP_BUILD)/gangway_dcr.gds $(ECO2_BUILD)/gangway_dcr.gds \
 	  --allow $(ECO2_LAYERS) --jobs 4 --out $(ECO2_GDS_COMPARE)
+
+# picture of the whole routed block of revision 4, in the colours of the
+# floorplan of release 1.3
+.PHONY: eco2-final-image
+eco2-final-image: $(ECO2_BUILD)/11_eco2.odb flow/image.tcl
+	cp $(LP_BUILD)/floorplan.json $(ECO2_BUILD)/floorplan.json
+	FLOW_BUILD=$(abspath $(ECO2_BUILD)) IMAGE_STAGE=11_eco2 $(IMAGE_RUN) flow/image.tcl \
+	  > $(ECO2_BUILD)/final_image.log 2>&1 || (tail -20 $(ECO2_BUILD)/final_image.log; exit 1)
+	cp $(ECO2_BUILD)/11_eco2.png $(ECO2_BUILD)/final.png

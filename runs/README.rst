@@ -7,7 +7,8 @@ The RTL is frozen at commit ``8e6e029`` (run R2), and the die is 2:1 from run
 R5 on. Revision 2 (release 1.1) is ECO 1 on the layout of R5, from run E1 on. Runs G1
 to G4 are the 130 MHz grade of revision 2, laid out anew at 7.692 ns, and
 runs B6, L1 and L2 are revision 3, laid out anew at 8.695 ns. R10 is the
-release run of release 1.3.
+release run of release 1.3. Revision 4 is ECO 2 on the layout of L2, in the
+metal and via layers only (run E2).
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 configuration, written by ``signoff run --record``.
 
@@ -274,3 +275,14 @@ configuration, written by ``signoff run --record``.
      - 0
      - die 2.926 mm2 each
      - every step passes; four blocks PASS with ``--release``; four pairs open on input hold only; every recorded figure again
+   * - E2
+     - 0b8222d
+     - ECO 2 on the routed layout of release 1.3, full sign-off and its record
+     - +0.873
+     - 0.000
+     - +0.022 (fast)
+     - none, 21 nets rerouted
+     - 0 (full deck, 862 rules)
+     - 0 cells added, removed, resized or moved; 10 spares used
+     - revision 4; every check passes with ``--release`` but the first record; only Metal2 to Metal5 and Via1 to Via4 differ
+

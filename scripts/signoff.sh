@@ -187,7 +187,7 @@ run_check spares_eco2 make eco2-spares
 run_check scan_flush_eco2 make scan-flush SCAN_NETLIST=$ECO2/11_eco2.v SCAN_DIR=build/eco2/scanflush
 run_check scan_chains_eco2 make eco2-chains
 run_check reset_known_eco2 make bench-reset-known RESET_CHECK_RTL=$ECO2/11_eco2.v SIM_DIR=build/eco2/bench
-run_check clock_tree_same_eco2 make eco2-clock-tree-compare
+run_check clock_tree_same_eco2 make eco2-clock-compare
 run_check clock_tree_eco2 make block-clock-tree RELEASE=1.4
 run_check clock_tree_corners_eco2 make block-clock-tree-corners RELEASE=1.4
 run_check utilization_eco2 make block-utilization RELEASE=1.4
