@@ -44,6 +44,21 @@ gangway_dcr_eco1,setup_slack_ns,1.04138
 gangway_dcr_eco1,synth_cells,34087
 gangway_dcr_eco1,timed_endpoints,30470
 gangway_dcr_eco1,wire_length_um,2.89936e+06
+gangway_dcr_eco2,bench_frame_cycles,4352
+gangway_dcr_eco2,bench_latency_cycles,4191
+gangway_dcr_eco2,cell_area_um2,800085
+gangway_dcr_eco2,core_area_um2,2.81784e+06
+gangway_dcr_eco2,die_area_um2,2.92626e+06
+gangway_dcr_eco2,excepted_endpoints,2512
+gangway_dcr_eco2,exceptions,20
+gangway_dcr_eco2,hold_slack_ns,0.021793
+gangway_dcr_eco2,max_delays_ns,68.695
+gangway_dcr_eco2,period_ns,8.695
+gangway_dcr_eco2,power_mw,33.275
+gangway_dcr_eco2,setup_slack_ns,0.873446
+gangway_dcr_eco2,synth_cells,35173
+gangway_dcr_eco2,timed_endpoints,31562
+gangway_dcr_eco2,wire_length_um,3.179e+06
 gangway_dcr_lp,bench_frame_cycles,4352
 gangway_dcr_lp,bench_latency_cycles,4191
 gangway_dcr_lp,cell_area_um2,800085
