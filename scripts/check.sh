@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # the checks of every change: model, bench, mutants, synthesis and placement of gangway_dcr,
-# equivalence, early sign-off of both levels and the floorplan check, the function of
+# equivalence, early sign-off of both levels and the floorplan check, the model and counters of
 # revision 2 on its patched sources, the same layout steps on the 130 MHz grade,
 # revision 3 from its unit benches through placement, and the function of revision 4
 set -u
@@ -60,11 +60,13 @@ step function-pair signoff_only signoff/gangway_pair.toml lock,design,bench buil
 step mutants-coverage signoff_only signoff/gangway_dcr.toml mutants,coverage build/ci/mutants
 
 # revision 2 (ECO 1) on the patched copy of the sources
+# The bench of both levels, mutants and coverage of revisions 2 and 3 are left
+# to make signoff, whose sign-offs of releases 1.1 to 1.3 run them, so that
+# this script stays near 20 minutes. Both revisions' sources are locked, and
+# revision 4's bench, which holds all of their tests, runs below on sources
+# that contain both revisions' changes.
 step eco1-model make eco1-model-check
 step eco1-counters make eco1-counters SIM_THREADS=$THREADS
-step eco1-function-block signoff_only signoff/gangway_dcr_eco1.toml lock,design,bench build/ci/eco1_function_block
-step eco1-function-pair signoff_only signoff/gangway_pair_eco1.toml lock,design,bench build/ci/eco1_function_pair
-step eco1-mutants-coverage signoff_only signoff/gangway_dcr_eco1.toml mutants,coverage build/ci/eco1_mutants
 step reset-known make bench-reset-known SIM_THREADS=$THREADS
 step synthesis make synth synth-pair SYNTH_THREADS=$THREADS
 step placement make dpl timing
@@ -86,9 +88,6 @@ step grade-early-pair signoff_early signoff/gangway_pair_130.toml build/g130/pai
 # revision 3 on its patched copy of the sources, from its own synthesis
 # through placement with its spare cells
 step lp-units make lp-units SIM_THREADS=$THREADS
-step lp-function-block signoff_only signoff/gangway_dcr_lp.toml lock,design,bench build/ci/lp_function_block
-step lp-function-pair signoff_only signoff/gangway_pair_lp.toml lock,design,bench build/ci/lp_function_pair
-step lp-mutants-coverage signoff_only signoff/gangway_dcr_lp.toml mutants,coverage build/ci/lp_mutants
 step lp-placement make lp-dpl lp-timing lp-check-floorplan lp-spares-placed SYNTH_THREADS=$THREADS
 step lp-equivalence make lp-equivalence SYNTH_THREADS=$THREADS
 step lp-early-block signoff_early signoff/gangway_dcr_lp.toml build/lp/flow/6_dpl.def build/ci/early_lp_block
