@@ -113,6 +113,19 @@ gangway_pair_eco1,setup_slack_ns,0.717792
 gangway_pair_eco1,synth_cells,2
 gangway_pair_eco1,timed_endpoints,808
 gangway_pair_eco1,wire_length_um,41116.3
+gangway_pair_eco2,cell_area_um2,7827.32
+gangway_pair_eco2,core_area_um2,6.23421e+06
+gangway_pair_eco2,die_area_um2,6.2555e+06
+gangway_pair_eco2,excepted_endpoints,64
+gangway_pair_eco2,exceptions,14
+gangway_pair_eco2,hold_slack_ns,-1.72733
+gangway_pair_eco2,max_delays_ns,68.695
+gangway_pair_eco2,period_ns,8.695
+gangway_pair_eco2,power_mw,66.8955
+gangway_pair_eco2,setup_slack_ns,0.273721
+gangway_pair_eco2,synth_cells,1
+gangway_pair_eco2,timed_endpoints,808
+gangway_pair_eco2,wire_length_um,41125.1
 gangway_pair_lp,cell_area_um2,7827.32
 gangway_pair_lp,core_area_um2,6.23421e+06
 gangway_pair_lp,die_area_um2,6.2555e+06
