@@ -82,7 +82,16 @@ Sign-off
 Every check passed with the release bars except ``record``, which needs a
 first recorded run of the new configuration. ``--record`` is refused
 together with ``--release``, so a run without the bars recorded the
-figures. The full run of the release repeats them.
+figures, and the next run with the bars, which also ran the four planted
+faults, passed:
+
+::
+
+  SIGNOFF PASS gangway_dcr_eco2: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF OPEN gangway_pair_eco2 (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, goals, faults, record
+
+The pair's recording run read the block's recording run, and is open only on
+the pending row of the sign-off command.
 
 The frozen check compared the ECO's DEF with release 1.3's and kept ports,
 pins, pin order, outline, clock tree, placement, the base layers and the
@@ -169,6 +178,12 @@ paths through the views agree with flat timing within 40 ps at slow and
 28 ps at fast, with no violation, and no TopMetal2 run is closer than 5 um
 beside a wide line.
 
+A trial hand-off package of release 1.4 (``make handoff HANDOFF_RELEASE=1.4
+RUN_NAME=E2``) held 74 files, and ``make handoff-check HANDOFF_RELEASE=1.4``
+read it back with 1,842 checks passed and none failed, among them the use of
+every spare against the final DEF and the layer comparison against release
+1.3's GDS.
+
 Failures on the way
 -------------------
 
@@ -183,6 +198,13 @@ The SRAM data outputs carry a capacitance limit of 0 in the flow platform's
 Liberty, and release 1.3's own final report lists the same 512 pins. The
 check now stops only on a violation at a cell that a changed net reaches, and
 counts the rest (512, as in the start layout).
+
+The first sign-off of the pair failed ``levels``, because the block's report
+still said FAIL on its missing record, and ``record`` for the same reason.
+The trial package was refused once, because the block's sign-off had been
+run again after the views were written, and its new extraction was not the
+file that the views copied. The views were written again from it, as
+``make signoff`` does after each sign-off.
 
 Not checked
 -----------
