@@ -8,7 +8,8 @@ R5 on. Revision 2 (release 1.1) is ECO 1 on the layout of R5, from run E1 on. Ru
 to G4 are the 130 MHz grade of revision 2, laid out anew at 7.692 ns, and
 runs B6, L1 and L2 are revision 3, laid out anew at 8.695 ns. R10 is the
 release run of release 1.3. Revision 4 is ECO 2 on the layout of L2, in the
-metal and via layers only (run E2).
+metal and via layers only (run E2), and R11 is the release run of release
+1.4.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 configuration, written by ``signoff run --record``.
 
@@ -285,4 +286,14 @@ configuration, written by ``signoff run --record``.
      - 0 (full deck, 862 rules)
      - 0 cells added, removed, resized or moved; 10 spares used
      - revision 4; every check passes with ``--release`` but the first record; only Metal2 to Metal5 and Via1 to Via4 differ
+   * - R11
+     - 8042ed9
+     - release 1.4, ``make signoff`` from a clean checkout
+     - +1.041 (115 MHz), +0.431 (grade), +0.874 (revision 3), +0.873 (revision 4)
+     - 0.000
+     - +0.033 (fast, 115 MHz), +0.039 (grade), +0.022 (revisions 3 and 4)
+     - routed clean
+     - 0
+     - die 2.926 mm2 each
+     - every step passes; five blocks PASS with ``--release``; five pairs open on input hold only; every recorded figure again; DEFs of 1.0 to 1.3 unchanged
 
