@@ -204,7 +204,7 @@ and the new logic is ten of revision 3's spare cells.
 For chip integration, these change:
 
 - The metal and via masks. Against the GDS of release 1.3 only Metal2 to
-  Metal5 and Via1 to Via4 differ, by 22 to 64 shapes a layer (353 um2 of
+  Metal5 and Via1 to Via4 differ, by 22 to 83 shapes a layer (353 um2 of
   Metal5 at most); every other layer, Metal1 and TopMetal1 included, is
   unchanged (``make eco2-gds-compare``, ``gangway_dcr.gds_compare.txt``).
 - The netlist: ten spare cells are connected, and 21 nets were routed

@@ -145,7 +145,7 @@ Check                                        Result
 equivalence of the ECO netlist with          ``Verdict: EQUIVALENT`` (``make eco2-equivalence``);
 revision 4's RTL                             against revision 3's RTL it fails at
                                              ``cfg_rdata[8]``, as it must
-mask layers against release 1.3              Metal2 to Metal5 and Via1 to Via4 differ (22 to 64
+mask layers against release 1.3              Metal2 to Metal5 and Via1 to Via4 differ (22 to 83
 (``make eco2-gds-compare``)                  XOR shapes a layer, 0.7 to 353 um2); every other
                                              layer, Metal1, TopVia1 and TopMetal1 included, is
                                              the same
