@@ -5,9 +5,18 @@ set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $::env(SYNTH_THREADS)
 
 # slow corner, macros last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+# SYNTH_LIBERTY=platform reads the flow platform's Liberty, which sign-off
+# reads, in place of the kit's (the compact derivative)
+if {[info exists ::env(SYNTH_LIBERTY)] && $::env(SYNTH_LIBERTY) eq "platform"} {
+  set stdcell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+  set sram_lib_dir $stdcell_lib_dir
+} else {
+  set stdcell_lib_dir $kit/sg13g2_stdcell/lib
+  set sram_lib_dir $kit/sg13g2_sram/lib
+}
+read_liberty $stdcell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $sram_lib_dir/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram_lib_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # wires from the layers, not the library's wire-load model
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef

@@ -9,9 +9,11 @@ SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # synthesis of the top $*, with its functional constraints (SYNTH_FUNC_SDC
 # names another file of them, as for the 130 MHz grade)
 SYNTH_FUNC_SDC ?=
+# the Liberty that synthesis maps to: the kit's, or the flow platform's (platform)
+SYNTH_LIBERTY ?=
 define run_synthesis
 mkdir -p $(SYNTH_DIR)/$*
-SYNTH_TOP=$* SYNTH_OUT=$(SYNTH_DIR)/$* SYNTH_NETLIST=$@.part SYNTH_THREADS=$(SYNTH_THREADS) \
+SYNTH_TOP=$* SYNTH_OUT=$(SYNTH_DIR)/$* SYNTH_NETLIST=$@.part SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBERTY=$(SYNTH_LIBERTY) \
 SYNTH_TAPS='$(if $(filter gangway_dcr,$*),$(TAPS))' SYNTH_SDC=$(or $(SYNTH_FUNC_SDC),constraints/$*.func.sdc) SYNTH_SOURCES='$(RTL)' \
 $(GATESYN) --run-record $(SYNTH_DIR)/$*/run.json tools/synth.tcl > $(SYNTH_DIR)/$*/synth.log 2>&1 \
   || { tail -n 30 $(SYNTH_DIR)/$*/synth.log; exit 1; }
