@@ -20,6 +20,7 @@ include flow/eco1.mk
 include flow/grade130.mk
 include flow/lp.mk
 include flow/eco2.mk
+include flow/compact.mk
 include flow/power.mk
 include flow/reset.mk
 
@@ -36,7 +37,8 @@ signoff:
 # what goes to chip integration, from a signed-off run (make handoff RUN_NAME=R7)
 # The package never rebuilds the layout, since a rebuilt one would not be the
 # one that was signed off. HANDOFF_RELEASE=1.0 packages release 1.0, and
-# HANDOFF_RELEASE=1.2 the 130 MHz grade that release 1.2 adds.
+# HANDOFF_RELEASE=1.2 the 130 MHz grade that release 1.2 adds, and
+# HANDOFF_RELEASE=1.5 the compact derivative.
 RUN_NAME ?=
 HANDOFF_RELEASE ?= 1.1
 ifeq ($(filter $(RELEASES),$(HANDOFF_RELEASE)),)
@@ -47,6 +49,7 @@ HANDOFF_DIR_1.1 = build/eco1/handoff
 HANDOFF_DIR_1.2 = build/g130/handoff
 HANDOFF_DIR_1.3 = build/lp/handoff
 HANDOFF_DIR_1.4 = build/eco2/handoff
+HANDOFF_DIR_1.5 = build/compact/handoff
 HANDOFF_DIR ?= $(HANDOFF_DIR_$(HANDOFF_RELEASE))
 HANDOFF_GRADE = $(if $(filter 1.2,$(HANDOFF_RELEASE)),'130 MHz')
 HANDOFF_BLOCK = $(BLOCK_BUILD_$(HANDOFF_RELEASE))
@@ -60,11 +63,13 @@ HANDOFF_LEF_COMPARE_1.1 = $(LEF_COMPARE_REPORT)
 HANDOFF_LEF_COMPARE_1.2 = $(G130_LEF_COMPARE_REPORT)
 HANDOFF_LEF_COMPARE_1.3 = $(LP_LEF_COMPARE_REPORT)
 HANDOFF_LEF_COMPARE_1.4 = $(ECO2_LEF_COMPARE_REPORT)
+HANDOFF_LEF_COMPARE_1.5 = $(COMPACT_LEF_COMPARE_REPORT)
 HANDOFF_LEF_COMPARE = $(HANDOFF_LEF_COMPARE_$(HANDOFF_RELEASE))
 # revision 3 carries spare cells, and its constraints are resolved with the
 # Liberty that its views were written with
 HANDOFF_SPARES_1.3 = $(LP_SPARES)
 HANDOFF_SPARES_1.4 = $(ECO2_SPARES)
+HANDOFF_SPARES_1.5 = $(COMPACT_SPARES)
 HANDOFF_SPARES = $(HANDOFF_SPARES_$(HANDOFF_RELEASE))
 # revision 4 lists which spares it uses, and the layers that differ from the
 # GDS of release 1.3
@@ -108,6 +113,10 @@ $(PAIR_SYNTH): $(LP_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.f
 	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(LP_RTL)'
 endif
 ifeq ($(RELEASE),1.4)
+$(PAIR_SYNTH): $(ECO2_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
+	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(ECO2_RTL)'
+endif
+ifeq ($(RELEASE),1.5)
 $(PAIR_SYNTH): $(ECO2_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
 	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(ECO2_RTL)'
 endif

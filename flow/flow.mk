@@ -64,5 +64,8 @@ image: $(FLOW_BUILD)/$(IMAGE_STAGE).odb flow/image.tcl
 utilization: $(FLOW_BUILD)/6_dpl.odb
 	$(PYTHON) scripts/utilization.py $(FLOW_BUILD)/6_dpl.def $(FLOW_BUILD)/floorplan.json
 
+# a derivative adds its own settings file and targets
+FLOORPLAN_CHECK_OPTIONS ?=
 check-floorplan: $(FLOW_BUILD)/6_dpl.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/6_dpl.def --floorplan $(FLOW_BUILD)/floorplan.json --settings flow/setup.tcl
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/6_dpl.def --floorplan $(FLOW_BUILD)/floorplan.json --settings flow/setup.tcl \
+	  $(FLOORPLAN_CHECK_OPTIONS)

@@ -54,6 +54,17 @@ PAIR_BUILD_1.4 = build/eco2/pair
 PAIR_SYNTH_1.4 = build/eco2/pair/synth/gangway_pair.synth.v
 REVISION_1.4 = 4
 
+# Release 1.5 is the compact derivative of revision 4, laid out anew in a
+# smaller outline from revision 4's sources (compact.mk); RELEASE=1.5 works on it.
+BLOCK_BUILD_1.5 = build/compact/flow
+BLOCK_STAGE_1.5 = 10_final
+SIGNOFF_BLOCK_1.5 = build/signoff/gangway_dcr_compact
+SIGNOFF_PAIR_1.5 = build/signoff/gangway_pair_compact
+VIEWS_DIR_1.5 = build/compact/views
+PAIR_BUILD_1.5 = build/compact/pair
+PAIR_SYNTH_1.5 = build/compact/pair/synth/gangway_pair.synth.v
+REVISION_1.5 = 4
+
 # constraints of each release's block and pair, and the folder of the block's
 # floorplan; the ECO keeps the floorplan of release 1.0
 CONSTRAINTS_1.0 = constraints/gangway_dcr
@@ -66,13 +77,18 @@ PAIR_CONSTRAINTS_1.1 = constraints/gangway_pair
 PAIR_CONSTRAINTS_1.2 = constraints/gangway_pair_130
 PAIR_CONSTRAINTS_1.3 = constraints/gangway_pair
 PAIR_CONSTRAINTS_1.4 = constraints/gangway_pair
+CONSTRAINTS_1.5 = constraints/gangway_dcr
+PAIR_CONSTRAINTS_1.5 = constraints/gangway_pair
 FLOORPLAN_BUILD_1.0 = $(BLOCK_BUILD_1.0)
 FLOORPLAN_BUILD_1.1 = $(BLOCK_BUILD_1.0)
 FLOORPLAN_BUILD_1.2 = $(BLOCK_BUILD_1.2)
 FLOORPLAN_BUILD_1.3 = $(BLOCK_BUILD_1.3)
 FLOORPLAN_BUILD_1.4 = $(BLOCK_BUILD_1.3)
+FLOORPLAN_BUILD_1.5 = $(BLOCK_BUILD_1.5)
+# the derivative's floorplan has targets of its own
+FLOORPLAN_OPTIONS_1.5 = --settings flow/compact.tcl --targets compact
 
-RELEASES = 1.0 1.1 1.2 1.3 1.4
+RELEASES = 1.0 1.1 1.2 1.3 1.4 1.5
 RELEASE ?= 1.0
 ifeq ($(filter $(RELEASES),$(RELEASE)),)
 $(error RELEASE is one of $(RELEASES), not '$(RELEASE)')
@@ -102,6 +118,7 @@ VIEW_CORNERS = slow typ fast
 # time with
 VIEW_LIBERTY_1.3 = platform
 VIEW_LIBERTY_1.4 = platform
+VIEW_LIBERTY_1.5 = platform
 VIEW_FILES = $(VIEWS_DIR)/gangway_dcr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/gangway_dcr_$(corner).lib)
 
 PAIR_ENV = PAIR_BUILD=$(abspath $(PAIR_BUILD)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) PAIR_SDC=$(abspath $(PAIR_SDC)) \
@@ -174,7 +191,7 @@ block-utilization:
 
 block-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(BLOCK_BUILD)/$(BLOCK_STAGE).def --floorplan $(BLOCK_FLOORPLAN) \
-	  --settings flow/setup.tcl
+	  --settings flow/setup.tcl $(FLOORPLAN_OPTIONS_$(RELEASE))
 
 # pair netlist without the block's own module, which the views stand for
 $(PAIR_BUILD)/gangway_pair.v: $(PAIR_SYNTH)
