@@ -10,11 +10,8 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from utilization import LayoutError, macro_boxes, measure, read_def, read_lef_sizes  # noqa: E402
+from utilization import LayoutError, macro_boxes, measure, read_def, read_lef_sizes, unescape  # noqa: E402
 
-UTILIZATION_TARGET = 0.53
-UTILIZATION_TOLERANCE = 0.05
-REGION_UTILIZATION_MAX = 0.85
 MIN_HALO = 20.0
 MIN_CHANNEL = 80.0
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
@@ -30,6 +27,46 @@ SYNC_FIRST_STAGE = "*.stage1*"
 MAX_SCAN_ENABLE_FANOUT = 16
 # the outline is the die, which chip integration places and abuts
 MANUFACTURING_GRID = 0.005
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+
+# targets of releases 1.0 to 1.4 and of the compact derivative
+# The derivative's placed utilization is held to 68%, not to its starting 65%,
+# because the placed layout carries the repair buffers and spares as well.
+TARGETS = {
+    "release": {
+        "core_utilization": 0.53,
+        "utilization": 0.53,
+        "utilization_tolerance": 0.05,
+        "region_utilization_max": 0.85,
+        "fence_registers": 19,
+        "fence_min_width": 40.0,
+    },
+    "compact": {
+        "core_utilization": 0.65,
+        "core_size": (2162.40, 1081.08),
+        "utilization": 0.68,
+        "utilization_tolerance": 0.05,
+        "region_utilization_max": 0.75,
+        "die": (0.0, 0.0, 2207.52, 1103.76),
+        "core": (22.56, 11.34, 2184.96, 1092.42),
+        "core_sites": 4505,
+        "core_rows": 286,
+        "region_widths": {"west_interface": 66.0, "center_channel": 84.0, "east_edge": 60.0},
+        "region_heights": {"multiplier_channel_L": 178.0, "multiplier_channel_R": 178.0,
+                           "corner_turn_channel_L": 80.0, "corner_turn_channel_R": 80.0},
+        "lane_corridor": (66.0, 196.0),
+        "region_tolerance": 0.5,
+        "west_logic_min_width": 200.0,
+        "lane_pin_min_pitch": 0.96,
+        "fence_registers": 19,
+        "fence_min_width": 40.0,
+    },
+}
+OUTPUT_FENCE = "stream_output"
+OUTPUT_PORTS = "m_axis_t*"
+FLOPS = re.compile(r"^sg13g2_s?df")
+BUFFERS = re.compile(r"^sg13g2_(buf|dlygate)")
 
 # each SRAM slot: column and position in the column, south to north
 SRAM_SLOTS = {
@@ -40,6 +77,28 @@ SRAM_SLOTS = {
 SLOT_ORIENTATION = {0: "FS", 1: "N", 2: "FS", 3: "N"}
 WEST_PORTS = ("cfg_*", "clk", "rst_n", "scan_*")
 EAST_PORTS = ("m_axis_*",)
+
+
+def bus(name, width):
+    return [f"{name}[{bit}]" for bit in range(width)]
+
+
+def lane_order(prefix):
+    names = []
+    for lane in range(4):
+        names += bus(prefix + "data", 64)[16 * lane:16 * lane + 16]
+        names += [f"{prefix}{kind}[{lane}]" for kind in ("valid", "first", "last")]
+    return names
+
+
+# pin order along each edge, south to north and west to east
+PIN_ORDER = {
+    "west": bus("scan_in", 8) + ["scan_en", "scan_mode", "cfg_rst_n", "rst_n", "cfg_clk", "clk", "cfg_req", "cfg_we"]
+    + bus("cfg_addr", 8) + bus("cfg_wdata", 32) + ["cfg_ack"] + bus("cfg_rdata", 32) + bus("scan_out", 8),
+    "east": ["m_axis_tready", "m_axis_tvalid", "m_axis_tlast", "m_axis_tuser"] + bus("m_axis_tdata", 16),
+    "south": lane_order("lane_s_"),
+    "north": lane_order("lane_n_"),
+}
 
 
 def sram_slot(name, master):
@@ -55,13 +114,15 @@ def sram_slot(name, master):
     return None
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Values set in the settings files, a later file overriding an earlier one."""
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^set (\w+) (\{[^}]*\}|\S+)\s*$", line.strip())
-            if match:
-                settings[match.group(1)] = match.group(2).strip("{}")
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"^set (\w+) (\{[^}]*\}|\S+)\s*$", line.strip())
+                if match:
+                    settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -78,7 +139,7 @@ class Checker:
         return condition
 
 
-def check_settings(check, settings):
+def check_settings(check, settings, targets):
     for name in ("macro_halo", "corner_turn_channel", "core_utilization", "signal_layers"):
         if not check.expect(name in settings, f"settings: {name} is not set"):
             return
@@ -86,21 +147,28 @@ def check_settings(check, settings):
                  f"settings: macro_halo {settings['macro_halo']} is under {MIN_HALO}")
     check.expect(float(settings["corner_turn_channel"]) >= MIN_CHANNEL,
                  f"settings: corner_turn_channel {settings['corner_turn_channel']} is under {MIN_CHANNEL}")
-    check.expect(float(settings["core_utilization"]) == UTILIZATION_TARGET,
-                 f"settings: core_utilization {settings['core_utilization']} is not {UTILIZATION_TARGET}")
+    check.expect(float(settings["core_utilization"]) == targets["core_utilization"],
+                 f"settings: core_utilization {settings['core_utilization']} is not {targets['core_utilization']}")
     layers = settings["signal_layers"].split("-")
     check.expect(layers[-1] == "Metal5", f"settings: signal layers {settings['signal_layers']} do not end on Metal5")
+    if "core_size" in targets:
+        expected = " ".join(f"{value:.2f}" for value in targets["core_size"])
+        if check.expect("core_size" in settings, f"settings: core_size is not set, expected {expected}"):
+            size = tuple(float(value) for value in settings["core_size"].split())
+            check.expect(size == targets["core_size"], f"settings: core_size {settings['core_size']} is not {expected}")
 
 
-def check_utilization(check, layout, floorplan, sizes):
+def check_utilization(check, layout, floorplan, sizes, targets):
     result = measure(layout, floorplan, sizes)
-    check.expect(abs(result["utilization"] - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+    target = targets["utilization"]
+    tolerance = targets["utilization_tolerance"]
+    check.expect(abs(result["utilization"] - target) <= tolerance,
                  f"utilization {100 * result['utilization']:.1f}% is not within "
-                 f"{100 * UTILIZATION_TOLERANCE:.0f} points of {100 * UTILIZATION_TARGET:.0f}%")
+                 f"{100 * tolerance:.0f} points of {100 * target:.0f}%")
     for name, region in result["regions"].items():
-        check.expect(region["utilization"] <= REGION_UTILIZATION_MAX,
+        check.expect(region["utilization"] <= targets["region_utilization_max"],
                      f"region {name}: utilization {100 * region['utilization']:.1f}% is over "
-                     f"{100 * REGION_UTILIZATION_MAX:.0f}%")
+                     f"{100 * targets['region_utilization_max']:.0f}%")
     core = floorplan["core"]
     width = core[2] - core[0]
     height = core[3] - core[1]
@@ -121,13 +189,45 @@ def check_die(check, layout):
                      f"die {name} {value} um is off the {MANUFACTURING_GRID} um manufacturing grid")
 
 
+def box_text(box):
+    return "(" + ", ".join(f"{value:.3f}" for value in box) + ")"
+
+
+def whole(value, step):
+    return abs(value / step - round(value / step)) < 1e-6
+
+
+def check_outline(check, layout, floorplan, targets):
+    """Die and core of an outline that is fixed in the settings rather than derived."""
+    die = layout["die"]
+    check.expect(all(abs(value - expected) < 1e-6 for value, expected in zip(die, targets["die"])),
+                 f"die {box_text(die)} is not {box_text(targets['die'])}")
+
+    core = floorplan["core"]
+    check.expect(all(abs(value - expected) < 1e-6 for value, expected in zip(core, targets["core"])),
+                 f"core {box_text(core)} is not {box_text(targets['core'])}")
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    for name, value, step in (("west edge", core[0] - die[0], SITE_WIDTH), ("width", width, SITE_WIDTH),
+                              ("south edge", core[1] - die[1], ROW_HEIGHT), ("height", height, ROW_HEIGHT)):
+        check.expect(whole(value, step), f"core {name} {value:.3f} um is not a whole number of {step} um "
+                                         f"{'sites' if step == SITE_WIDTH else 'rows'}")
+    sites = round(width / SITE_WIDTH)
+    rows = round(height / ROW_HEIGHT)
+    check.expect((sites, rows) == (targets["core_sites"], targets["core_rows"]),
+                 f"core is {sites} sites by {rows} rows, expected {targets['core_sites']} by {targets['core_rows']}")
+
+
 def check_macros(check, layout, floorplan, sizes):
+    """Check the SRAMs and their keep-outs, and return the box of each SRAM slot."""
     boxes = macro_boxes(layout, sizes)
     slots = {}
+    slot_boxes = {}
     for slot_name, slot in SRAM_SLOTS.items():
         found = [name for name in boxes if sram_slot(name, layout["components"][name]["master"]) == slot_name]
         if check.expect(len(found) == 1, f"sram slot {slot_name}: {len(found)} instances found"):
             slots[slot] = found[0]
+            slot_boxes[slot_name] = boxes[found[0]]
     check.expect(len(boxes) == len(SRAM_SLOTS), f"{len(boxes)} macros placed, expected {len(SRAM_SLOTS)}")
 
     for (column, position), name in slots.items():
@@ -164,9 +264,64 @@ def check_macros(check, layout, floorplan, sizes):
         check.expect(False, f"{count} cells lie inside the halo of {macro}")
     unplaced = [name for name, item in layout["components"].items() if item["status"] not in ("PLACED", "FIXED", "FIRM")]
     check.expect(not unplaced, f"{len(unplaced)} cells are not placed, such as {unplaced[:3]}")
+    return slot_boxes
 
 
-def check_pins(check, layout, floorplan):
+# region edges that an SRAM must meet: slot, edge of the SRAM, region, edge of the region
+SRAM_REGION_EDGES = [
+    ("rowlo", 0, "west_logic", 2), ("rowlo", 2, "center_channel", 0),
+    ("collo", 0, "center_channel", 2), ("collo", 2, "east_edge", 0),
+    ("rowlo", 3, "multiplier_channel_L", 1), ("rowhi", 1, "multiplier_channel_L", 3),
+    ("bank0", 3, "corner_turn_channel_L", 1), ("bank1", 1, "corner_turn_channel_L", 3),
+    ("collo", 3, "multiplier_channel_R", 1), ("colhi", 1, "multiplier_channel_R", 3),
+    ("bank2", 3, "corner_turn_channel_R", 1), ("bank3", 1, "corner_turn_channel_R", 3),
+]
+EDGE_NAMES = ("west edge", "south edge", "east edge", "north edge")
+
+
+def check_regions(check, floorplan, slot_boxes, targets):
+    regions = floorplan["regions"]
+    core = floorplan["core"]
+    tolerance = targets["region_tolerance"]
+    needed = set(targets["region_widths"]) | set(targets["region_heights"]) | {"lane_corridor", "west_logic"}
+    for name in sorted(needed - set(regions)):
+        check.expect(False, f"floorplan has no region {name}")
+
+    # sizes
+    for name, width in targets["region_widths"].items():
+        if name in regions:
+            actual = regions[name][2] - regions[name][0]
+            check.expect(abs(actual - width) <= tolerance,
+                         f"region {name} is {actual:.2f} um wide, expected {width} um within {tolerance} um")
+    for name, height in targets["region_heights"].items():
+        if name in regions:
+            actual = regions[name][3] - regions[name][1]
+            check.expect(abs(actual - height) <= tolerance,
+                         f"region {name} is {actual:.2f} um tall, expected {height} um within {tolerance} um")
+    if "lane_corridor" in regions:
+        span = (regions["lane_corridor"][0] - core[0], regions["lane_corridor"][2] - core[0])
+        expected = targets["lane_corridor"]
+        check.expect(all(abs(value - target) <= tolerance for value, target in zip(span, expected)),
+                     f"region lane_corridor runs from {span[0]:.2f} to {span[1]:.2f} um of the core, "
+                     f"expected {expected[0]} to {expected[1]} um")
+    if "west_logic" in regions:
+        width = regions["west_logic"][2] - regions["west_logic"][0]
+        check.expect(width >= targets["west_logic_min_width"],
+                     f"region west_logic is {width:.2f} um wide, under {targets['west_logic_min_width']} um")
+
+    # SRAMs on the region edges
+    # The SRAMs snap to the site grid, so they may sit up to half a site off the regions' edges.
+    for slot, sram_edge, name, region_edge in SRAM_REGION_EDGES:
+        if slot not in slot_boxes or name not in regions:
+            check.expect(False, f"sram {slot} cannot be held to region {name}")
+            continue
+        offset = slot_boxes[slot][sram_edge] - regions[name][region_edge]
+        check.expect(abs(offset) <= tolerance,
+                     f"sram {slot}: its {EDGE_NAMES[sram_edge]} lies {offset:+.2f} um from the "
+                     f"{EDGE_NAMES[region_edge]} of region {name}")
+
+
+def check_pins(check, layout, floorplan, targets):
     die = layout["die"]
     corridor = floorplan["regions"].get("lane_corridor")
     signal_pins = {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
@@ -196,6 +351,14 @@ def check_pins(check, layout, floorplan):
                 check.expect(partner["x"] == pin["x"] and partner["layer"] == pin["layer"],
                              f"pin {name} at x {pin['x']} on {pin['layer']} does not match its north partner "
                              f"at x {partner['x']} on {partner['layer']}")
+    if "lane_pin_min_pitch" in targets:
+        pitch = targets["lane_pin_min_pitch"]
+        for prefix in ("lane_s_", "lane_n_"):
+            placed = sorted((pin["x"], name) for name, pin in signal_pins.items()
+                            if name.startswith(prefix) and pin["x"] is not None)
+            for (x, name), (next_x, next_name) in zip(placed, placed[1:]):
+                check.expect(next_x - x >= pitch - 1e-6,
+                             f"pins {name} and {next_name} are {next_x - x:.2f} um apart, under {pitch} um")
     clock = layout["pins"].get("clk")
     if check.expect(clock is not None and clock["y"] is not None, "clk has no pin"):
         middle = (die[1] + die[3]) / 2
@@ -209,8 +372,23 @@ def check_pins(check, layout, floorplan):
                  f"signal wires use {sorted(layout['net_layers'] - SIGNAL_LAYERS)}")
 
 
-def check_scan(check, layout):
-    components = layout["components"]
+def check_pin_order(check, layout):
+    pins = layout["pins"]
+    for edge, order in PIN_ORDER.items():
+        missing = [name for name in order if name not in pins or pins[name]["x"] is None]
+        if not check.expect(not missing, f"{edge} edge: pins {missing[:4]} are missing or not placed"):
+            continue
+        axis = "y" if edge in ("west", "east") else "x"
+        placed = [name for _, name in sorted((pins[name][axis], name) for name in order)]
+        direction = "south to north" if axis == "y" else "west to east"
+        for index, (name, expected) in enumerate(zip(placed, order)):
+            if not check.expect(name == expected, f"{edge} edge: pin {index + 1} {direction} is {name}, "
+                                                  f"expected {expected}"):
+                break
+
+
+def connectivity(layout):
+    """Pin to net, the loads and driver of each net, and the net of each port."""
     pin_net = {}
     net_loads = defaultdict(list)
     net_driver = {}
@@ -225,6 +403,106 @@ def check_scan(check, layout):
                 net_driver[net] = (inst, pin)
             else:
                 net_loads[net].append((inst, pin))
+    return pin_net, net_loads, net_driver, port_net
+
+
+def read_fences(path):
+    """{region: {"boxes", "type", "members"}} from the REGIONS and GROUPS of a DEF, or None without them."""
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        raise LayoutError(f"{path}: no UNITS")
+    scale = float(units.group(1))
+
+    def section(name):
+        match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
+        return match.group(1) if match else None
+
+    if section("REGIONS") is None or section("GROUPS") is None:
+        return None
+    fences = {}
+    for statement in section("REGIONS").split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-":
+            raise LayoutError(f"{path}: cannot read region '{statement.strip()}'")
+        boxes = re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        kind = re.search(r"\+ TYPE (\w+)", statement)
+        fences[words[1]] = {"boxes": [[int(value) / scale for value in box] for box in boxes],
+                            "type": kind.group(1) if kind else None, "members": []}
+    for statement in section("GROUPS").split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        region = re.search(r"\+ REGION (\S+)", statement)
+        if words[0] != "-" or not region or region.group(1) not in fences:
+            raise LayoutError(f"{path}: cannot read group '{' '.join(words[:3])} ...'")
+        members = statement.split("+")[0].split()[2:]
+        fences[region.group(1)]["members"] += [unescape(name) for name in members]
+    return fences
+
+
+def check_output_fence(check, layout, fences, sizes, targets):
+    """The registers that drive the stream outputs are placed in an exclusive fence beside their pins."""
+    if not check.expect(fences is not None, f"the DEF has no REGIONS or GROUPS, so region {OUTPUT_FENCE} is missing"):
+        return
+    fence = fences.get(OUTPUT_FENCE)
+    if not check.expect(fence is not None, f"the DEF has no region {OUTPUT_FENCE}"):
+        return
+    check.expect(fence["type"] == "FENCE", f"region {OUTPUT_FENCE} is of type {fence['type']}, not FENCE")
+    if not check.expect(len(fence["boxes"]) == 1, f"region {OUTPUT_FENCE} has {len(fence['boxes'])} boxes, not one"):
+        return
+    box = fence["boxes"][0]
+    width = box[2] - box[0]
+    check.expect(width >= targets["fence_min_width"] - 1e-6,
+                 f"region {OUTPUT_FENCE} is {width:.2f} um wide, under {targets['fence_min_width']} um")
+
+    # members
+    components = layout["components"]
+    unknown = [name for name in fence["members"] if name not in components]
+    check.expect(not unknown, f"group {OUTPUT_FENCE} names cells {unknown[:3]} that are not in the layout")
+    # Repair puts the tie cells of these registers into their group, so only the registers are counted.
+    flops = {name for name in fence["members"] if name in components and FLOPS.match(components[name]["master"])}
+    check.expect(len(flops) == targets["fence_registers"],
+                 f"group {OUTPUT_FENCE} holds {len(flops)} registers, expected {targets['fence_registers']}")
+    for name in fence["members"]:
+        item = components.get(name)
+        if item is None:
+            continue
+        if not check.expect(item["x"] is not None, f"{name} of group {OUTPUT_FENCE} is not placed"):
+            continue
+        width, height = sizes[item["master"]][:2]
+        inside = box[0] - 1e-6 <= item["x"] and item["x"] + width <= box[2] + 1e-6 and \
+            box[1] - 1e-6 <= item["y"] and item["y"] + height <= box[3] + 1e-6
+        check.expect(inside, f"{name} of group {OUTPUT_FENCE} at ({item['x']}, {item['y']}) is not wholly "
+                             f"inside the region {box_text(box)}")
+
+    # output port drivers
+    pin_net, _, net_driver, port_net = connectivity(layout)
+    drivers = set()
+    for port, pin in sorted(layout["pins"].items()):
+        if not fnmatch.fnmatchcase(port, OUTPUT_PORTS) or pin["direction"] != "OUTPUT":
+            continue
+        net = port_net.get(port)
+        driver = net_driver.get(net)
+        for _ in range(64):
+            if not driver or not BUFFERS.match(components[driver[0]]["master"]):
+                break
+            driver = net_driver.get(pin_net.get((driver[0], "A")))
+        if check.expect(driver and FLOPS.match(components[driver[0]]["master"]),
+                        f"output {port} is not driven by a register through buffers"):
+            drivers.add(driver[0])
+    check.expect(drivers <= flops, f"registers {sorted(drivers - flops)[:3]} drive {OUTPUT_PORTS} outputs "
+                                   f"but are not in group {OUTPUT_FENCE}")
+    check.expect(flops <= drivers, f"registers {sorted(flops - drivers)[:3]} of group {OUTPUT_FENCE} "
+                                   f"drive no {OUTPUT_PORTS} output")
+
+
+def check_scan(check, layout):
+    components = layout["components"]
+    pin_net, net_loads, net_driver, port_net = connectivity(layout)
 
     plain = [name for name, item in components.items() if PLAIN_FLOPS.match(item["master"])]
     check.expect(not plain, f"{len(plain)} flops have no scan twin, such as {plain[:3]}")
@@ -353,20 +631,31 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", required=True, help="floorplan.json of the floorplan stage")
-    parser.add_argument("--settings", required=True, help="flow settings (setup.tcl)")
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow settings (setup.tcl), then those of a derivative, each overriding the last")
+    parser.add_argument("--targets", choices=sorted(TARGETS), default="release",
+                        help="targets of releases 1.0 to 1.4 (release) or of the compact derivative")
     args = parser.parse_args()
+    targets = TARGETS[args.targets]
 
     check = Checker()
     try:
         with open(args.floorplan) as handle:
             floorplan = json.load(handle)
         layout = read_def(args.def_file)
+        fences = read_fences(args.def_file)
         sizes = read_lef_sizes()
-        check_settings(check, read_settings(args.settings))
-        check_utilization(check, layout, floorplan, sizes)
+        check_settings(check, read_settings(args.settings), targets)
+        check_utilization(check, layout, floorplan, sizes, targets)
         check_die(check, layout)
-        check_macros(check, layout, floorplan, sizes)
-        check_pins(check, layout, floorplan)
+        if "die" in targets:
+            check_outline(check, layout, floorplan, targets)
+        slot_boxes = check_macros(check, layout, floorplan, sizes)
+        if "region_widths" in targets:
+            check_regions(check, floorplan, slot_boxes, targets)
+        check_output_fence(check, layout, fences, sizes, targets)
+        check_pins(check, layout, floorplan, targets)
+        check_pin_order(check, layout)
         check_scan(check, layout)
     except (LayoutError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"check_floorplan: cannot check: {error!r}", file=sys.stderr)

@@ -2,15 +2,21 @@ import subprocess
 import sys
 from pathlib import Path
 
+import pytest
+
 ROOT = Path(__file__).resolve().parent.parent
 CASE = ROOT / "tests" / "cases" / "floorplan_bad"
+COMPACT = ROOT / "tests" / "cases" / "floorplan_compact"
 
 
-def run_check(def_file, floorplan, settings):
-    return subprocess.run(
-        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
-         "--def", str(def_file), "--floorplan", str(floorplan), "--settings", str(settings)],
-        capture_output=True, text=True)
+def run_check(def_file, floorplan, *settings, targets=None):
+    command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
+               "--def", str(def_file), "--floorplan", str(floorplan)]
+    for path in settings:
+        command += ["--settings", str(path)]
+    if targets:
+        command += ["--targets", targets]
+    return subprocess.run(command, capture_output=True, text=True)
 
 
 def test_bad_layout_fails():
@@ -76,3 +82,192 @@ def test_scan_enable_through_inverter_pair(tmp_path):
 def test_scan_enable_inverted_fails(tmp_path):
     result = scan_enable_layout(tmp_path, ["sg13g2_buf_1", "sg13g2_inv_2"])
     assert "scan enable of u_regs.ack_level is scan_en inverted" in result.stdout, result.stdout
+
+
+def test_release_targets_by_name_match_the_default():
+    default = run_check(CASE / "layout.def", CASE / "floorplan.json", CASE / "settings.tcl")
+    named = run_check(CASE / "layout.def", CASE / "floorplan.json", CASE / "settings.tcl", targets="release")
+    assert named.returncode == default.returncode == 1
+    assert named.stdout == default.stdout
+
+
+def test_later_settings_override_earlier_ones(tmp_path):
+    halo = tmp_path / "halo.tcl"
+    halo.write_text("set macro_halo 20.0\n")
+    later = run_check(CASE / "layout.def", CASE / "floorplan.json", CASE / "settings.tcl", halo)
+    assert "settings: macro_halo" not in later.stdout
+    assert "settings: signal layers Metal2-TopMetal2 do not end on Metal5" in later.stdout
+    earlier = run_check(CASE / "layout.def", CASE / "floorplan.json", halo, CASE / "settings.tcl")
+    assert "settings: macro_halo 10.0 is under 20.0" in earlier.stdout
+
+
+def test_missing_settings_file_cannot_pass(tmp_path):
+    result = run_check(CASE / "layout.def", CASE / "floorplan.json", CASE / "settings.tcl", tmp_path / "none.tcl")
+    assert result.returncode == 2
+
+
+# compact derivative
+
+def compact_case(tmp_path, layout=(), floorplan=(), settings=("settings.tcl", "compact.tcl"), targets="compact"):
+    """Run the check on the derivative's case after (old, new) text edits of its layout and floorplan."""
+    paths = {}
+    for name, edits in (("layout.def", layout), ("floorplan.json", floorplan)):
+        text = (COMPACT / name).read_text()
+        for old, new in edits:
+            assert old in text, old
+            text = text.replace(old, new)
+        paths[name] = tmp_path / name
+        paths[name].write_text(text)
+    return run_check(paths["layout.def"], paths["floorplan.json"], *(COMPACT / name for name in settings),
+                     targets=targets)
+
+
+def swap(first, second):
+    return [(first, "SWAPPED"), (second, first), ("SWAPPED", second)]
+
+
+def test_compact_case_meets_the_derivative_targets(tmp_path):
+    result = compact_case(tmp_path)
+    assert result.returncode == 1, result.stdout + result.stderr
+    failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
+    assert failures[0] == "FAIL utilization 34.4% is not within 5 points of 68%"
+    for line in failures[1:]:
+        assert "chain" in line or "scan" in line, line
+
+
+SRAM_COL_HI = "u_col_pass.u_coef_mem.u_coef_col_hi.u_macro RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED"
+LAST_MEMBER = r" u_out_stream.m_axis_tdata\[15\]$_DFFE_PP_ + REGION"
+FENCE_ROW = '"regions": {\n    "fence_row": [2144.960, 555.660, 2165.960, 559.440],'
+LANE_ORDER = swap("( 115200 360 )", "( 116640 360 )") + swap("( 115200 1103400 )", "( 116640 1103400 )")
+LANE_PITCH = [("( 91200 360 )", "( 89760 360 )"), ("( 91200 1103400 )", "( 89760 1103400 )")]
+
+# one edit of the derivative's case for each of its own targets, and the failures it must give
+DERIVATIVE_FAULTS = {
+    "die size": (
+        {"layout": [("( 0 0 ) ( 2207520 1103760 )", "( 0 0 ) ( 2230080 1115100 )")]},
+        ["die (0.000, 0.000, 2230.080, 1115.100) is not (0.000, 0.000, 2207.520, 1103.760)"]),
+    "die origin": (
+        {"layout": [("( 0 0 ) ( 2207520 1103760 )", "( 480 0 ) ( 2208000 1103760 )")]},
+        ["die (0.480, 0.000, 2208.000, 1103.760) is not (0.000, 0.000, 2207.520, 1103.760)"]),
+    "core sites": (
+        {"floorplan": [("2184.960, 1092.420]", "2185.440, 1092.420]")]},
+        ["core (22.560, 11.340, 2185.440, 1092.420) is not (22.560, 11.340, 2184.960, 1092.420)",
+         "core is 4506 sites by 286 rows, expected 4505 by 286"]),
+    "core rows": (
+        {"floorplan": [("2184.960, 1092.420]", "2184.960, 1092.000]")]},
+        ["core height 1080.660 um is not a whole number of 3.78 um rows"]),
+    "starting utilization": (
+        {"settings": ("settings.tcl",)},
+        ["settings: core_utilization 0.53 is not 0.65", "settings: core_size is not set, expected 2162.40 1081.08"]),
+    "placed utilization": (
+        {}, ["utilization 34.4% is not within 5 points of 68%"]),
+    "region utilization": (
+        {"floorplan": [('"regions": {', FENCE_ROW)]},
+        ["region fence_row: utilization 80.0% is over 75%"]),
+    "west interface": (
+        {"floorplan": [('"west_interface": [22.560, 11.340, 88.560', '"west_interface": [22.560, 11.340, 82.560')]},
+        ["region west_interface is 60.00 um wide, expected 66.0 um within 0.5 um"]),
+    "lane corridor": (
+        {"floorplan": [('"lane_corridor": [88.560', '"lane_corridor": [98.560')]},
+        ["region lane_corridor runs from 76.00 to 196.00 um of the core, expected 66.0 to 196.0 um"]),
+    "west logic": (
+        {"floorplan": [('"west_logic": [218.560', '"west_logic": [300.000')]},
+        ["region west_logic is 172.00 um wide, under 200.0 um"]),
+    "center channel": (
+        {"floorplan": [('"center_channel": [1256.480', '"center_channel": [1255.480')]},
+        ["region center_channel is 85.00 um wide, expected 84.0 um within 0.5 um",
+         "sram rowlo: its east edge lies +0.84 um from the west edge of region center_channel"]),
+    "east edge": (
+        {"floorplan": [('"east_edge": [2124.960', '"east_edge": [2144.960')]},
+        ["region east_edge is 40.00 um wide, expected 60.0 um within 0.5 um"]),
+    "multiplier channel": (
+        {"floorplan": [("[1340.480, 75.700, 2124.960, 253.700]", "[1340.480, 75.700, 2124.960, 265.700]")]},
+        ["region multiplier_channel_R is 190.00 um tall, expected 178.0 um within 0.5 um"]),
+    "corner-turn channel": (
+        {"floorplan": [("[472.000, 821.080, 1256.480, 901.080]", "[472.000, 821.080, 1256.480, 900.080]")]},
+        ["region corner_turn_channel_L is 79.00 um tall, expected 80.0 um within 0.5 um"]),
+    "missing region": (
+        {"floorplan": [('    "multiplier_channel_R": [1340.480, 75.700, 2124.960, 253.700],\n', "")]},
+        ["floorplan has no region multiplier_channel_R", "sram collo cannot be held to region multiplier_channel_R"]),
+    "sram off its region": (
+        {"layout": [(SRAM_COL_HI + " ( 1340640 253700 )", SRAM_COL_HI + " ( 1340640 254700 )")]},
+        ["sram colhi: its south edge lies +1.00 um from the north edge of region multiplier_channel_R"]),
+    "lane pin pitch": (
+        {"layout": LANE_PITCH},
+        ["pins lane_s_data[0] and lane_s_data[1] are 0.48 um apart, under 0.96 um",
+         "pins lane_n_data[0] and lane_n_data[1] are 0.48 um apart, under 0.96 um"]),
+}
+
+# faults of the output fence and the pin order, which both target sets hold
+COMMON_FAULTS = {
+    "fence width": (
+        {"layout": [("- stream_output ( 2144960 521640 )", "- stream_output ( 2164960 521640 )")]},
+        ["region stream_output is 20.00 um wide, under 40.0 um"]),
+    "fence member outside": (
+        {"layout": [("PLACED ( 2161760 525420 )", "PLACED ( 2171760 525420 )")]},
+        ["u_out_stream.m_axis_tdata[0]$_DFFE_PP_ of group stream_output at (2171.76, 525.42) is not wholly "
+         "inside the region (2144.960, 521.640, 2184.960, 582.120)"]),
+    "fence register missing": (
+        {"layout": [(LAST_MEMBER, " + REGION")]},
+        ["group stream_output holds 18 registers, expected 19",
+         "registers ['u_out_stream.m_axis_tdata[15]$_DFFE_PP_'] drive m_axis_t* outputs but are not in group "
+         "stream_output"]),
+    "fence register drives no output": (
+        {"layout": [(r"( u_out_stream.m_axis_tdata\[15\]$_DFFE_PP_ Q )", "( u_out_stream.m_axis_tlast$_DFFE_PP_ Q )")]},
+        ["registers ['u_out_stream.m_axis_tdata[15]$_DFFE_PP_'] of group stream_output drive no m_axis_t* output"]),
+    "output through an inverter": (
+        {"layout": [("u_out_stream.buffer_15 sg13g2_buf_2", "u_out_stream.buffer_15 sg13g2_inv_2")]},
+        ["output m_axis_tdata[15] is not driven by a register through buffers"]),
+    "no fence": (
+        {"layout": [("REGIONS 1 ;\n", ""), ("END REGIONS\n", "")]},
+        ["the DEF has no REGIONS or GROUPS, so region stream_output is missing"]),
+    "west pin order": (
+        {"layout": swap("( 360 530880 )", "( 360 535080 )")},
+        ["west edge: pin 9 south to north is scan_mode, expected scan_en"]),
+    "east pin order": (
+        {"layout": swap("( 2207160 509880 )", "( 2207160 514080 )")},
+        ["east edge: pin 1 south to north is m_axis_tvalid, expected m_axis_tready"]),
+    "lane pin order": (
+        {"layout": LANE_ORDER},
+        ["south edge: pin 16 west to east is lane_s_valid[0], expected lane_s_data[15]",
+         "north edge: pin 16 west to east is lane_n_valid[0], expected lane_n_data[15]"]),
+}
+
+
+@pytest.mark.parametrize("fault", sorted(DERIVATIVE_FAULTS) + sorted(COMMON_FAULTS))
+def test_derivative_fault_fails(tmp_path, fault):
+    edits, messages = {**DERIVATIVE_FAULTS, **COMMON_FAULTS}[fault]
+    result = compact_case(tmp_path, **edits)
+    assert result.returncode == 1, result.stdout + result.stderr
+    for message in messages:
+        assert f"FAIL {message}\n" in result.stdout, result.stdout
+
+
+@pytest.mark.parametrize("fault", sorted(COMMON_FAULTS))
+def test_release_fault_fails(tmp_path, fault):
+    edits, messages = COMMON_FAULTS[fault]
+    result = compact_case(tmp_path, targets="release", **edits)
+    assert result.returncode == 1, result.stdout + result.stderr
+    for message in messages:
+        assert f"FAIL {message}\n" in result.stdout, result.stdout
+
+
+@pytest.mark.parametrize("fault", ["die size", "core sites", "region utilization", "east edge", "lane pin pitch"])
+def test_release_targets_ignore_derivative_faults(tmp_path, fault):
+    edits, messages = DERIVATIVE_FAULTS[fault]
+    result = compact_case(tmp_path, targets="release", **edits)
+    for message in messages:
+        assert message not in result.stdout, result.stdout
+
+
+def test_release_targets_on_the_derivative(tmp_path):
+    result = compact_case(tmp_path, targets="release")
+    assert "FAIL settings: core_utilization 0.65 is not 0.53\n" in result.stdout
+    assert "FAIL utilization 34.4% is not within 5 points of 53%\n" in result.stdout
+    assert "core_size" not in result.stdout
+
+
+def test_release_die_fault_keeps_its_message(tmp_path):
+    edits, _ = DERIVATIVE_FAULTS["die size"]
+    result = compact_case(tmp_path, targets="release", **edits)
+    assert "FAIL die 2230.080 x 1115.100 um is not twice as wide as tall (width off by -0.120 um" in result.stdout
