@@ -15,7 +15,7 @@ import klayout.db as db
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from handoff import (CORNERS, MANIFEST, MODES, HandoffError, gds_comparison, gds_statement,  # noqa: E402
                      read_manifest, read_statements, sha256, spare_statement)
-from spare_cells import USE_COLUMNS, use_table  # noqa: E402
+from spare_cells import TIE_CELLS, USE_COLUMNS, use_table  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 FORBIDDEN_LAYER = "TopMetal2"
@@ -447,7 +447,8 @@ def check_spares(check, package, top, def_file, use=False):
         check.expect(found is not None and found[0] == master and abs(found[1] - float(x)) < 0.001
                      and abs(found[2] - float(y)) < 0.001 and found[3] == orientation,
                      f"spare {name} is not the DEF's {master} at ({x}, {y}) {orientation}")
-    print(f"spares: {len(lines) - 1} listed")
+    ties = sum(bool(TIE_CELLS.match(row["master"])) for row in rows)
+    print(f"spares: {len(rows) - ties} listed, {ties} tie cells")
     if use:
         check_spare_use(check, package, top, def_file, rows, {name for name in places if SPARE.fullmatch(name)})
 

@@ -213,6 +213,12 @@ def test_spare_list_of_the_layout_passes(tmp_path):
     assert not check.failures, check.failures
 
 
+def test_spare_count_leaves_out_the_tie_cells(tmp_path, capsys):
+    spare_case(tmp_path, HEADER + "spare_0_tie\tsg13g2_tielo\t1.920\t3.780\tN\n"
+               "spare_0_0\tsg13g2_nand2_1\t3.840\t3.780\tFS\n")
+    assert "spares: 1 listed, 1 tie cells\n" in capsys.readouterr().out
+
+
 def test_spare_list_off_the_layout_fails(tmp_path):
     check = spare_case(tmp_path, HEADER + "spare_0_tie\tsg13g2_tielo\t1.920\t3.780\tN\n"
                        "spare_0_0\tsg13g2_nand2_1\t4.320\t3.780\tFS\nspare_9_0\tsg13g2_inv_2\t1.0\t1.0\tN\n")
