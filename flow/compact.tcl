@@ -18,7 +18,10 @@ set multiplier_channel 178.0
 set metal5_strap_pitch 226.8
 
 # placement
+# The corner-turn channels take the capture registers, their gates and hold
+# buffers after placement, so global placement fills them to 40% at most.
 set place_density 0.65
+set corner_turn_density 0.40
 
 # spare cells, as in revision 3
 set spare_cells 1

@@ -11,7 +11,24 @@ if {$step == "gpl"} {
   # the wires. The scan data pins are still open here, so the chains do not
   # pull the flops together before they are stitched by location.
   remove_buffers
+
+  # corner-turn channels
+  # The tree step moves the capture registers and their gates into these
+  # channels and hold repair adds buffers beside them, so global placement
+  # keeps them partly free with a partial blockage, removed once it is done.
+  set partial_blockages {}
+  if {[info exists corner_turn_density]} {
+    foreach box [corner_turn_channels] {
+      set blockage [odb::dbBlockage_create [ord::get_db_block] {*}$box]
+      $blockage setMaxDensity [expr {100.0 * $corner_turn_density}]
+      lappend partial_blockages $blockage
+    }
+    puts "corner-turn channels held to [expr {100 * $corner_turn_density}]% at global placement: [llength $partial_blockages]"
+  }
   global_placement -density $place_density -routability_driven
+  foreach blockage $partial_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
 
   if {$spare_cells} {
     source [file join $flow_dir spares.tcl]

@@ -200,6 +200,25 @@ proc wire_values {} {
   set_wire_rc -clock -layer Metal5
 }
 
+# boxes of the channels between the two SRAMs of a bank pair, which are no
+# taller than corner_turn_channel
+proc corner_turn_channels {} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set limit [expr {round($::corner_turn_channel * $dbu)}]
+  set boxes {}
+  foreach lower [sram_instances] {
+    foreach upper [sram_instances] {
+      set low [$lower getBBox]
+      set high [$upper getBBox]
+      set gap [expr {[$high yMin] - [$low yMax]}]
+      if {[$low xMin] == [$high xMin] && $gap > 0 && $gap <= $limit} {
+        lappend boxes [list [$low xMin] [$low yMax] [$low xMax] [$high yMin]]
+      }
+    }
+  }
+  return $boxes
+}
+
 proc sram_instances {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
