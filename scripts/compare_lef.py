@@ -4,11 +4,16 @@
 import argparse
 import re
 import sys
-from collections import Counter, defaultdict
+from collections import Counter
 from pathlib import Path
 
 OUTLINE = ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY")
 SHOWN = 8
+EDGES = ("west", "east", "south", "north")
+ASTRAY = {"outside": "lies outside the outline", "no shape": "has no shape", "corner": "reaches two edges"}
+
+# a pin counts as on an edge within 1 um of it
+NEAR = 1000
 
 
 class LefError(Exception):
@@ -116,7 +121,8 @@ def read_lef(path, macro=None):
 
 
 def read_macro(tokens, name):
-    macro = {"outline": {key: None for key in OUTLINE}, "pins": {}, "obstructions": set()}
+    macro = {"outline": {key: None for key in OUTLINE}, "pins": {}, "obstructions": set(),
+             "size": None, "origin": (0, 0)}
     while True:
         word = tokens.next()
         if word == "END":
@@ -133,6 +139,10 @@ def read_macro(tokens, name):
             words = tokens.statement()
             if word == "SIZE" and (len(words) != 3 or words[1] != "BY"):
                 raise LefError(f"{tokens.path}: SIZE {' '.join(words)}")
+            if word == "SIZE":
+                macro["size"] = (microns(words[0], tokens.path), microns(words[2], tokens.path))
+            if word == "ORIGIN":
+                macro["origin"] = tuple(microns(value, tokens.path) for value in words) if len(words) == 2 else None
             if word in ("ORIGIN", "SIZE"):
                 words = [f"{microns(value, tokens.path) / 1000:g}" if value != "BY" else "x" for value in words]
             macro["outline"][word] = " ".join(words)
@@ -166,16 +176,171 @@ def shape_text(shape):
     return f"{layer} {kind} {' '.join(points) if kind == 'VIA' else point_text(points)}"
 
 
-def compare(first, second):
-    """Table rows and the differences found."""
+def size_text(size):
+    return f"{size[0] / 1000:g} x {size[1] / 1000:g}"
+
+
+def offset_text(value):
+    return f"{value / 1000:.3f}"
+
+
+def pin_box(name, pin):
+    """Corners of the box around every shape of a pin, or None without shapes."""
+    points = []
+    for _, kind, shape in pin["shapes"]:
+        if kind != "VIA":
+            points += shape
+            continue
+        try:
+            points.append((round(float(shape[-3]) * 1000), round(float(shape[-2]) * 1000)))
+        except (IndexError, ValueError):
+            raise LefError(f"pin {name}: VIA {' '.join(shape)} has no point") from None
+    if not points:
+        return None
+    xs, ys = [x for x, _ in points], [y for _, y in points]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def place(name, pin, macro):
+    """The edge that a pin lies on and its offset along that edge."""
+    box = pin_box(name, pin)
+    if box is None:
+        return "no shape", None
+    width, height = macro["size"]
+    left, bottom = box[0] + macro["origin"][0], box[1] + macro["origin"][1]
+    right, top = box[2] + macro["origin"][0], box[3] + macro["origin"][1]
+    if min(left, bottom) < -NEAR or right > width + NEAR or top > height + NEAR:
+        return "outside", None
+    reached = [edge for edge, gap in zip(EDGES, (left, width - right, bottom, height - top)) if gap <= NEAR]
+    if not reached:
+        return "inside", None
+    if len(reached) > 1:
+        return "corner", None
+    if reached[0] in ("west", "east"):
+        return reached[0], (bottom + top) / 2
+    return reached[0], (left + right) / 2
+
+
+def where(edge):
+    return f"on the {edge} edge" if edge in EDGES else edge
+
+
+def compare_edges(first, second):
+    """Rows, faults and the offset list for the pins along the edges of a new outline."""
+    rows, faults, lines = [], [], []
+    for label, macro in (("first", first), ("second", second)):
+        if macro["size"] is None or macro["origin"] is None:
+            faults.append(f"the {label} has no SIZE or no readable ORIGIN, so its pins cannot be put on edges")
+    if faults:
+        rows.append(["pin edges", "NOT RUN", "no outline to place the pins against"])
+        return rows, faults, lines
+
+    places = [{name: place(name, pin, macro) for name, pin in macro["pins"].items()} for macro in (first, second)]
+    common = sorted(set(first["pins"]) & set(second["pins"]))
+
+    # edge of every pin
+    for label, each in zip(("first", "second"), places):
+        faults += [f"pin {name} {ASTRAY[edge]} in the {label}" for name, (edge, _) in sorted(each.items())
+                   if edge in ASTRAY]
+    changed = [name for name in common if places[0][name][0] != places[1][name][0]]
+    faults += [f"pin {name} lies {where(places[0][name][0])} in the first and {where(places[1][name][0])} "
+               f"in the second" for name in changed if not {places[0][name][0], places[1][name][0]} & set(ASTRAY)]
+    counts = [Counter(edge for edge, _ in each.values()) for each in places]
+    kinds = list(EDGES) + ["inside"] + list(ASTRAY)
+    texts = [", ".join(f"{count[kind]} {kind}" for kind in kinds if count[kind]) or "none" for count in counts]
+    same = not changed and not (set(counts[0]) | set(counts[1])) & set(ASTRAY)
+    rows.append(["pin edges", "same" if same else "DIFFERENT",
+                 texts[0] if same else f"{texts[0]}  against  {texts[1]}"])
+
+    # order along each edge
+    moved = {}
+    disordered = []
+    for edge in EDGES:
+        names = [name for name in common if places[0][name][0] == edge == places[1][name][0]]
+        orders = [sorted(names, key=lambda name: (each[name][1], name)) for each in places]
+        moved[edge] = [(name, places[0][name][1], places[1][name][1]) for name in orders[1]]
+        if orders[0] == orders[1]:
+            continue
+        disordered.append(edge)
+        apart = [index for index, (one, other) in enumerate(zip(*orders)) if one != other]
+        spans = [", ".join(order[apart[0]:apart[-1] + 1][:SHOWN]) for order in orders]
+        more = " and more" if apart[-1] + 1 - apart[0] > SHOWN else ""
+        faults.append(f"{edge} edge order: {spans[0]}{more} in the first, {spans[1]}{more} in the second")
+    rows.append(["pin order", "DIFFERENT" if disordered else "same",
+                 f"differs on the {' and '.join(disordered)} edge{'s' * (len(disordered) > 1)}" if disordered
+                 else "along every edge"])
+
+    # lane pins of the second
+    pins = second["pins"]
+    suffixes = [{name[len(prefix):] for name in pins if name.startswith(prefix)} for prefix in ("lane_s_", "lane_n_")]
+    lane_faults = [f"lane pin lane_s_{suffix} has no north partner" for suffix in sorted(suffixes[0] - suffixes[1])]
+    lane_faults += [f"lane pin lane_n_{suffix} has no south partner" for suffix in sorted(suffixes[1] - suffixes[0])]
+    pairs = sorted(suffixes[0] & suffixes[1])
+    aligned = 0
+    for suffix in pairs:
+        south, north = f"lane_s_{suffix}", f"lane_n_{suffix}"
+        edges = places[1][south][0], places[1][north][0]
+        if set(edges) & set(ASTRAY):
+            continue
+        if edges != ("south", "north"):
+            lane_faults.append(f"lane pins {south} and {north} lie {where(edges[0])} and {where(edges[1])}")
+            continue
+        boxes = pin_box(south, pins[south]), pin_box(north, pins[north])
+        layers = [sorted({shape[0] for shape in pins[name]["shapes"]}) for name in (south, north)]
+        if (boxes[0][0], boxes[0][2]) != (boxes[1][0], boxes[1][2]):
+            spans = [f"{box[0] / 1000:g} to {box[2] / 1000:g}" for box in boxes]
+            lane_faults.append(f"lane pin {north} spans x {spans[1]}, its partner {south} x {spans[0]}")
+        elif layers[0] != layers[1]:
+            lane_faults.append(f"lane pin {north} is on {' '.join(layers[1])}, "
+                               f"its partner {south} on {' '.join(layers[0])}")
+        else:
+            aligned += 1
+    if not pairs:
+        lane_faults.append("the second has no lane pins (lane_s_* and lane_n_*) to align")
+    faults += lane_faults
+    rows.append(["lane offsets", "DIFFERENT" if lane_faults or aligned < len(pairs) else "same",
+                 f"{aligned} of {len(pairs)} north lane pins at the x and layer of their south partner"])
+
+    # offsets along each edge
+    shifts = {edge: [second_offset - first_offset for _, first_offset, second_offset in moved[edge]] for edge in EDGES}
+    total = sum(len(each) for each in shifts.values())
+    count = sum(1 for each in shifts.values() for shift in each if shift)
+    rows.append(["pin offsets", "not judged", f"{count} of {total} edge pins moved along their edge"])
+    summary = [["edge", "pins", "moved", "least change", "most change"]]
+    for edge in EDGES:
+        changes = [shift for shift in shifts[edge] if shift]
+        summary.append([edge, str(len(shifts[edge])), str(len(changes)),
+                        *((offset_text(min(changes)), offset_text(max(changes))) if changes else ("", ""))])
+    lines += ["", "offsets along each edge in um, west and east by y, south and north by x", ""]
+    lines += table(summary, numbers=(1, 2, 3, 4))
+    listing = [["pin", "edge", "first", "second", "change"]]
+    for edge in EDGES:
+        listing += [[name, edge, offset_text(one), offset_text(other), offset_text(other - one) if other != one else ""]
+                    for name, one, other in moved[edge]]
+    lines += ["", "every edge pin in the order of the second", ""]
+    lines += table(listing, numbers=(2, 3, 4))
+    return rows, faults, lines
+
+
+def compare(first, second, new_size=None):
+    """Table rows, the differences found, the pins whose antenna figures differ and any further lines."""
     rows = []
     faults = []
+    lines = []
 
     def row(item, one, other, same):
         rows.append([item, "same" if same else "DIFFERENT", one if same else f"{one}  against  {other}"])
 
     for key in OUTLINE:
         one, other = first["outline"][key], second["outline"][key]
+        if key == "SIZE" and new_size is not None:
+            given = size_text(new_size)
+            right = second["size"] == new_size
+            rows.append(["size", "as given" if right else "DIFFERENT",
+                         f"{one or 'none'}  to  {other or 'none'}" + ("" if right else f", given {given}")])
+            if not right:
+                faults.append(f"SIZE: {other or 'none'} against the given {given}")
+            continue
         row(key.lower(), one or "none", other or "none", one == other)
         if one != other:
             faults.append(f"{key}: {one or 'none'} against {other or 'none'}")
@@ -203,34 +368,61 @@ def compare(first, second):
         not differ and layers[0] == layers[1])
 
     shapes = [sum(len(pin["shapes"]) for pin in pins.values()) for pins in (pins_one, pins_two)]
-    moved = [name for name in common if pins_one[name]["shapes"] != pins_two[name]["shapes"]]
-    if moved:
-        rows.append(["pin shapes", "DIFFERENT", f"{len(moved)} of {len(common)} pins differ, "
-                                                f"{shapes[0]}  against  {shapes[1]} shapes"])
-    else:
-        row("pin shapes", f"{shapes[0]} shapes", f"{shapes[1]} shapes", shapes[0] == shapes[1])
-    for name in moved:
-        only_one = sorted(pins_one[name]["shapes"] - pins_two[name]["shapes"])
-        only_two = sorted(pins_two[name]["shapes"] - pins_one[name]["shapes"])
-        faults.append(f"pin {name}: " + "; ".join([f"first only {shape_text(shape)}" for shape in only_one] +
-                                                  [f"second only {shape_text(shape)}" for shape in only_two]))
-
     blocked = [first["obstructions"], second["obstructions"]]
     obstruction_layers = [Counter(shape[0] for shape in each) for each in blocked]
-    row("obstructions", *(f"{sum(each.values())} shapes on {' '.join(sorted(each))}" if each else "none"
-                          for each in obstruction_layers), blocked[0] == blocked[1])
-    faults += [f"obstruction only in the first: {shape_text(shape)}" for shape in sorted(blocked[0] - blocked[1])]
-    faults += [f"obstruction only in the second: {shape_text(shape)}" for shape in sorted(blocked[1] - blocked[0])]
+    obstruction_texts = [f"{sum(each.values())} shapes on {' '.join(sorted(each))}" if each else "none"
+                         for each in obstruction_layers]
+
+    if new_size is not None:
+        # shapes follow the new layout, so only their layers, edges and order are held
+        for name in differ:
+            layer_sets = [" ".join(sorted({shape[0] for shape in pins[name]["shapes"]})) or "none"
+                          for pins in (pins_one, pins_two)]
+            faults.append(f"pin {name}: layers {layer_sets[0]} against {layer_sets[1]}")
+        edge_rows, edge_faults, lines = compare_edges(first, second)
+        rows += edge_rows
+        faults += edge_faults
+        rows.append(["pin shapes", "not judged", f"{shapes[0]} shapes" if shapes[0] == shapes[1]
+                     else f"{shapes[0]}  against  {shapes[1]} shapes"])
+        shown = obstruction_texts[0] if obstruction_texts[0] == obstruction_texts[1] else \
+            f"{obstruction_texts[0]}  against  {obstruction_texts[1]}"
+        rows.append(["obstructions", "not judged", shown + (", same shapes" if blocked[0] == blocked[1]
+                                                           else ", shapes differ")])
+    else:
+        moved = [name for name in common if pins_one[name]["shapes"] != pins_two[name]["shapes"]]
+        if moved:
+            rows.append(["pin shapes", "DIFFERENT", f"{len(moved)} of {len(common)} pins differ, "
+                                                    f"{shapes[0]}  against  {shapes[1]} shapes"])
+        else:
+            row("pin shapes", f"{shapes[0]} shapes", f"{shapes[1]} shapes", shapes[0] == shapes[1])
+        for name in moved:
+            only_one = sorted(pins_one[name]["shapes"] - pins_two[name]["shapes"])
+            only_two = sorted(pins_two[name]["shapes"] - pins_one[name]["shapes"])
+            faults.append(f"pin {name}: " + "; ".join([f"first only {shape_text(shape)}" for shape in only_one] +
+                                                      [f"second only {shape_text(shape)}" for shape in only_two]))
+
+        row("obstructions", *obstruction_texts, blocked[0] == blocked[1])
+        faults += [f"obstruction only in the first: {shape_text(shape)}" for shape in sorted(blocked[0] - blocked[1])]
+        faults += [f"obstruction only in the second: {shape_text(shape)}" for shape in sorted(blocked[1] - blocked[0])]
 
     # antenna figures follow the nets inside the block and are shown, not judged
     antenna = [name for name in common if pins_one[name]["antenna"] != pins_two[name]["antenna"]]
     rows.append(["antenna figures", "not judged", f"{len(antenna)} of {len(common)} pins differ"])
-    return rows, faults, antenna
+    return rows, faults, antenna, lines
 
 
-def table(rows):
+def table(rows, numbers=()):
     widths = [max(len(cell) for cell in column) for column in zip(*rows)]
-    return ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return ["  ".join(cell.rjust(width) if index in numbers else cell.ljust(width)
+                      for index, (cell, width) in enumerate(zip(row, widths))).rstrip() for row in rows]
+
+
+def size_argument(text):
+    match = re.fullmatch(r"\s*([0-9.]+)\s*[xX]\s*([0-9.]+)\s*", text)
+    try:
+        return tuple(microns(value, "--new-size") for value in match.groups())
+    except (AttributeError, LefError):
+        raise argparse.ArgumentTypeError(f"'{text}' is not a size such as 2207.52x1103.76") from None
 
 
 def main():
@@ -238,32 +430,43 @@ def main():
     parser.add_argument("first", help="LEF file, such as the released one")
     parser.add_argument("second", help="LEF file to hold against it")
     parser.add_argument("--macro", help="macro to compare, when a file holds several")
+    parser.add_argument("--new-size", type=size_argument, metavar="WIDTHxHEIGHT",
+                        help="the second is a new layout of this size in um; pins keep their names, directions, "
+                             "uses, layers, edges and order, and may move along their edge")
     parser.add_argument("--out", help="write the table to this file as well")
     args = parser.parse_args()
 
     try:
         name_one, first = read_lef(args.first, args.macro)
         name_two, second = read_lef(args.second, args.macro)
+        rows, faults, antenna, extra = compare(first, second, args.new_size)
     except LefError as error:
         print(f"compare_lef: FAIL {error}")
         return 2
-    rows, faults, antenna = compare(first, second)
     if name_one != name_two:
         faults.insert(0, f"macro {name_one} against {name_two}")
     lines = [f"first:  {args.first}", f"second: {args.second}", ""]
+    if args.new_size is not None:
+        lines.insert(2, f"size:   {size_text(args.new_size)} given for the second")
     lines += table([["macro", "same" if name_one == name_two else "DIFFERENT",
                      name_one if name_one == name_two else f"{name_one}  against  {name_two}"]] + rows)
     if antenna:
         lines += ["", f"antenna figures differ on {', '.join(antenna[:SHOWN])}"
                   + (f" and {len(antenna) - SHOWN} more" if len(antenna) > SHOWN else "")]
+    lines += extra
     lines.append("")
     if faults:
         lines += [f"  {fault}" for fault in faults[:4 * SHOWN]]
         if len(faults) > 4 * SHOWN:
             lines.append(f"  and {len(faults) - 4 * SHOWN} more")
-        lines.append(f"FAIL {len(faults)} differences in pins, outline or obstructions")
-    else:
+        if args.new_size is None:
+            lines.append(f"FAIL {len(faults)} differences in pins, outline or obstructions")
+        else:
+            lines.append(f"FAIL {len(faults)} differences in outline, pins, edges, order or lane offsets")
+    elif args.new_size is None:
         lines.append("PASS pins, outline and obstructions are equal")
+    else:
+        lines.append("PASS size as given, pins on the same edges in the same order, lane pins aligned")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.out:
