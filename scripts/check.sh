@@ -2,7 +2,8 @@
 # the checks of every change: model, bench, mutants, synthesis and placement of gangway_dcr,
 # equivalence, early sign-off of both levels and the floorplan check, the model and counters of
 # revision 2 on its patched sources, the same layout steps on the 130 MHz grade,
-# revision 3 from its unit benches through placement, and the function of revision 4
+# revision 3 from its unit benches through placement, the function of revision 4, and its compact
+# derivative through placement
 set -u
 cd "$(dirname "$0")/.."
 
@@ -102,6 +103,15 @@ step eco2-units make eco2-units SIM_THREADS=$THREADS
 step eco2-function-block signoff_only signoff/gangway_dcr_eco2.toml lock,design,bench build/ci/eco2_function_block
 step eco2-function-pair signoff_only signoff/gangway_pair_eco2.toml lock,design,bench build/ci/eco2_function_pair
 step eco2-mutants-coverage signoff_only signoff/gangway_dcr_eco2.toml mutants,coverage build/ci/eco2_mutants
+
+# the compact derivative of revision 4, from its own synthesis through placement
+step compact-placement make compact-dpl compact-timing compact-check-floorplan compact-utilization SYNTH_THREADS=$THREADS
+step compact-equivalence make compact-equivalence SYNTH_THREADS=$THREADS
+step compact-early-block signoff_early signoff/gangway_dcr_compact.toml build/compact/flow/6_dpl.def \
+  build/ci/early_compact_block
+step compact-synthesis-pair make synth-pair RELEASE=1.5 SYNTH_THREADS=$THREADS
+step compact-early-pair signoff_early signoff/gangway_pair_compact.toml build/compact/pair/synth/gangway_pair.synth.v \
+  build/ci/early_compact_pair
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
