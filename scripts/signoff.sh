@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # release 1.0 from the sources to GDS, ECO 1 on it for release 1.1 and the pair on that, the 130 MHz grade
 # of release 1.2 and revision 3 of release 1.3, each from its own synthesis, ECO 2 on revision 3 for
-# release 1.4, with their pairs, then the sign-off command and the project's own checks
+# release 1.4, the compact derivative of release 1.5 from its own synthesis, with their pairs, then the
+# sign-off command and the project's own checks
 set -u
 cd "$(dirname "$0")/.."
 
@@ -67,6 +68,7 @@ ECO1=build/eco1/flow
 GRADE=build/g130/flow
 LP=build/lp/flow
 ECO2=build/eco2/flow
+COMPACT=build/compact/flow
 
 # revision 3 to GDS, beside release 1.0's block
 # Both patched copies of the sources are made first, so that no two makes
@@ -75,6 +77,8 @@ mkdir -p build
 run_check source_lp make eco1-source lp-source eco2-source
 make lp-gds lp-final-image SYNTH_THREADS="$JOBS" > build/build_lp.log 2>&1 &
 lp_build=$!
+make compact-gds compact-final-image SYNTH_THREADS="$JOBS" > build/build_compact.log 2>&1 &
+compact_build=$!
 
 # release 1.0: the block to GDS and its sign-off
 # The sign-off of 1.0 needs only its layout, as does ECO 1, so it runs beside
@@ -135,6 +139,14 @@ run_check build_pair_eco2 make pair synth-pair pair-image RELEASE=1.4 SYNTH_THRE
 signoff run signoff/gangway_pair_eco2.toml -j "$PAIR_JOBS" > build/signoff_gangway_pair_eco2.log 2>&1 &
 pair_signoff_eco2=$!
 
+# the compact derivative, its views and its pair
+run_check build_compact started_build $compact_build build/build_compact.log
+run_check signoff_compact run_signoff signoff/gangway_dcr_compact.toml --release
+run_check build_views_compact make views RELEASE=1.5
+run_check build_pair_compact make pair synth-pair pair-image RELEASE=1.5 SYNTH_THREADS="$JOBS"
+signoff run signoff/gangway_pair_compact.toml -j "$PAIR_JOBS" > build/signoff_gangway_pair_compact.log 2>&1 &
+pair_signoff_compact=$!
+
 # own checks on the blocks, while the pairs are signed off
 FLOW=build/flow/gangway_dcr
 run_check scan_flush make scan-flush SCAN_NETLIST=$ECO1/11_eco1.v SCAN_DIR=build/eco1/scanflush
@@ -194,6 +206,17 @@ run_check utilization_eco2 make block-utilization RELEASE=1.4
 run_check floorplan_eco2 make block-floorplan RELEASE=1.4
 run_check tm2_spacing_eco2 make tm2-spacing RELEASE=1.4
 run_check equivalence_eco2 make eco2-equivalence SYNTH_THREADS="$JOBS"
+run_check lef_compare_compact make compact-lef-compare
+run_check scan_flush_compact make scan-flush SCAN_NETLIST=$COMPACT/10_final.v SCAN_DIR=build/compact/scanflush
+run_check reset_known_compact make bench-reset-known RESET_CHECK_RTL=$COMPACT/10_final.v SIM_DIR=build/compact/bench
+run_check spares_compact make compact-spares
+run_check power_groups_compact make compact-power-groups
+run_check clock_tree_compact make block-clock-tree RELEASE=1.5
+run_check clock_tree_corners_compact make block-clock-tree-corners RELEASE=1.5
+run_check utilization_compact make block-utilization RELEASE=1.5
+run_check floorplan_compact make block-floorplan RELEASE=1.5
+run_check tm2_spacing_compact make tm2-spacing RELEASE=1.5
+run_check equivalence_compact make compact-equivalence COMPACT_EQUIV_NETLIST=$COMPACT/10_final.v SYNTH_THREADS="$JOBS"
 
 # each pair's sign-off, its flat timing and lanes, and the release's hand-off,
 # read back
@@ -231,6 +254,13 @@ run_check lane_slack_eco2 make lane-slack RELEASE=1.4
 run_check port_window_eco2 make port-window RELEASE=1.4
 run_check handoff_eco2 make handoff HANDOFF_RELEASE=1.4 RUN_NAME="$RUN_NAME"
 run_check handoff_check_eco2 make handoff-check HANDOFF_RELEASE=1.4
+
+run_check signoff_pair_compact started_signoff $pair_signoff_compact signoff/gangway_pair_compact.toml
+run_check pair_flat_compact make pair-flat RELEASE=1.5
+run_check lane_slack_compact make lane-slack RELEASE=1.5
+run_check port_window_compact make port-window RELEASE=1.5
+run_check handoff_compact make handoff HANDOFF_RELEASE=1.5 RUN_NAME="$RUN_NAME"
+run_check handoff_check_compact make handoff-check HANDOFF_RELEASE=1.5
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
