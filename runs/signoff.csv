@@ -29,6 +29,21 @@ gangway_dcr_130,setup_slack_ns,0.430915
 gangway_dcr_130,synth_cells,34410
 gangway_dcr_130,timed_endpoints,30470
 gangway_dcr_130,wire_length_um,2.8659e+06
+gangway_dcr_compact,bench_frame_cycles,4352
+gangway_dcr_compact,bench_latency_cycles,4191
+gangway_dcr_compact,cell_area_um2,804512
+gangway_dcr_compact,core_area_um2,2.33773e+06
+gangway_dcr_compact,die_area_um2,2.43657e+06
+gangway_dcr_compact,excepted_endpoints,2512
+gangway_dcr_compact,exceptions,20
+gangway_dcr_compact,hold_slack_ns,0.029762
+gangway_dcr_compact,max_delays_ns,68.695
+gangway_dcr_compact,period_ns,8.695
+gangway_dcr_compact,power_mw,33.1116
+gangway_dcr_compact,setup_slack_ns,0.908225
+gangway_dcr_compact,synth_cells,35274
+gangway_dcr_compact,timed_endpoints,31562
+gangway_dcr_compact,wire_length_um,3.18198e+06
 gangway_dcr_eco1,bench_frame_cycles,4352
 gangway_dcr_eco1,bench_latency_cycles,4191
 gangway_dcr_eco1,cell_area_um2,762331
