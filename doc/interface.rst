@@ -18,10 +18,11 @@ and bit k of ``valid``, ``first`` and ``last``.
 =================== ===== ===== =========== =========================================
 Port                Dir   Width Clock       Function
 =================== ===== ===== =========== =========================================
-``clk``             in    1                 core clock, 115 MHz
-``rst_n``           in    1                 async      core reset, active low
+``clk``             in    1                 core clock, 115 MHz, or 130 MHz (period
+                                            7.692 ns) in the grade of release 1.2
+``rst_n``           in    1     async       core reset, active low
 ``cfg_clk``         in    1                 configuration clock, 50 MHz, asynchronous
-``cfg_rst_n``       in    1                 async      configuration reset, active low
+``cfg_rst_n``       in    1     async       configuration reset, active low
 ``lane_s_data``     in    64    ``clk``     south lanes 0 to 3, 16-bit words
 ``lane_s_valid``    in    4     ``clk``     word valid, one bit a lane
 ``lane_s_first``    in    4     ``clk``     first word of a frame
@@ -470,8 +471,10 @@ Revision Release  ``ID``        Drop counter     ``SATURATED``         Made as
                                                                        130 MHz (the grade of release 1.2)
 3        1.3      0x4757_02TT   stays at 0xFFFF  reads 0               same function and ``ID`` as revision 2, on
                                                                        a new low-power layout
-4        1.4      0x4757_03TT   stays at 0xFFFF  1 while a drop        metal-only ECO on the layout of release 1.3
-                                                 counter holds 0xFFFF
+4        1.4, 1.5 0x4757_03TT   stays at 0xFFFF  1 while a drop        metal-only ECO on the layout of release 1.3
+                                                 counter holds 0xFFFF  (release 1.4), and a new layout in a
+                                                                       2,207.52 x 1,103.76 um outline (the
+                                                                       compact derivative of release 1.5)
 ======== ======== ============= ================ ===================== ==========================================
 
 The ports, every other register and field, the frame format, the throughput
