@@ -345,3 +345,100 @@ written.
        with the capture registers' insertion (``make
        block-clock-tree-corners RELEASE=1.3``), and the bank read and the
        paths from the capture registers on sign-off slack (run L1).
+
+Compact derivative
+------------------
+
+The plan of the compact derivative (the plan, section Compact derivative) was
+reviewed against the requirements, the plan of the 115 MHz part, the
+floorplan, pin and grid scripts of release 1.4 with its floorplan check, runs
+P1, R1, R5, L1, L2 and E2, and the kit's SRAM and cell sizes. Two findings
+were serious and five minor. Each changed the plan before the derivative was
+laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - A 1,090 um core rounds up to 289 rows. With margins of three rows and
+       47 sites the die is 2,230.08 x 1,115.10 um, 0.12 um short of 2:1, and
+       the die item of the floorplan check fails. On the site and row grid
+       the die is exactly 2:1 only when its height is a multiple of four rows
+       (15.12 um).
+     - serious
+     - The core is set in the derivative's settings to 2,162.40 x 1,081.08 um
+       (4,505 sites, 286 rows), which gives a die of 2,207.52 x 1,103.76 um
+       (2,436,572 um2). The budgets were worked out again for that outline,
+       and the die limit is that die.
+     - The die and core items of ``make compact-check-floorplan`` (runs C1
+       and C3) and of ``make block-floorplan RELEASE=1.5`` on the final DEF
+       (runs C3 and R12), and ``die_area_um2`` in the derivative's sign-off
+       (runs C1, C3 and R12).
+   * - 23
+     - At 40 um the east edge leaves an output fence, which starts one halo
+       inside the edge, of 20 um (41 sites) by 16 rows. A scan flop is 16.8 to
+       18.2 um wide, so the fence has places for 16 of the 19 stream
+       registers, and the exclusive fence cannot be legalized.
+     - serious
+     - The east edge stays 60 um wide, which leaves a 40 um fence with 32
+       places. The 20 um are taken from the west logic.
+     - Detailed placement of runs C1 and C3 with all 19 registers placed in
+       the output fence, and the fence items of ``make
+       compact-check-floorplan``.
+   * - 24
+     - The plan gave revision 3's growth as about 75,000 um2, mostly in the
+       row slots. That was the first layout of run L1. As built (run L2)
+       revision 3 ends at 800,085 um2 of cells against 762,331 um2 in release
+       1.1, about 37,800 um2 more.
+     - minor
+     - The figure is corrected, and the regions are sized from revision 3's
+       placed cell area by region.
+     - Revision 3's placed area and utilization by region (``make
+       compact-budget``) beside the derivative's (``make
+       compact-utilization``) in runs C1 and C3.
+   * - 25
+     - The lane crossing was given over the core height (1,187 and 1,090 um).
+       It runs from pin to pin over the die height, 1,209.60 um in release
+       1.4 and 1,103.76 um in the derivative.
+     - minor
+     - The die heights are quoted.
+     - The lane paths at slow and fast in the derivative's sign-off and the
+       lane comparison of its pair (``make lane-slack RELEASE=1.5``), in runs
+       C3 and R12.
+   * - 26
+     - The height split of 190 + 310 + 80 = 580 um is more than the
+       569.68 um that the SRAM stacks leave of a 1,081.08 um core. The middle
+       bands also lose about 15% of their area and place near 65%, where the
+       plan said that the dense regions keep theirs.
+     - minor
+     - The split is taken from 569.68 um (about 190 um multiplier channel,
+       300 um middle band and 80 um corner-turn channel), and the plan states
+       that the middle bands share the cut.
+     - Region utilization at detailed placement (``make
+       compact-utilization``) and with the congestion map at global routing
+       in runs C1, C2 and C3. Run C2 tried a taller corner-turn channel and a
+       wider center channel, and run C3 holds the corner-turn channels to 40%
+       at global placement, after they ended at 86.5% in run C1.
+   * - 27
+     - The plan's 65% was counted on the 742,000 um2 that revision 3 placed at
+       detailed placement, repair and spares included. The project counts the
+       starting utilization on the synthesized netlist with scan twins
+       (686,707 um2, 52.8% in release 1.0).
+     - minor
+     - The basis is stated as the synthesized cells after scan replacement
+       plus the eight SRAMs, over the core. That gives about 65% on revision
+       4's synthesis.
+     - The starting utilization at the floorplan stage of runs C1 and C3,
+       64.7%.
+   * - 28
+     - The core area of release 1.4 was given as 2,817,826 um2. A core of
+       2,374.08 x 1,186.92 um is 2,817,843 um2.
+     - minor
+     - The figure is corrected.
+     - None needed.
