@@ -244,6 +244,61 @@ package in ``build/eco2/handoff``, with the spare-cell list, the spares' use
 and the layer comparison. ``make handoff-check HANDOFF_RELEASE=1.4`` reads
 it back and checks each spare's use against the final layout.
 
+Release 1.5, compact derivative
+-------------------------------
+
+Release 1.5 is the compact derivative of revision 4 (run C3): the function of
+release 1.4, synthesized and laid out anew in a smaller outline so that four
+copies take 16.7% less of the lane column. It is signed off as
+``gangway_dcr_compact`` with the release bars, and its pair
+``gangway_pair_compact`` abuts two copies at the new pitch. Every view is new:
+the LEF, the GDS, the netlist, the Liberty views at slow, typical and fast
+and the parasitics, all written from the derivative's sign-off extraction.
+The derivative can replace release 1.4 in a column whose pitch is changed to
+the new die height.
+
+For chip integration, these change:
+
+============================= ==========================================================================================================================
+Item                          Release 1.5 against 1.4
+============================= ==========================================================================================================================
+die (LEF SIZE)                2,207.52 x 1,103.76 um (2,436,572 um2), exactly 2:1, against 2,419.20 x 1,209.60 um
+core                          2,162.40 x 1,081.08 um, inset 22.56 um east and west and 11.34 um north and south as before
+abutment pitch                1,103.76 um, the new die height, with no gap between copies
+west and east pins            97 west and 20 east pins, each 52.92 um further south, since the middle of the die is lower
+lane pins                     76 south and 76 north, 34.56 to 83.52 um further west, from x = 89.28 um (data[0]) to x = 217.92 um (last[3])
+supply pins (TopMetal1)       straps at a 96.28 um pitch (96.71 um before), fed where a chip's TopMetal2 straps cross them
+input windows at slow         lane_s_* setup -0.288 ns and hold 1.267 ns, cfg_* setup 4.974 ns and hold -1.177 ns (1.4: -0.231, 1.431, 5.297 and -1.164)
+mean register arrival at slow 1.829 ns (1.4: 1.883 ns)
+============================= ==========================================================================================================================
+
+``make compact-lef-compare`` holds the LEF against release 1.4's and lists
+every pin offset that moved (``gangway_dcr.lef_compare.txt`` in the
+package). The lane pin i (0 to 75) sits at x = 88.56 + (i + 0.5) x 130 / 76
+um, rounded to the 0.48 um track grid.
+
+These stay as they are:
+
+=========================== ==========================================================================================
+Item                        Release 1.5 and 1.4
+=========================== ==========================================================================================
+pins                        the same 271 pins, names, directions, uses and layers, on the same edges in the same order
+lane pins                   each north pin at exactly the x and layer of its south partner
+clk                         at mid-height of the west edge
+clocks, modes, port budgets unchanged, the constraints of releases 1.3 and 1.4
+function, registers, ID     revision 4, ID version 3
+scan                        8 chains, 6,905 flops; the order inside a chain follows the new placement
+layers                      Metal1 to Metal5 for cells and signals, TopMetal1 supply pins, TopMetal2 left to the chip
+=========================== ==========================================================================================
+
+Timing at sign-off is +0.908 ns of setup at slow and +0.030 ns of hold at
+fast, and the block draws 33.11 mW on the workload with a static drop of
+0.047%. ``make handoff HANDOFF_RELEASE=1.5 RUN_NAME=NAME`` builds its
+package in ``build/compact/handoff``, with its own spare-cell list (430 cells
+in 43 clusters, all free), and ``make handoff-check HANDOFF_RELEASE=1.5``
+reads it back. The tables under Placement below give releases 1.0 to 1.4;
+the derivative's outline, pitch and lane pins are those above.
+
 Placement
 ---------
 

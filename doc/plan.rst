@@ -772,3 +772,125 @@ clock insertion at slow             1.886 to 2.295 ns       1.886 to 2.296 ns
 The new nets are 14 to 245 um long at global routing. The longest changed
 net is the write flag, 691 um with its two new pins.
 
+
+Compact derivative
+------------------
+
+The compact derivative is revision 4 laid out anew in a smaller outline, for
+a processor whose lane column has less room than four copies of the
+2,926,264 um2 macro need. It keeps the function, pins, clocks, budgets, scan
+ports and chain count of release 1.4, the module name ``gangway_dcr`` and the
+2:1 shape, so that four copies still stack in a column at a pitch of the new
+die height. It is delivered as release 1.5 and signed off as
+``gangway_dcr_compact`` and ``gangway_pair_compact``, with the limits of
+revision 3 and a die of at most 2,436,573 um2.
+
+Outline
+~~~~~~~
+
+The derivative starts at about 65% utilization instead of 53%, counted as in
+the section Outline above. The die stays exactly 2:1 with the margins of the
+earlier releases, three rows north and south and 47 sites east and west, and
+the core stays on whole sites and rows. A die of h rows is 3.78 h um tall,
+and its width of 7.56 h um must be 45.12 um plus a whole number of 0.48 um
+sites, which holds only when h is a multiple of four. The die of 292 rows,
+2,207.52 x 1,103.76 um (2,436,572 um2), around a core of 2,162.40 x
+1,081.08 um (4,505 sites, 286 rows, 2,337,727 um2) is the one nearest 65%.
+The next larger one, 296 rows, would start near 63%. The core size is set in
+``flow/compact.tcl``. Synthesis of revision 4 at 8.695 ns with the Liberty
+that sign-off reads gives 35,274 cells and 711,294 um2 after scan
+replacement, so the floorplan starts at 64.7% (run C1).
+
+Region budget
+~~~~~~~~~~~~~
+
+The two SRAM columns leave 593.44 um of core width for the west interface,
+the lane corridor, the west logic, the center channel and the east edge
+(805 um before), and 569.68 um of column height for the multiplier channel,
+the middle band and the corner-turn channel (675.52 um before). The regions
+are sized from revision 3's placed cell area in each of them (run L2,
+``make compact-budget``):
+
+- The east edge keeps 60 um, so that its output fence holds the 19 stream
+  registers. The corner-turn channel keeps 80 um, because narrower channels
+  between facing SRAMs failed global routing with this kit.
+- The full-height regions are sized to take revision 3's cells at the 57%
+  that they average in the new core. That gives 66 um for the west
+  interface, 130 um for the lane corridor and 84 um for the center channel,
+  whose free width is 40 um less beside the SRAMs. The west logic takes the
+  remaining 253.44 um.
+- The multiplier channel and the middle band share the 409.68 um of column
+  height that their halos leave, in proportion to the cells of column R,
+  the denser column (68,809 against 136,481 um2). That gives 178 um and
+  311.68 um.
+
+========================= ====================== =============== =============== ===============
+Region                    Revision 3 cells (um2) Revision 3 (um) Derivative (um) Placed (run C3)
+========================= ====================== =============== =============== ===============
+west interface            40,993                 100             66              50.6%
+lane corridor             80,679                 180             130             55.2%
+west logic                149,797                373.44          253.44          58.9%
+center channel            37,810                 92              84              59.0%
+east edge                 1,542                  60              60              32.4%
+multiplier channel L / R  64,629 / 68,809        240             178             51.5 / 59.0%
+middle band L / R         128,828 / 136,481      355.52          311.68          61.8 / 67.2%
+corner-turn channel L / R 15,397 / 17,373        80              80              38.1 / 36.7%
+========================= ====================== =============== =============== ===============
+
+The corner-turn channels are held to 40% at global placement by a partial
+blockage, removed once global placement is done (``corner_turn_density``).
+The tree step moves the capture registers and their gates into these
+channels and hold repair adds buffers beside them, and without the blockage
+channel L ended at 86.5% (run C1). Larger channels did not help, because
+global placement filled them to the same share (run C2).
+
+Grid and clock
+~~~~~~~~~~~~~~
+
+The grid keeps the structure of release 1.0. The TopMetal1 pitch is trimmed
+to 96.28 um so that a pair of straps lies on the center channel and one on
+the east edge. The Metal5 straps join the TopMetal1 straps only, since the
+rails rise through the via stacks under TopMetal1, so they carry current
+only between TopMetal1 straps. The drop was 0.061% at a 75.6 um pitch (run
+E2), 25 times under the limit of 1.5%. Even if the whole drop grew with the
+Metal5 pitch, three times the pitch would stay under 0.2%, so the pitch is
+226.8 um (60 rows), which gives two thirds of the Metal5 tracks under the
+core straps back to routing. The derivative drops 0.042% on VDD and 0.047%
+on VSS (run C3). The grid is fed at 138 points on VDD and 115 on VSS where a
+chip's TopMetal2 straps cross the block's TopMetal1 pins
+(``signoff/gangway_dcr_compact.power.toml``, from ``make
+compact-feed-points``).
+
+The clock tree is built as in revision 3, with the capture registers moved
+to the SRAM pins and their gates placed after that move.
+
+Results
+~~~~~~~
+
+================================= ====================== ======================
+Figure                            Release 1.4 (run E2)   Derivative (run C3)
+================================= ====================== ======================
+die                               2,419.20 x 1,209.60 um 2,207.52 x 1,103.76 um
+die area                          2,926,264 um2          2,436,572 um2 (-16.7%)
+core                              2,374.08 x 1,186.92 um 2,162.40 x 1,081.08 um
+utilization at the floorplan      53.7% (revision 3)     64.7%
+utilization placed                54.8%                  66.0%
+utilization routed                56.9%                  68.7%
+standard-cell area routed         800,085 um2            804,512 um2
+wire length                       3.179 m                3.182 m
+power on the workload, typical    33.275 mW              33.112 mW
+setup slack at slow               +0.873 ns              +0.908 ns
+hold slack at fast                +0.022 ns              +0.030 ns
+clock insertion at slow           1.886 to 2.296 ns      1.833 to 2.095 ns
+clock skew at slow, typical, fast 0.410, 0.321, 0.268 ns 0.262, 0.221, 0.179 ns
+static IR drop, VDD and VSS       0.061%, 0.046%         0.042%, 0.047%
+Metal5 strap pitch                75.6 um                226.8 um
+================================= ====================== ======================
+
+Utilization at the floorplan counts the synthesized cells after scan
+replacement, placed and routed utilization the cells of the layout, repair,
+spare cells and the tree included. The power of the plan's groups is within
+0.05 mW of release 1.4's except the clock network (5.15 against 5.41 mW) and
+the other combinational logic (4.76 against 4.62 mW), from the two sign-offs'
+per-instance power (``make compact-power-groups``). The spare cells are 430
+in 43 clusters, 0.96% of the final standard cells.

@@ -9,7 +9,8 @@ to G4 are the 130 MHz grade of revision 2, laid out anew at 7.692 ns, and
 runs B6, L1 and L2 are revision 3, laid out anew at 8.695 ns. R10 is the
 release run of release 1.3. Revision 4 is ECO 2 on the layout of L2, in the
 metal and via layers only (run E2), and R11 is the release run of release
-1.4.
+1.4. Runs C1 to C3 are the compact derivative of revision 4, laid out anew in
+a 2,207.52 x 1,103.76 um outline, and R12 is the release run of release 1.5.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 configuration, written by ``signoff run --record``.
 
@@ -297,3 +298,33 @@ configuration, written by ``signoff run --record``.
      - die 2.926 mm2 each
      - every step passes; five blocks PASS with ``--release``; five pairs open on input hold only; every recorded figure again; DEFs of 1.0 to 1.3 unchanged
 
+   * - C1
+     - e6e336a
+     - compact derivative, first floorplan, full sign-off
+     - +0.319
+     - 0.000
+     - +0.020 (fast)
+     - 600 tracks at global routing
+     - 0 (full deck, 862 rules)
+     - die 2.437 mm2, 68.5% routed
+     - every check passes but the first record; corner-turn channel L at 86.5% routed, over the floorplan check's 75%
+   * - C2
+     - e6e336a
+     - compact derivative, larger channels, global routing
+     - +0.363 (global routing)
+     - 0.000
+     - n/a
+     - 723 tracks
+     - n/a
+     - die 2.437 mm2
+     - channels fill to the same share; overflow moves into the center channel; not kept
+   * - C3
+     - e0abff1
+     - compact derivative, corner-turn channels at 40% at global placement, full sign-off and its record
+     - +0.908
+     - 0.000
+     - +0.030 (fast)
+     - 439 tracks at global routing
+     - 0 (full deck, 862 rules)
+     - die 2.437 mm2, 68.7% routed
+     - release 1.5's layout; SIGNOFF PASS; corner-turn channels 70.0% and 57.3% routed
