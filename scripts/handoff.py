@@ -16,7 +16,7 @@ from pathlib import Path
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_flush import Netlist, NetlistError, trace  # noqa: E402
-from spare_cells import USE_COLUMNS, LayoutError, read_use, use_table  # noqa: E402
+from spare_cells import TIE_CELLS, USE_COLUMNS, LayoutError, read_use, use_table  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 TOP = "gangway_dcr"
@@ -565,7 +565,8 @@ def package_all(args):
         if len(lines) < 2:
             raise HandoffError(f"{args.spares} lists no spare cells")
         package.copy(args.spares, f"{TOP}.spares.txt", f"copy of {args.spares}, scripts/spare_cells.py on the final DEF")
-        print(f"spare cells: {len(lines) - 1}")
+        ties = sum(bool(TIE_CELLS.match(line.split("\t")[1])) for line in lines[1:] if "\t" in line)
+        print(f"spare cells: {len(lines) - 1 - ties} listed, {ties} tie cells")
         if tuple(lines[0].split("\t")) == USE_COLUMNS:
             spare_use(args, package)
 
