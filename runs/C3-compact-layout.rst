@@ -98,3 +98,49 @@ network 0.26 mW less), and a shallower clock tree (mean arrival 1.829 ns
 against 1.883 ns, skew 0.262 against 0.410 ns), since the lane corridor and
 the columns are shorter. The plan's section Compact derivative gives the
 whole table.
+
+Pair
+----
+
+The views were written from the sign-off extraction, one corner a session
+(``make views RELEASE=1.5``), and ``gangway_pair_compact`` abuts two copies
+at the new pitch, 76 lane nets joined pin to pin (``make pair
+RELEASE=1.5``). Its sign-off passed every check but two: ``record``, which
+had no row yet, and the pending row of the pairs, input hold counted from
+the pair's pin clock, -1.580, -1.038 and -0.718 ns at slow, typical and fast
+(-1.727, -1.136 and -0.803 ns on release 1.4's pair). The ten worst paths of
+each corner in its reports all start at pair inputs. A run with
+``--record`` wrote its row. Flat timing of the pair (``make pair-flat
+RELEASE=1.5``)::
+
+  mode   corner  setup   hold   recovery  removal  input hold
+  func   slow    0.609   0.121  3.716     1.192    0.353
+  func   typ     2.304   0.067  5.547     0.502    0.179
+  func   fast    3.087   0.027  6.578     0.128    0.060
+  PASS every endpoint of both modes met at slow, typical and fast, every loaded net annotated
+
+The lane paths through the views agree with flat timing within 37 ps at
+slow and 26 ps at fast, with no violation (``make lane-slack RELEASE=1.5``).
+The TopMetal2 straps keep 5 um beside every wide line, in the pair's DEF and
+in its GDS. The mutants of the pair's draw are caught at 93.3% (all) and
+100% (control), with revision 4's survivors 2 and 22, and coverage is 100%
+of lines and 99.47% of branches.
+
+The LEF against release 1.4's (``make compact-lef-compare``)::
+
+  size             as given    2419.2 x 1209.6  to  2207.52 x 1103.76
+  pins             same        271
+  pin layers       same        117 on Metal3, 152 on Metal4, 2 on TopMetal1
+  pin edges        same        97 west, 20 east, 76 south, 76 north, 2 inside
+  pin order        same        along every edge
+  lane offsets     same        76 of 76 north lane pins at the x and layer of their south partner
+  pin offsets      not judged  269 of 269 edge pins moved along their edge
+
+  edge   pins  moved  least change  most change
+  west     97     97       -52.920      -52.920
+  east     20     20       -52.920      -52.920
+  south    76     76       -83.520      -34.560
+  north    76     76       -83.520      -34.560
+
+A trial package (``make handoff HANDOFF_RELEASE=1.5 RUN_NAME=C3``) read back
+with 888 items passed and 0 failed.

@@ -115,6 +115,19 @@ gangway_pair_130,setup_slack_ns,0.0123
 gangway_pair_130,synth_cells,2
 gangway_pair_130,timed_endpoints,808
 gangway_pair_130,wire_length_um,41138.5
+gangway_pair_compact,cell_area_um2,7827.32
+gangway_pair_compact,core_area_um2,5.22195e+06
+gangway_pair_compact,die_area_um2,5.24144e+06
+gangway_pair_compact,excepted_endpoints,64
+gangway_pair_compact,exceptions,14
+gangway_pair_compact,hold_slack_ns,-1.57973
+gangway_pair_compact,max_delays_ns,68.695
+gangway_pair_compact,period_ns,8.695
+gangway_pair_compact,power_mw,66.56
+gangway_pair_compact,setup_slack_ns,0.212972
+gangway_pair_compact,synth_cells,1
+gangway_pair_compact,timed_endpoints,808
+gangway_pair_compact,wire_length_um,35493.6
 gangway_pair_eco1,cell_area_um2,7827.32
 gangway_pair_eco1,core_area_um2,6.23421e+06
 gangway_pair_eco1,die_area_um2,6.2555e+06
