@@ -45,8 +45,22 @@ adjusted capacity; revision 3's layout gave 475 tracks by the same figure
 and the center channel (65), and horizontally at the west end of corner-turn
 channel R (39). Detailed routing was clean, with no antenna violation. The
 floorplan check passes 29,376 items on the final DEF with the derivative's
-targets, among them the die, the core on 4,505 sites and 286 rows, and the
-19 registers of the output fence inside it.
+targets (``make block-floorplan RELEASE=1.5``), among them these, read from
+the final DEF:
+
+=================================== ==========================================
+Item                                Final DEF
+=================================== ==========================================
+die (``DIEAREA``)                   (0, 0) to (2,207.52, 1,103.76) um, exactly
+                                    2:1
+core                                (22.56, 11.34) to (2,184.96, 1,092.42) um,
+                                    4,505 sites by 286 rows
+output fence ``stream_output``      (2,144.96, 521.64) to (2,184.96, 582.12)
+                                    um, 40 um by 16 rows, exclusive
+registers in the output fence       19 of 19, each wholly inside, with two
+                                    tie cells and two repair buffers
+=================================== ==========================================
+
 
 Sign-off
 --------
