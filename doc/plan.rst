@@ -505,7 +505,7 @@ the bench's workload, so that a processor with four lanes can take it in place
 of the part of release 1.1. It keeps the module and macro name
 ``gangway_dcr``, the pins and their order, the outline, the SRAM places and
 orientation, the power grid, the scan ports and chain count, the register map,
-``ID`` (version 2) and the cycle behavior at every port. It is delivered as
+``ID`` (version 2) and the cycle behaviour at every port. It is delivered as
 release 1.3 and signed off as the levels ``gangway_dcr_lp`` and
 ``gangway_pair_lp``, whose limits are those of the 115 MHz part with a goal of
 at most 37.0 mW on ``power_mw``.

@@ -100,7 +100,7 @@ static drop, power (1.1)            0.054%, 42.96 mW (E1)                0.0543%
 DRC, LVS                            clean (E1)                           0 markers, 0 opens, both blocks
 mutants, all / control (block)      93.3% / 90% (E1)                     93.3% / 90%, survivors 8, 29, 95, 103
 coverage (block)                    100% / 99.72% (E1)                   100% / 99.72%
-ECO cells added / removed /         25 / 0 / 0 / 0, 116 nets (E1)       25 / 0 / 0 / 0, 116 nets rerouted
+ECO cells added / removed /         25 / 0 / 0 / 0, 116 nets (E1)        25 / 0 / 0 / 0, 116 nets rerouted
 resized / moved
 scan chains                         8 chains, 6,759 flops (R5)           flush passes on the ECO netlist; same
                                                                          flops in the same order as 1.0
