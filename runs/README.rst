@@ -328,3 +328,13 @@ configuration, written by ``signoff run --record``.
      - 0 (full deck, 862 rules)
      - die 2.437 mm2, 68.7% routed
      - release 1.5's layout; SIGNOFF PASS; corner-turn channels 70.0% and 57.3% routed
+   * - R12
+     - 3b3f19c
+     - release 1.5, ``make signoff`` from a clean checkout
+     - +1.041 (115 MHz), +0.431 (grade), +0.874 (revision 3), +0.873 (revision 4), +0.908 (derivative)
+     - 0.000
+     - +0.033 (fast, 115 MHz), +0.039 (grade), +0.022 (revisions 3 and 4), +0.030 (derivative)
+     - routed clean
+     - 0
+     - die 2.926 mm2 each, 2.437 mm2 the derivative
+     - every step passes; six blocks PASS with ``--release``; six pairs open on input hold only; every recorded figure again; DEFs of 1.0 to 1.4 unchanged
