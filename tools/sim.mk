@@ -8,6 +8,7 @@ RANDOM_STARTS ?= 1 2 3
 KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SIM_MODELS = $(KIT_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+             $(KIT_SRAM)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
              $(KIT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
              $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
              $(KIT_CELLS)/sg13g2_udp.v \

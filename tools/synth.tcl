@@ -15,14 +15,16 @@ if {[info exists ::env(SYNTH_LIBERTY)] && $::env(SYNTH_LIBERTY) eq "platform"} {
   set sram_lib_dir $kit/sg13g2_sram/lib
 }
 read_liberty $stdcell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_lib_dir/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $sram_lib_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+foreach master $::env(SRAM_MASTERS) {
+  read_liberty $sram_lib_dir/${master}_slow_1p08V_125C.lib
+}
 
 # wires from the layers, not the library's wire-load model
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
-read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+foreach master $::env(SRAM_MASTERS) {
+  read_lef -library $kit/sg13g2_sram/lef/$master.lef
+}
 
 # scan flops are swapped in by the layout flow, and clock gates only come from the RTL
 set_dont_use {sg13g2_sdfbbp_1 sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

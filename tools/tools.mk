@@ -3,8 +3,7 @@ EQCHECK ?= eqcheck
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-            $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
-            $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+            $(patsubst %,$(KIT_REF)/sg13g2_sram/lib/%_slow_1p08V_125C.lib,$(SRAM_MASTERS))
 
 # synthesis of the top $*, with its functional constraints (SYNTH_FUNC_SDC
 # names another file of them, as for the 130 MHz grade)
