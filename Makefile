@@ -5,6 +5,9 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 SYNTH_THREADS ?= 8
 SYNTH_DIR := build/synth
+# the SRAMs that a release holds, read by every layout and timing step
+SRAM_MASTERS ?= RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export SRAM_MASTERS
 RTL ?= $(wildcard rtl/*.sv)
 
 # filter taps of each pass; empty keeps the RTL's default
@@ -21,6 +24,7 @@ include flow/grade130.mk
 include flow/lp.mk
 include flow/eco2.mk
 include flow/compact.mk
+include flow/sram4.mk
 include flow/power.mk
 include flow/reset.mk
 

@@ -8,7 +8,7 @@ if {$step == "fast"} {
   source [file join [file dirname [info script]] libraries.tcl]
   set_thread_count $::env(PNR_THREADS)
   read_liberty $stdcell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
-  foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+  foreach master $::env(SRAM_MASTERS) {
     read_liberty $sram_lib_dir/${master}_fast_1p32V_m55C.lib
   }
   read_db $build_dir/11_eco2.odb

@@ -11,7 +11,7 @@ set stage $::env(IMAGE_STAGE)
 
 read_lef $lef_dir/sg13g2_tech.lef
 read_lef $lef_dir/sg13g2_stdcell.lef
-foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+foreach master $::env(SRAM_MASTERS) {
   read_lef $lef_dir/$master.lef
 }
 read_def $build_dir/$stage.def

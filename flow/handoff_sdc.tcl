@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 set corner_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 read_liberty $stdcell_lib_dir/sg13g2_stdcell_$corner_suffix.lib
-foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+foreach master $::env(SRAM_MASTERS) {
   read_liberty $sram_lib_dir/${master}_$sram_suffix.lib
 }
 

@@ -14,7 +14,7 @@ read_liberty $stdcell_lib_dir/sg13g2_stdcell_$corner_name.lib
 if {$mode eq "views"} {
   read_liberty $::env(VIEWS_DIR)/gangway_dcr_$corner.lib
 } elseif {$mode eq "flat"} {
-  foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+  foreach master $::env(SRAM_MASTERS) {
     read_liberty $sram_lib_dir/${master}_$sram_suffix.lib
   }
   read_verilog $::env(BLOCK_OUT)/layout/final.v

@@ -9,7 +9,7 @@ set_thread_count [expr {[info exists ::env(PAIR_THREADS)] ? $::env(PAIR_THREADS)
 set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
-foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+foreach master $::env(SRAM_MASTERS) {
   read_liberty $kit/sg13g2_sram/lib/${master}_$sram_suffix.lib
 }
 

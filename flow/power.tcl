@@ -24,7 +24,7 @@ foreach name {POWER_ACTIVITY POWER_SDC} {
 # typical corner
 set lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 read_liberty $lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+foreach master $::env(SRAM_MASTERS) {
   read_liberty $lib_dir/${master}_typ_1p20V_25C.lib
 }
 read_db $::env(POWER_DB)

@@ -6,11 +6,9 @@ KLAYOUT ?= klayout
 KIT_ROOT = $(PDK_ROOT)/ihp-sg13g2
 # the LEF files that the layout was made with, from the flow's platform
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
-FLOW_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
-            $(PLATFORM_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+FLOW_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(patsubst %,$(PLATFORM_LEF)/%.lef,$(SRAM_MASTERS))
 FLOW_GDS = $(KIT_ROOT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-           $(KIT_ROOT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
-           $(KIT_ROOT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+           $(patsubst %,$(KIT_ROOT)/libs.ref/sg13g2_sram/gds/%.gds,$(SRAM_MASTERS))
 GDS_LAYER_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 # the grade also holds each bank clock pin to its capture registers
 CLOCK_TREE_OPTIONS ?=

@@ -13,7 +13,7 @@ if {$step == "hold"} {
   define_corners slow fast
   foreach {corner cells srams} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
     read_liberty -corner $corner $stdcell_lib_dir/sg13g2_stdcell_$cells.lib
-    foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+    foreach master $::env(SRAM_MASTERS) {
       read_liberty -corner $corner $sram_lib_dir/${master}_$srams.lib
     }
   }

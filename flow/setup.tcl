@@ -6,7 +6,7 @@ file mkdir $build_dir
 set_thread_count 8
 
 # libraries
-set sram_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set sram_masters $::env(SRAM_MASTERS)
 # The sign-off reads the layout with the flow platform's LEF files, whose via
 # rules are named apart from the kit's, so the layout is made with them too.
 set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef

@@ -34,7 +34,7 @@ load_stage {stage}
 CORNER_SESSION = """
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_{cells}.lib
-foreach master {{RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}} {{
+foreach master $::env(SRAM_MASTERS) {{
   read_liberty $kit/sg13g2_sram/lib/${{master}}_{srams}.lib
 }}
 read_db {build}/{stage}.odb

@@ -18,6 +18,7 @@ LEF_FILES = [
     os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
     os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_1P_64x64_c2_bm_bist.lef"),
     os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_1P_512x64_c2_bm_bist.lef"),
+    os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"),
 ]
 EXCLUDED_CELLS = re.compile(r"^sg13g2_(fill|decap)_")
 
