@@ -67,9 +67,17 @@ set column_r_x0 [expr {$core_x1 - $east_edge_width - $sram_width}]
 set column_l_x0 [expr {$column_r_x0 - $center_channel - $sram_width}]
 set coef_lo_y $core_y0
 set coef_hi_y [expr {$coef_lo_y + $short_height + $multiplier_channel}]
-set bank_hi_y [expr {$core_y1 - $tall_height}]
-set bank_lo_y [expr {$bank_hi_y - $corner_turn_channel - $tall_height}]
-set middle_band [expr {$bank_lo_y - $coef_hi_y - $short_height}]
+if {$sram_stack eq "four"} {
+  # one coefficient SRAM at the south edge with its pins facing north, and
+  # one frame SRAM at the north edge with its pins facing south
+  set frame_height 336.46
+  set frame_y [expr {$core_y1 - $frame_height}]
+  set middle_band [expr {$frame_y - $coef_hi_y}]
+} else {
+  set bank_hi_y [expr {$core_y1 - $tall_height}]
+  set bank_lo_y [expr {$bank_hi_y - $corner_turn_channel - $tall_height}]
+  set middle_band [expr {$bank_lo_y - $coef_hi_y - $short_height}]
+}
 if {$middle_band < 2 * $macro_halo + 40.0} {
   error "core too short for the sram columns: middle band $middle_band um"
 }
@@ -78,14 +86,25 @@ if {$column_l_x0 - $core_x0 < [lindex $lane_corridor 1] + $macro_halo} {
 }
 
 # Each SRAM is found by its master and by the words of its instance path
-# (row or col with lo or hi, or the bank number), so that the wrapper names
-# may change inside the passes.
+# (row or col with lo or hi, or the bank or frame number), so that the
+# wrapper names may change inside the passes.
 proc sram_slot {inst} {
   set name [$inst getName]
   set words [split [string trim [regsub -all {[^[:alnum:]]+} $name " "]] " "]
-  if {[[$inst getMaster] getName] == "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+  set master [[$inst getMaster] getName]
+  if {$master == "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
     if {[regexp {bank\D*(\d)} $name -> bank]} {
       return "bank$bank"
+    }
+  } elseif {$master == "RM_IHPSG13_1P_1024x64_c2_bm_bist"} {
+    if {[regexp {frame\D*(\d)} $name -> frame]} {
+      return "frame$frame"
+    }
+  } elseif {$::sram_stack eq "four"} {
+    foreach pass {row col} {
+      if {[lsearch -exact $words $pass] >= 0} {
+        return "${pass}coef"
+      }
     }
   } else {
     foreach pass {row col} {
@@ -99,18 +118,26 @@ proc sram_slot {inst} {
   error "sram [$inst getName] fits no slot of the floorplan"
 }
 
-set sram_slots [list \
-  rowlo $column_l_x0 $coef_lo_y MX \
-  rowhi $column_l_x0 $coef_hi_y R0 \
-  bank0 $column_l_x0 $bank_lo_y MX \
-  bank1 $column_l_x0 $bank_hi_y R0 \
-  collo $column_r_x0 $coef_lo_y MX \
-  colhi $column_r_x0 $coef_hi_y R0 \
-  bank2 $column_r_x0 $bank_lo_y MX \
-  bank3 $column_r_x0 $bank_hi_y R0]
+if {$sram_stack eq "four"} {
+  set sram_slots [list \
+    rowcoef $column_l_x0 $coef_lo_y MX \
+    frame0 $column_l_x0 $frame_y R0 \
+    colcoef $column_r_x0 $coef_lo_y MX \
+    frame1 $column_r_x0 $frame_y R0]
+} else {
+  set sram_slots [list \
+    rowlo $column_l_x0 $coef_lo_y MX \
+    rowhi $column_l_x0 $coef_hi_y R0 \
+    bank0 $column_l_x0 $bank_lo_y MX \
+    bank1 $column_l_x0 $bank_hi_y R0 \
+    collo $column_r_x0 $coef_lo_y MX \
+    colhi $column_r_x0 $coef_hi_y R0 \
+    bank2 $column_r_x0 $bank_lo_y MX \
+    bank3 $column_r_x0 $bank_hi_y R0]
+}
 set srams [sram_instances]
-if {[llength $srams] != 8} {
-  error "expected 8 srams, found [llength $srams]"
+if {[llength $srams] != [llength $sram_slots] / 4} {
+  error "expected [expr {[llength $sram_slots] / 4}] srams, found [llength $srams]"
 }
 foreach {slot x y orient} $sram_slots {
   set matches {}
@@ -315,8 +342,16 @@ make_fence stream_output $east_x0 $east_y0 $core_x1 [expr {$east_y0 + $fence_hei
 # regions for the utilization report
 set column_l_x1 [expr {$column_l_x0 + $sram_width}]
 set column_r_x1 [expr {$column_r_x0 + $sram_width}]
-set band_edges [list $core_y0 [expr {$coef_lo_y + $short_height}] $coef_hi_y \
-  [expr {$coef_hi_y + $short_height}] $bank_lo_y [expr {$bank_lo_y + $tall_height}] $bank_hi_y $core_y1]
+if {$sram_stack eq "four"} {
+  # the multiplier channel is counted from the coefficient SRAM's edge, and
+  # the middle band takes the rest up to the frame SRAM
+  set band_edges [list $core_y0 [expr {$coef_lo_y + $short_height}] $coef_hi_y $frame_y $core_y1]
+  set bands {multiplier_channel 1 middle_band 2}
+} else {
+  set band_edges [list $core_y0 [expr {$coef_lo_y + $short_height}] $coef_hi_y \
+    [expr {$coef_hi_y + $short_height}] $bank_lo_y [expr {$bank_lo_y + $tall_height}] $bank_hi_y $core_y1]
+  set bands {multiplier_channel 1 middle_band 3 corner_turn_channel 5}
+}
 set regions [list \
   west_interface $core_x0 $core_y0 [expr {$core_x0 + $corridor_x0}] $core_y1 \
   lane_corridor [expr {$core_x0 + $corridor_x0}] $core_y0 [expr {$core_x0 + $corridor_x1}] $core_y1 \
@@ -324,7 +359,7 @@ set regions [list \
   center_channel $column_l_x1 $core_y0 $column_r_x0 $core_y1 \
   east_edge $column_r_x1 $core_y0 $core_x1 $core_y1]
 foreach {column x0 x1} [list L $column_l_x0 $column_l_x1 R $column_r_x0 $column_r_x1] {
-  foreach {band index} {multiplier_channel 1 middle_band 3 corner_turn_channel 5} {
+  foreach {band index} $bands {
     lappend regions ${band}_$column $x0 [lindex $band_edges $index] $x1 [lindex $band_edges [expr {$index + 1}]]
   }
 }

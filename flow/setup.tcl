@@ -29,6 +29,8 @@ set core_aspect 0.5
 # make the die exactly twice as wide as tall around the core (see the plan)
 set core_margin {22.56 11.34}
 set macro_halo 20.0
+# pairs: two coefficient and two corner-turn SRAMs a column; four: one of each
+set sram_stack pairs
 set west_interface_width 100.0
 set lane_corridor {100.0 280.0}
 set east_edge_width 60.0
@@ -180,8 +182,9 @@ proc check_macros {} {
       }
     }
   }
-  if {[llength $srams] != 8} {
-    lappend faults "[llength $srams] srams, not 8"
+  set expected [dict get {pairs 8 four 4} $::sram_stack]
+  if {[llength $srams] != $expected} {
+    lappend faults "[llength $srams] srams, not $expected"
   }
   if {[llength $faults] > 0} {
     error "illegal macros: [join $faults {; }]"

@@ -1,0 +1,60 @@
+# the four-SRAM derivative, revision 5: revision 4's data in two 1024 x 64
+# frame SRAMs and, at TAPS = 4, one 64 x 64 coefficient SRAM a pass, laid out
+# anew in the outline, pins and pin offsets of release 1.5
+# The patches in sram4/ are applied to a copy of revision 4's sources, as
+# revision 4's are applied to revision 3's, and only files whose content
+# changed are rewritten.
+SRAM4_DIR ?= build/sram4
+SRAM4_SRC = $(SRAM4_DIR)/src
+SRAM4_PATCHES = $(sort $(wildcard sram4/*.patch))
+SRAM4_RTL = $(patsubst rtl/%,$(SRAM4_SRC)/rtl/%,$(wildcard rtl/*.sv)) $(SRAM4_SRC)/rtl/gw_sram_1024x64.sv
+
+.PHONY: sram4-source
+
+sram4-source: $(SRAM4_DIR)/source.stamp
+
+$(SRAM4_DIR)/source.stamp: $(ECO2_DIR)/source.stamp $(SRAM4_PATCHES)
+	rm -rf $(SRAM4_DIR)/patching
+	mkdir -p $(SRAM4_DIR)/patching $(SRAM4_SRC)
+	cp -r $(ECO2_SRC)/. $(SRAM4_DIR)/patching/
+	for patch in $(SRAM4_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch --quiet --no-backup-if-mismatch -d $(SRAM4_DIR)/patching -p1 < $$patch || exit 1; \
+	done
+	rsync --recursive --checksum --delete $(SRAM4_DIR)/patching/ $(SRAM4_SRC)/
+	rm -rf $(SRAM4_DIR)/patching
+	touch $@
+
+# the stages of release 1.0 (flow.mk, route.mk) on the derivative's own
+# synthesis and settings, timed with the Liberty that sign-off reads
+SRAM4_SYNTH_DIR = $(SRAM4_DIR)/synth
+SRAM4_NETLIST = $(SRAM4_SYNTH_DIR)/gangway_dcr.synth.v
+SRAM4_BUILD = $(SRAM4_DIR)/flow
+SRAM4_SETTINGS = flow/sram4.tcl
+SRAM4_MASTERS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+SRAM4_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(SRAM4_SYNTH_DIR) RTL='$(SRAM4_RTL)' TAPS=4 \
+  SRAM_MASTERS='$(SRAM4_MASTERS)' SYNTH_LIBERTY=platform FLOW_NETLIST=$(SRAM4_NETLIST) FLOW_BUILD=$(SRAM4_BUILD) \
+  FLOW_SETTINGS=$(SRAM4_SETTINGS) FLOW_LIBERTY=platform SIGNOFF_BLOCK=$(SIGNOFF_BLOCK_1.6) \
+  FEED_POINTS_FILE=signoff/gangway_dcr_sram4.power.toml \
+  FLOORPLAN_CHECK_OPTIONS='--settings $(SRAM4_SETTINGS) --targets sram4'
+
+SRAM4_STAGES = synth cells floorplan pdn feed-points scan gpl stitch dpl timing image check-floorplan utilization \
+  cts grt route eco final gds final-image clock-tree clock-tree-final clock-tree-corners
+SRAM4_TARGETS = $(addprefix sram4-,$(SRAM4_STAGES))
+
+.PHONY: $(SRAM4_TARGETS) sram4-equivalence sram4-budget
+
+# make sram4-STAGE runs STAGE of the derivative
+$(SRAM4_TARGETS): sram4-%: sram4-source
+	$(SRAM4_MAKE) $*
+
+# the derivative's netlist NETLIST (placed by default) against revision 5's RTL
+SRAM4_EQUIV_NETLIST ?= $(SRAM4_BUILD)/6_dpl.v
+sram4-equivalence: sram4-source
+	$(SRAM4_MAKE) equivalence EQUIV_NETLIST=$(SRAM4_EQUIV_NETLIST) EQUIV_DIR=$(SRAM4_DIR)/equivalence
+
+# placed cell area and utilization by region of release 1.5, from which the
+# derivative's regions are sized
+sram4-budget:
+	$(PYTHON) scripts/utilization.py $(COMPACT_BUILD)/6_dpl.def $(COMPACT_BUILD)/floorplan.json
