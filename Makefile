@@ -42,7 +42,8 @@ signoff:
 # The package never rebuilds the layout, since a rebuilt one would not be the
 # one that was signed off. HANDOFF_RELEASE=1.0 packages release 1.0, and
 # HANDOFF_RELEASE=1.2 the 130 MHz grade that release 1.2 adds, and
-# HANDOFF_RELEASE=1.5 the compact derivative.
+# HANDOFF_RELEASE=1.5 the compact derivative and HANDOFF_RELEASE=1.6 the
+# four-SRAM derivative.
 RUN_NAME ?=
 HANDOFF_RELEASE ?= 1.1
 ifeq ($(filter $(RELEASES),$(HANDOFF_RELEASE)),)
@@ -54,6 +55,7 @@ HANDOFF_DIR_1.2 = build/g130/handoff
 HANDOFF_DIR_1.3 = build/lp/handoff
 HANDOFF_DIR_1.4 = build/eco2/handoff
 HANDOFF_DIR_1.5 = build/compact/handoff
+HANDOFF_DIR_1.6 = build/sram4/handoff
 HANDOFF_DIR ?= $(HANDOFF_DIR_$(HANDOFF_RELEASE))
 HANDOFF_GRADE = $(if $(filter 1.2,$(HANDOFF_RELEASE)),'130 MHz')
 HANDOFF_BLOCK = $(BLOCK_BUILD_$(HANDOFF_RELEASE))
@@ -68,12 +70,14 @@ HANDOFF_LEF_COMPARE_1.2 = $(G130_LEF_COMPARE_REPORT)
 HANDOFF_LEF_COMPARE_1.3 = $(LP_LEF_COMPARE_REPORT)
 HANDOFF_LEF_COMPARE_1.4 = $(ECO2_LEF_COMPARE_REPORT)
 HANDOFF_LEF_COMPARE_1.5 = $(COMPACT_LEF_COMPARE_REPORT)
+HANDOFF_LEF_COMPARE_1.6 = $(SRAM4_LEF_COMPARE_REPORT)
 HANDOFF_LEF_COMPARE = $(HANDOFF_LEF_COMPARE_$(HANDOFF_RELEASE))
 # revision 3 carries spare cells, and its constraints are resolved with the
 # Liberty that its views were written with
 HANDOFF_SPARES_1.3 = $(LP_SPARES)
 HANDOFF_SPARES_1.4 = $(ECO2_SPARES)
 HANDOFF_SPARES_1.5 = $(COMPACT_SPARES)
+HANDOFF_SPARES_1.6 = $(SRAM4_SPARES)
 HANDOFF_SPARES = $(HANDOFF_SPARES_$(HANDOFF_RELEASE))
 # revision 4 lists which spares it uses, and the layers that differ from the
 # GDS of release 1.3
@@ -123,6 +127,10 @@ endif
 ifeq ($(RELEASE),1.5)
 $(PAIR_SYNTH): $(ECO2_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
 	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(ECO2_RTL)'
+endif
+ifeq ($(RELEASE),1.6)
+$(PAIR_SYNTH): $(SRAM4_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
+	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(SRAM4_RTL)' SRAM_MASTERS='$(SRAM4_MASTERS)'
 endif
 ifeq ($(RELEASE),1.2)
 $(PAIR_SYNTH): $(ECO1_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair_130.func.sdc

@@ -65,6 +65,17 @@ PAIR_BUILD_1.5 = build/compact/pair
 PAIR_SYNTH_1.5 = build/compact/pair/synth/gangway_pair.synth.v
 REVISION_1.5 = 4
 
+# Release 1.6 is the four-SRAM derivative, revision 5, laid out anew in the
+# outline and pins of release 1.5 (sram4.mk); RELEASE=1.6 works on it.
+BLOCK_BUILD_1.6 = build/sram4/flow
+BLOCK_STAGE_1.6 = 10_final
+SIGNOFF_BLOCK_1.6 = build/signoff/gangway_dcr_sram4
+SIGNOFF_PAIR_1.6 = build/signoff/gangway_pair_sram4
+VIEWS_DIR_1.6 = build/sram4/views
+PAIR_BUILD_1.6 = build/sram4/pair
+PAIR_SYNTH_1.6 = build/sram4/pair/synth/gangway_pair.synth.v
+REVISION_1.6 = 5
+
 # constraints of each release's block and pair, and the folder of the block's
 # floorplan; the ECO keeps the floorplan of release 1.0
 CONSTRAINTS_1.0 = constraints/gangway_dcr
@@ -79,19 +90,26 @@ PAIR_CONSTRAINTS_1.3 = constraints/gangway_pair
 PAIR_CONSTRAINTS_1.4 = constraints/gangway_pair
 CONSTRAINTS_1.5 = constraints/gangway_dcr
 PAIR_CONSTRAINTS_1.5 = constraints/gangway_pair
+CONSTRAINTS_1.6 = constraints/gangway_dcr
+PAIR_CONSTRAINTS_1.6 = constraints/gangway_pair
 FLOORPLAN_BUILD_1.0 = $(BLOCK_BUILD_1.0)
 FLOORPLAN_BUILD_1.1 = $(BLOCK_BUILD_1.0)
 FLOORPLAN_BUILD_1.2 = $(BLOCK_BUILD_1.2)
 FLOORPLAN_BUILD_1.3 = $(BLOCK_BUILD_1.3)
 FLOORPLAN_BUILD_1.4 = $(BLOCK_BUILD_1.3)
 FLOORPLAN_BUILD_1.5 = $(BLOCK_BUILD_1.5)
-# the derivative's floorplan has targets of its own
+FLOORPLAN_BUILD_1.6 = $(BLOCK_BUILD_1.6)
+# the derivatives' floorplans have targets of their own
 FLOORPLAN_OPTIONS_1.5 = --settings flow/compact.tcl --targets compact
+FLOORPLAN_OPTIONS_1.6 = --settings flow/sram4.tcl --targets sram4
 
-RELEASES = 1.0 1.1 1.2 1.3 1.4 1.5
+RELEASES = 1.0 1.1 1.2 1.3 1.4 1.5 1.6
 RELEASE ?= 1.0
 ifeq ($(filter $(RELEASES),$(RELEASE)),)
 $(error RELEASE is one of $(RELEASES), not '$(RELEASE)')
+endif
+ifeq ($(RELEASE),1.6)
+SRAM_MASTERS = $(SRAM4_MASTERS)
 endif
 
 BLOCK_BUILD ?= $(BLOCK_BUILD_$(RELEASE))
@@ -119,6 +137,7 @@ VIEW_CORNERS = slow typ fast
 VIEW_LIBERTY_1.3 = platform
 VIEW_LIBERTY_1.4 = platform
 VIEW_LIBERTY_1.5 = platform
+VIEW_LIBERTY_1.6 = platform
 VIEW_FILES = $(VIEWS_DIR)/gangway_dcr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/gangway_dcr_$(corner).lib)
 
 PAIR_ENV = PAIR_BUILD=$(abspath $(PAIR_BUILD)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) PAIR_SDC=$(abspath $(PAIR_SDC)) \

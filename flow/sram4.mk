@@ -58,3 +58,46 @@ sram4-equivalence: sram4-source
 # derivative's regions are sized
 sram4-budget:
 	$(PYTHON) scripts/utilization.py $(COMPACT_BUILD)/6_dpl.def $(COMPACT_BUILD)/floorplan.json
+
+# the corner-turn reads on the block's sign-off extraction: setup at slow and
+# hold at fast, each corner in a session of its own
+SRAM4_READ_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+
+.PHONY: sram4-read-path
+sram4-read-path:
+	for corner in $(SRAM4_READ_CORNERS); do \
+	  case $$corner in slow*) srams=slow_1p08V_125C ;; *) srams=fast_1p32V_m55C ;; esac; \
+	  READ_LIBRARIES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$corner.lib $(foreach master,$(SRAM4_MASTERS),$(PLATFORM_DIR)/lib/$(master)_$$srams.lib)" \
+	  FLOW_BUILD=$(abspath $(SRAM4_BUILD)) READ_STAGE=10_final READ_SDC=$(abspath constraints/gangway_dcr.func.sdc) \
+	  READ_SPEF=$(abspath $(SIGNOFF_BLOCK_1.6))/parasitics/$$corner.spef READ_REPORT=$(SRAM4_DIR)/read_path_$$corner.rpt \
+	  $(PNR) flow/frame_read.tcl > $(SRAM4_DIR)/read_path_$$corner.log 2>&1 \
+	    || { tail -20 $(SRAM4_DIR)/read_path_$$corner.log; exit 1; }; \
+	  grep -q '^DONE' $(SRAM4_DIR)/read_path_$$corner.log || exit 1; \
+	  echo "$$corner:"; grep '^frame' $(SRAM4_DIR)/read_path_$$corner.rpt; \
+	done
+
+# the spare cells of the final layout, checked and listed for the hand-off
+SRAM4_SPARES = $(SRAM4_DIR)/spare_cells.tsv
+
+.PHONY: sram4-spares sram4-lef-compare sram4-power-groups
+
+sram4-spares:
+	$(PYTHON) scripts/spare_cells.py $(SRAM4_BUILD)/10_final.def --out $(SRAM4_SPARES)
+
+# the derivative's abstract against that of release 1.5, whose place it takes:
+# the same outline, pins, offsets and obstructions
+SRAM4_LEF_COMPARE_REPORT = $(VIEWS_DIR_1.6)/lef_compare.txt
+
+sram4-lef-compare:
+	$(PYTHON) scripts/compare_lef.py $(VIEWS_DIR_1.5)/gangway_dcr.lef $(VIEWS_DIR_1.6)/gangway_dcr.lef \
+	  --out $(SRAM4_LEF_COMPARE_REPORT)
+
+# power of the plan's groups in the sign-offs of release 1.5 and the derivative
+sram4-power-groups:
+	$(PYTHON) scripts/power_groups.py 1.5=$(SIGNOFF_BLOCK_1.5) 1.6=$(SIGNOFF_BLOCK_1.6) --out $(SRAM4_DIR)/power_groups.rst
+	cat $(SRAM4_DIR)/power_groups.rst
+
+# the unit benches of revision 5's corner turn and coefficient memory
+.PHONY: sram4-units
+sram4-units: sram4-source
+	$(MAKE) --no-print-directory bench-sram4-units SRAM4_UNITS_SRC=$(SRAM4_SRC) SIM_DIR=$(SRAM4_DIR)/bench

@@ -24,9 +24,12 @@ STANDARD_CELL = re.compile(r"^sg13g2_")
 
 # name patterns of the register groups, for release 1.1 and revision 3 alike
 SLOT = re.compile(r"^u_row_pass\.g_slot\[\d+\]\.")
-CORNER_CAPTURE = re.compile(r"^u_corner_turn\.(g_bank\[\d+\]\.)?bank_capture\[")
+CORNER_CAPTURE = re.compile(r"^u_corner_turn\.(g_(bank|frame)\[\d+\]\.)?(bank|frame)_capture\[")
 COLUMN_BUFFER = re.compile(r"^u_col_pass\.g_half\[\d+\]\.")
 COEFFICIENT_CAPTURE = re.compile(r"^u_(row|col)_pass\.u_coef_(row|col)\.(g_\w+\.)?coef(_low|_high)?\[")
+
+
+CORNER_TURN_SRAMS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist")
 
 
 class InputError(Exception):
@@ -48,7 +51,7 @@ def is_other_combinational(instance, cell, clock_drivers):
 
 GROUPS = [
     ("coefficient SRAMs", lambda name, cell, clocks: cell == "RM_IHPSG13_1P_64x64_c2_bm_bist"),
-    ("corner-turn SRAMs", lambda name, cell, clocks: cell == "RM_IHPSG13_1P_512x64_c2_bm_bist"),
+    ("corner-turn SRAMs", lambda name, cell, clocks: cell in CORNER_TURN_SRAMS),
     ("row-pass slot registers", lambda name, cell, clocks: is_register(cell) and bool(SLOT.match(name))),
     ("corner-turn read capture", lambda name, cell, clocks: is_register(cell) and bool(CORNER_CAPTURE.match(name))),
     ("column buffer halves", lambda name, cell, clocks: is_register(cell) and bool(COLUMN_BUFFER.match(name))),
