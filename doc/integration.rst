@@ -489,6 +489,34 @@ File                                       Contents
 ``signoff/``                               the block's sign-off report and summary
 ========================================== ====================================================
 
+Pair sign-off figures
+---------------------
+
+The pair's sign-off command counts the input budgets from the clock at the
+pair's pin, because every register of the pair sits inside the blocks'
+Liberty views, and so it reports hold misses at block inputs fed straight from
+pair inputs. This stays open in ``signoff/pending`` as a row of the command's.
+The project's flat timing of the pair (``make pair-flat``) counts the budgets
+from the blocks' mean register arrival and stands in for it, with the views
+against flat timing on every lane path (``make lane-slack``). The table gives
+each pair's figures at slow, typical and fast, in ns, and the lane comparison
+at slow and fast.
+
+==================== ======= ============ ==================== ==================== ====================== =============
+Pair                 Release Mean arrival Sign-off command's   Flat timing,         Flat timing, hold      Lanes against
+                             at slow      input hold           worst hold           from the pair's inputs flat timing
+==================== ======= ============ ==================== ==================== ====================== =============
+gangway_pair         1.0     1.503        -1.213/-0.803/-0.568 +0.122/+0.063/+0.024 +0.441/+0.252/+0.084   24 ps/7 ps
+gangway_pair_eco1    1.1     1.503        -1.213/-0.803/-0.568 +0.122/+0.063/+0.024 +0.441/+0.252/+0.084   24 ps/7 ps
+gangway_pair_130     1.2     1.579        -1.314/-0.886/-0.643 +0.139/+0.080/+0.032 +0.420/+0.221/+0.079   25 ps/8 ps
+gangway_pair_lp      1.3     1.883        -1.727/-1.136/-0.803 +0.150/+0.093/+0.015 +0.264/+0.129/+0.040   40 ps/28 ps
+gangway_pair_eco2    1.4     1.883        -1.727/-1.136/-0.803 +0.150/+0.093/+0.015 +0.268/+0.126/+0.039   40 ps/28 ps
+gangway_pair_compact 1.5     1.829        -1.580/-1.038/-0.718 +0.121/+0.067/+0.027 +0.353/+0.179/+0.060   37 ps/26 ps
+==================== ======= ============ ==================== ==================== ====================== =============
+
+The figures come from runs R5 and R7 (releases 1.0 and 1.1), G4 (1.2), L2
+(1.3), E2 (1.4) and C3 (1.5), and the release runs repeat them.
+
 Open items
 ----------
 
