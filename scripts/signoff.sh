@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # release 1.0 from the sources to GDS, ECO 1 on it for release 1.1 and the pair on that, the 130 MHz grade
 # of release 1.2 and revision 3 of release 1.3, each from its own synthesis, ECO 2 on revision 3 for
-# release 1.4, the compact derivative of release 1.5 from its own synthesis, with their pairs, then the
-# sign-off command and the project's own checks
+# release 1.4, the compact derivative of release 1.5 and the four-SRAM derivative of release 1.6, each
+# from its own synthesis, with their pairs, then the sign-off command and the project's own checks
 set -u
 cd "$(dirname "$0")/.."
 
@@ -69,16 +69,19 @@ GRADE=build/g130/flow
 LP=build/lp/flow
 ECO2=build/eco2/flow
 COMPACT=build/compact/flow
+SRAM4=build/sram4/flow
 
 # revision 3 to GDS, beside release 1.0's block
 # Both patched copies of the sources are made first, so that no two makes
 # write them at once.
 mkdir -p build
-run_check source_lp make eco1-source lp-source eco2-source
+run_check source_lp make eco1-source lp-source eco2-source sram4-source
 make lp-gds lp-final-image SYNTH_THREADS="$JOBS" > build/build_lp.log 2>&1 &
 lp_build=$!
 make compact-gds compact-final-image SYNTH_THREADS="$JOBS" > build/build_compact.log 2>&1 &
 compact_build=$!
+make sram4-gds sram4-final-image SYNTH_THREADS="$JOBS" > build/build_sram4.log 2>&1 &
+sram4_build=$!
 
 # release 1.0: the block to GDS and its sign-off
 # The sign-off of 1.0 needs only its layout, as does ECO 1, so it runs beside
@@ -146,6 +149,14 @@ run_check build_views_compact make views RELEASE=1.5
 run_check build_pair_compact make pair synth-pair pair-image RELEASE=1.5 SYNTH_THREADS="$JOBS"
 signoff run signoff/gangway_pair_compact.toml -j "$PAIR_JOBS" > build/signoff_gangway_pair_compact.log 2>&1 &
 pair_signoff_compact=$!
+
+# the four-SRAM derivative, its views and its pair
+run_check build_sram4 started_build $sram4_build build/build_sram4.log
+run_check signoff_sram4 run_signoff signoff/gangway_dcr_sram4.toml --release
+run_check build_views_sram4 make views RELEASE=1.6
+run_check build_pair_sram4 make pair synth-pair pair-image RELEASE=1.6 SYNTH_THREADS="$JOBS"
+signoff run signoff/gangway_pair_sram4.toml -j "$PAIR_JOBS" > build/signoff_gangway_pair_sram4.log 2>&1 &
+pair_signoff_sram4=$!
 
 # own checks on the blocks, while the pairs are signed off
 FLOW=build/flow/gangway_dcr
@@ -217,6 +228,19 @@ run_check utilization_compact make block-utilization RELEASE=1.5
 run_check floorplan_compact make block-floorplan RELEASE=1.5
 run_check tm2_spacing_compact make tm2-spacing RELEASE=1.5
 run_check equivalence_compact make compact-equivalence COMPACT_EQUIV_NETLIST=$COMPACT/10_final.v SYNTH_THREADS="$JOBS"
+run_check lef_compare_sram4 make sram4-lef-compare
+run_check units_sram4 make sram4-units
+run_check read_path_sram4 make sram4-read-path
+run_check scan_flush_sram4 make scan-flush SCAN_NETLIST=$SRAM4/10_final.v SCAN_DIR=build/sram4/scanflush
+run_check reset_known_sram4 make bench-reset-known RESET_CHECK_RTL=$SRAM4/10_final.v SIM_DIR=build/sram4/bench
+run_check spares_sram4 make sram4-spares
+run_check power_groups_sram4 make sram4-power-groups
+run_check clock_tree_sram4 make block-clock-tree RELEASE=1.6
+run_check clock_tree_corners_sram4 make block-clock-tree-corners RELEASE=1.6
+run_check utilization_sram4 make block-utilization RELEASE=1.6
+run_check floorplan_sram4 make block-floorplan RELEASE=1.6
+run_check tm2_spacing_sram4 make tm2-spacing RELEASE=1.6
+run_check equivalence_sram4 make sram4-equivalence SRAM4_EQUIV_NETLIST=$SRAM4/10_final.v SYNTH_THREADS="$JOBS"
 
 # each pair's sign-off, its flat timing and lanes, and the release's hand-off,
 # read back
@@ -261,6 +285,13 @@ run_check lane_slack_compact make lane-slack RELEASE=1.5
 run_check port_window_compact make port-window RELEASE=1.5
 run_check handoff_compact make handoff HANDOFF_RELEASE=1.5 RUN_NAME="$RUN_NAME"
 run_check handoff_check_compact make handoff-check HANDOFF_RELEASE=1.5
+
+run_check signoff_pair_sram4 started_signoff $pair_signoff_sram4 signoff/gangway_pair_sram4.toml
+run_check pair_flat_sram4 make pair-flat RELEASE=1.6
+run_check lane_slack_sram4 make lane-slack RELEASE=1.6
+run_check port_window_sram4 make port-window RELEASE=1.6
+run_check handoff_sram4 make handoff HANDOFF_RELEASE=1.6 RUN_NAME="$RUN_NAME"
+run_check handoff_check_sram4 make handoff-check HANDOFF_RELEASE=1.6
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
