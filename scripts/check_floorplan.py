@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import json
+import math
 import os
 import re
 import sys
@@ -30,9 +31,10 @@ MANUFACTURING_GRID = 0.005
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 
-# targets of releases 1.0 to 1.4 and of the compact derivative
-# The derivative's placed utilization is held to 68%, not to its starting 65%,
-# because the placed layout carries the repair buffers and spares as well.
+# targets of releases 1.0 to 1.4, the compact derivative and the four-SRAM derivative
+# The compact derivative's placed utilization is held to 68%, not to its
+# starting 65%, because the placed layout carries the repair buffers and spares
+# as well.
 TARGETS = {
     "release": {
         "core_utilization": 0.53,
@@ -62,6 +64,32 @@ TARGETS = {
         "fence_registers": 19,
         "fence_min_width": 40.0,
     },
+    # The four-SRAM derivative's settings keep core_utilization 0.65, which its
+    # fixed core size overrides. It measures 56.1% at the floorplan stage, 57.2%
+    # placed with repair buffers and spares, and 59.4% on the final DEF, so it is
+    # held to 58% within 5 points, which release 1.5's placed layout (66.0%) misses.
+    "sram4": {
+        "core_utilization": 0.65,
+        "core_size": (2162.40, 1081.08),
+        "sram_stack": "four",
+        "utilization": 0.58,
+        "utilization_tolerance": 0.05,
+        "region_utilization_max": 0.75,
+        "die": (0.0, 0.0, 2207.52, 1103.76),
+        "core": (22.56, 11.34, 2184.96, 1092.42),
+        "core_sites": 4505,
+        "core_rows": 286,
+        "region_widths": {"west_interface": 66.0, "center_channel": 84.0, "east_edge": 60.0},
+        "region_heights": {"multiplier_channel_L": 178.0, "multiplier_channel_R": 178.0},
+        "absent_regions": ("corner_turn_channel_L", "corner_turn_channel_R"),
+        "lane_corridor": (66.0, 196.0),
+        "region_tolerance": 0.5,
+        "west_logic_min_width": 200.0,
+        "lane_pin_min_pitch": 0.96,
+        "release_pins": True,
+        "fence_registers": 19,
+        "fence_min_width": 40.0,
+    },
 }
 OUTPUT_FENCE = "stream_output"
 OUTPUT_PORTS = "m_axis_t*"
@@ -75,6 +103,12 @@ SRAM_SLOTS = {
 }
 # the lower SRAM of each pair is mirrored so that both face the channel
 SLOT_ORIENTATION = {0: "FS", 1: "N", 2: "FS", 3: "N"}
+# four-SRAM stack: the coefficient SRAM sits on the core's south edge facing
+# north, the frame SRAM on its north edge facing south
+FOUR_SRAM_SLOTS = {"rowcoef": ("L", 0), "frame0": ("L", 1), "colcoef": ("R", 0), "frame1": ("R", 1)}
+FOUR_SLOT_ORIENTATION = {0: "FS", 1: "N"}
+COEFFICIENT_MASTER = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+FRAME_MASTER = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 WEST_PORTS = ("cfg_*", "clk", "rst_n", "scan_*")
 EAST_PORTS = ("m_axis_*",)
 
@@ -101,9 +135,18 @@ PIN_ORDER = {
 }
 
 
-def sram_slot(name, master):
+def sram_slot(name, master, stack="pairs"):
     """Slot of an SRAM from its master and the words of its instance path."""
     words = set(re.split(r"[^A-Za-z0-9]+", name))
+    if stack == "four":
+        if master == FRAME_MASTER:
+            match = re.search(r"frame\D*(\d)", name)
+            return f"frame{match.group(1)}" if match else None
+        if master == COEFFICIENT_MASTER:
+            for pass_name in ("row", "col"):
+                if pass_name in words:
+                    return pass_name + "coef"
+        return None
     if master == "RM_IHPSG13_1P_512x64_c2_bm_bist":
         match = re.search(r"bank\D*(\d)", name)
         return f"bank{match.group(1)}" if match else None
@@ -140,13 +183,17 @@ class Checker:
 
 
 def check_settings(check, settings, targets):
-    for name in ("macro_halo", "corner_turn_channel", "core_utilization", "signal_layers"):
+    required = ["macro_halo", "corner_turn_channel", "core_utilization", "signal_layers"]
+    if targets.get("sram_stack") == "four":
+        required.remove("corner_turn_channel")
+    for name in required:
         if not check.expect(name in settings, f"settings: {name} is not set"):
             return
     check.expect(float(settings["macro_halo"]) >= MIN_HALO,
                  f"settings: macro_halo {settings['macro_halo']} is under {MIN_HALO}")
-    check.expect(float(settings["corner_turn_channel"]) >= MIN_CHANNEL,
-                 f"settings: corner_turn_channel {settings['corner_turn_channel']} is under {MIN_CHANNEL}")
+    if "corner_turn_channel" in required:
+        check.expect(float(settings["corner_turn_channel"]) >= MIN_CHANNEL,
+                     f"settings: corner_turn_channel {settings['corner_turn_channel']} is under {MIN_CHANNEL}")
     check.expect(float(settings["core_utilization"]) == targets["core_utilization"],
                  f"settings: core_utilization {settings['core_utilization']} is not {targets['core_utilization']}")
     layers = settings["signal_layers"].split("-")
@@ -156,6 +203,11 @@ def check_settings(check, settings, targets):
         if check.expect("core_size" in settings, f"settings: core_size is not set, expected {expected}"):
             size = tuple(float(value) for value in settings["core_size"].split())
             check.expect(size == targets["core_size"], f"settings: core_size {settings['core_size']} is not {expected}")
+    if "sram_stack" in targets:
+        expected = targets["sram_stack"]
+        if check.expect("sram_stack" in settings, f"settings: sram_stack is not set, expected {expected}"):
+            check.expect(settings["sram_stack"] == expected,
+                         f"settings: sram_stack {settings['sram_stack']} is not {expected}")
 
 
 def check_utilization(check, layout, floorplan, sizes, targets):
@@ -218,33 +270,48 @@ def check_outline(check, layout, floorplan, targets):
                  f"core is {sites} sites by {rows} rows, expected {targets['core_sites']} by {targets['core_rows']}")
 
 
-def check_macros(check, layout, floorplan, sizes):
+def check_macros(check, layout, floorplan, sizes, stack="pairs"):
     """Check the SRAMs and their keep-outs, and return the box of each SRAM slot."""
+    slot_table, orientations, channel_positions = STACKS[stack]
     boxes = macro_boxes(layout, sizes)
     slots = {}
     slot_boxes = {}
-    for slot_name, slot in SRAM_SLOTS.items():
-        found = [name for name in boxes if sram_slot(name, layout["components"][name]["master"]) == slot_name]
+    for slot_name, slot in slot_table.items():
+        found = [name for name in boxes if sram_slot(name, layout["components"][name]["master"], stack) == slot_name]
         if check.expect(len(found) == 1, f"sram slot {slot_name}: {len(found)} instances found"):
             slots[slot] = found[0]
             slot_boxes[slot_name] = boxes[found[0]]
-    check.expect(len(boxes) == len(SRAM_SLOTS), f"{len(boxes)} macros placed, expected {len(SRAM_SLOTS)}")
+    check.expect(len(boxes) == len(slot_table), f"{len(boxes)} macros placed, expected {len(slot_table)}")
 
     for (column, position), name in slots.items():
         item = layout["components"][name]
         check.expect(item["status"] == "FIXED", f"sram {name} is {item['status']}, not FIXED")
-        expected = SLOT_ORIENTATION[position]
+        expected = orientations[position]
         check.expect(item["orient"] == expected, f"sram {name} has orientation {item['orient']}, expected {expected}")
         below = slots.get((column, position - 1))
         if below:
             check.expect(boxes[name][1] > boxes[below][3], f"sram {name} does not lie north of {below}")
-        if position in (1, 3) and below:
+        if position in channel_positions and below:
             gap = boxes[name][1] - boxes[below][3]
             check.expect(gap >= MIN_CHANNEL - 0.001, f"channel between {below} and {name} is {gap:.1f} um, under {MIN_CHANNEL}")
         east = slots.get(("R", position))
         if column == "L" and east:
             gap = boxes[east][0] - boxes[name][2]
             check.expect(gap >= MIN_CHANNEL - 0.001, f"center channel beside {name} is {gap:.1f} um, under {MIN_CHANNEL}")
+
+    # four-SRAM columns on the core edges
+    if stack == "four":
+        core = floorplan["core"]
+        for (column, position), name in sorted(slots.items()):
+            edge = 1 if position == 0 else 3
+            offset = boxes[name][edge] - core[edge]
+            check.expect(abs(offset) < 1e-6, f"sram {name}: its {EDGE_NAMES[edge]} lies {offset:+.3f} um from "
+                                             f"the {EDGE_NAMES[edge]} of the core")
+            below = slots.get((column, 0))
+            if position == 1 and below:
+                check.expect(abs(boxes[name][0] - boxes[below][0]) < 1e-6,
+                             f"sram {name} at x {boxes[name][0]:.3f} is not in the column of {below} "
+                             f"at x {boxes[below][0]:.3f}")
 
     # keep-outs
     halo = floorplan["halo"]
@@ -278,12 +345,36 @@ SRAM_REGION_EDGES = [
 ]
 EDGE_NAMES = ("west edge", "south edge", "east edge", "north edge")
 
+# The four-SRAM stack has no corner-turn channel. Its multiplier channel starts
+# at the coefficient SRAM, and its middle band runs from there to the frame SRAM.
+FOUR_SRAM_REGION_EDGES = [
+    ("rowcoef", 0, "west_logic", 2), ("rowcoef", 2, "center_channel", 0),
+    ("frame0", 0, "west_logic", 2), ("frame0", 2, "center_channel", 0),
+    ("colcoef", 0, "center_channel", 2), ("colcoef", 2, "east_edge", 0),
+    ("frame1", 0, "center_channel", 2), ("frame1", 2, "east_edge", 0),
+    ("rowcoef", 3, "multiplier_channel_L", 1), ("frame0", 1, "middle_band_L", 3),
+    ("colcoef", 3, "multiplier_channel_R", 1), ("frame1", 1, "middle_band_R", 3),
+]
+# region edges that meet: region, its edge, neighboring region, its edge
+FOUR_SRAM_BAND_EDGES = [
+    ("middle_band_L", 1, "multiplier_channel_L", 3), ("middle_band_R", 1, "multiplier_channel_R", 3),
+]
+
+# slots, orientation by position and positions above a channel, by sram_stack
+STACKS = {
+    "pairs": (SRAM_SLOTS, SLOT_ORIENTATION, (1, 3)),
+    "four": (FOUR_SRAM_SLOTS, FOUR_SLOT_ORIENTATION, ()),
+}
+
 
 def check_regions(check, floorplan, slot_boxes, targets):
     regions = floorplan["regions"]
     core = floorplan["core"]
     tolerance = targets["region_tolerance"]
+    four = targets.get("sram_stack") == "four"
     needed = set(targets["region_widths"]) | set(targets["region_heights"]) | {"lane_corridor", "west_logic"}
+    if four:
+        needed |= {"middle_band_L", "middle_band_R"}
     for name in sorted(needed - set(regions)):
         check.expect(False, f"floorplan has no region {name}")
 
@@ -311,7 +402,7 @@ def check_regions(check, floorplan, slot_boxes, targets):
 
     # SRAMs on the region edges
     # The SRAMs snap to the site grid, so they may sit up to half a site off the regions' edges.
-    for slot, sram_edge, name, region_edge in SRAM_REGION_EDGES:
+    for slot, sram_edge, name, region_edge in FOUR_SRAM_REGION_EDGES if four else SRAM_REGION_EDGES:
         if slot not in slot_boxes or name not in regions:
             check.expect(False, f"sram {slot} cannot be held to region {name}")
             continue
@@ -319,6 +410,18 @@ def check_regions(check, floorplan, slot_boxes, targets):
         check.expect(abs(offset) <= tolerance,
                      f"sram {slot}: its {EDGE_NAMES[sram_edge]} lies {offset:+.2f} um from the "
                      f"{EDGE_NAMES[region_edge]} of region {name}")
+    if not four:
+        return
+
+    # bands of the four-SRAM columns
+    for name, edge, neighbor, neighbor_edge in FOUR_SRAM_BAND_EDGES:
+        if name in regions and neighbor in regions:
+            offset = regions[name][edge] - regions[neighbor][neighbor_edge]
+            check.expect(abs(offset) <= tolerance,
+                         f"region {name}: its {EDGE_NAMES[edge]} lies {offset:+.2f} um from the "
+                         f"{EDGE_NAMES[neighbor_edge]} of region {neighbor}")
+    for name in targets["absent_regions"]:
+        check.expect(name not in regions, f"floorplan has region {name}, which the four-SRAM stack does not hold")
 
 
 def check_pins(check, layout, floorplan, targets):
@@ -385,6 +488,64 @@ def check_pin_order(check, layout):
             if not check.expect(name == expected, f"{edge} edge: pin {index + 1} {direction} is {name}, "
                                                   f"expected {expected}"):
                 break
+
+
+# pin places of release 1.5, which the four-SRAM derivative keeps
+LANE_PIN_LAYER = "Metal4"
+EDGE_PIN_LAYER = "Metal3"
+LANE_PIN_GRID = 0.48
+EDGE_PIN_GRID = 0.42
+EDGE_PIN_PITCH = 4.2
+# a pin's center lies half its 0.72 um length inside the die edge
+PIN_INSET = 0.36
+
+
+def nearest(value, step):
+    """Nearest multiple of step, halves rounded up as the floorplan script rounds them."""
+    return math.floor(value / step + 0.5) * step
+
+
+def release_pin_places(targets):
+    """{pin: (layer, x, y)} of release 1.5, from its die, core and lane corridor."""
+    die = targets["die"]
+    core = targets["core"]
+    corridor = targets["lane_corridor"]
+    places = {}
+
+    # lanes spread evenly over the corridor, north over south
+    step = (corridor[1] - corridor[0]) / len(PIN_ORDER["south"])
+    for index, (south, north) in enumerate(zip(PIN_ORDER["south"], PIN_ORDER["north"])):
+        x = nearest(core[0] + corridor[0] + (index + 0.5) * step, LANE_PIN_GRID)
+        places[south] = (LANE_PIN_LAYER, x, die[1] + PIN_INSET)
+        places[north] = (LANE_PIN_LAYER, x, die[3] - PIN_INSET)
+
+    # west pins around clk at mid-height, east pins centered on it
+    middle = nearest((core[1] + core[3]) / 2, EDGE_PIN_GRID)
+    clock = PIN_ORDER["west"].index("clk")
+    for index, name in enumerate(PIN_ORDER["west"]):
+        places[name] = (EDGE_PIN_LAYER, die[0] + PIN_INSET, middle + (index - clock) * EDGE_PIN_PITCH)
+    first = -(len(PIN_ORDER["east"]) // 2)
+    for index, name in enumerate(PIN_ORDER["east"], first):
+        places[name] = (EDGE_PIN_LAYER, die[2] - PIN_INSET, middle + index * EDGE_PIN_PITCH)
+    return places
+
+
+def check_release_pins(check, layout, targets):
+    """Every signal pin at release 1.5's place and layer, to the nanometre."""
+    places = release_pin_places(targets)
+    pins = {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for name in sorted(set(places) - set(pins)):
+        check.expect(False, f"pin {name} of release 1.5 is missing")
+    for name in sorted(set(pins) - set(places)):
+        check.expect(False, f"pin {name} is not a pin of release 1.5")
+    for name, (layer, x, y) in places.items():
+        pin = pins.get(name)
+        if pin is None or pin["x"] is None:
+            continue
+        same = pin["layer"] == layer and round(pin["x"] * 1000) == round(x * 1000) and \
+            round(pin["y"] * 1000) == round(y * 1000)
+        check.expect(same, f"pin {name} is at ({pin['x']:.3f}, {pin['y']:.3f}) on {pin['layer']}, "
+                           f"not at ({x:.3f}, {y:.3f}) on {layer} as in release 1.5")
 
 
 def connectivity(layout):
@@ -634,7 +795,8 @@ def main():
     parser.add_argument("--settings", required=True, action="append",
                         help="flow settings (setup.tcl), then those of a derivative, each overriding the last")
     parser.add_argument("--targets", choices=sorted(TARGETS), default="release",
-                        help="targets of releases 1.0 to 1.4 (release) or of the compact derivative")
+                        help="targets of releases 1.0 to 1.4 (release), the compact derivative (compact) "
+                             "or the four-SRAM derivative (sram4)")
     args = parser.parse_args()
     targets = TARGETS[args.targets]
 
@@ -650,12 +812,14 @@ def main():
         check_die(check, layout)
         if "die" in targets:
             check_outline(check, layout, floorplan, targets)
-        slot_boxes = check_macros(check, layout, floorplan, sizes)
+        slot_boxes = check_macros(check, layout, floorplan, sizes, targets.get("sram_stack", "pairs"))
         if "region_widths" in targets:
             check_regions(check, floorplan, slot_boxes, targets)
         check_output_fence(check, layout, fences, sizes, targets)
         check_pins(check, layout, floorplan, targets)
         check_pin_order(check, layout)
+        if targets.get("release_pins"):
+            check_release_pins(check, layout, targets)
         check_scan(check, layout)
     except (LayoutError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"check_floorplan: cannot check: {error!r}", file=sys.stderr)

@@ -7,6 +7,7 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 CASE = ROOT / "tests" / "cases" / "floorplan_bad"
 COMPACT = ROOT / "tests" / "cases" / "floorplan_compact"
+SRAM4 = ROOT / "tests" / "cases" / "floorplan_sram4"
 
 
 def run_check(def_file, floorplan, *settings, targets=None):
@@ -108,18 +109,22 @@ def test_missing_settings_file_cannot_pass(tmp_path):
 
 # compact derivative
 
-def compact_case(tmp_path, layout=(), floorplan=(), settings=("settings.tcl", "compact.tcl"), targets="compact"):
-    """Run the check on the derivative's case after (old, new) text edits of its layout and floorplan."""
+def edited_case(case, tmp_path, layout, floorplan, settings, targets):
+    """Run the check on a case after (old, new) text edits of its layout and floorplan."""
     paths = {}
     for name, edits in (("layout.def", layout), ("floorplan.json", floorplan)):
-        text = (COMPACT / name).read_text()
+        text = (case / name).read_text()
         for old, new in edits:
             assert old in text, old
             text = text.replace(old, new)
         paths[name] = tmp_path / name
         paths[name].write_text(text)
-    return run_check(paths["layout.def"], paths["floorplan.json"], *(COMPACT / name for name in settings),
+    return run_check(paths["layout.def"], paths["floorplan.json"], *(case / name for name in settings),
                      targets=targets)
+
+
+def compact_case(tmp_path, layout=(), floorplan=(), settings=("settings.tcl", "compact.tcl"), targets="compact"):
+    return edited_case(COMPACT, tmp_path, layout, floorplan, settings, targets)
 
 
 def swap(first, second):
@@ -271,3 +276,132 @@ def test_release_die_fault_keeps_its_message(tmp_path):
     edits, _ = DERIVATIVE_FAULTS["die size"]
     result = compact_case(tmp_path, targets="release", **edits)
     assert "FAIL die 2230.080 x 1115.100 um is not twice as wide as tall (width off by -0.120 um" in result.stdout
+
+
+# four-SRAM derivative
+
+def sram4_case(tmp_path, layout=(), floorplan=(), settings=("settings.tcl", "sram4.tcl"), targets="sram4"):
+    return edited_case(SRAM4, tmp_path, layout, floorplan, settings, targets)
+
+
+def test_sram4_case_meets_the_derivative_targets(tmp_path):
+    # The case keeps the SRAMs, the output fence, the cells nearest to the halos
+    # and every pin of the placed layout, so only the placed utilization and the
+    # scan chains, whose cells were left out, fail.
+    result = sram4_case(tmp_path)
+    assert result.returncode == 1, result.stdout + result.stderr
+    failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
+    assert failures[0] == "FAIL utilization 27.0% is not within 5 points of 58%"
+    for line in failures[1:]:
+        assert "chain" in line or "scan" in line, line
+
+
+def test_release_pins_meet_the_sram4_pin_targets(tmp_path):
+    result = compact_case(tmp_path, targets="sram4")
+    assert "release 1.5" not in result.stdout, result.stdout
+
+
+ROW_COEF = "u_row_pass.u_coef_row.g_whole.u_mem.u_macro"
+COL_COEF = "u_col_pass.u_coef_col.g_whole.u_mem.u_macro"
+FRAME0 = "u_corner_turn.u_ct_frame0.u_macro"
+FRAME1 = "u_corner_turn.u_ct_frame1.u_macro"
+COEF_MASTER = " RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED "
+FRAME_MASTER = " RM_IHPSG13_1P_1024x64_c2_bm_bist + FIXED "
+SRAM4_FENCE_ROW = '"regions": {\n    "fence_row": [2145.120, 521.640, 2166.120, 525.420],'
+CORNER_TURN = '"corner_turn_channel_L": [472.000, 675.960, 1256.480, 755.960],\n    "multiplier_channel_R"'
+
+# one edit of the four-SRAM case for each of its targets, and the failures it must give
+SRAM4_FAULTS = {
+    "wrong settings": (
+        {"settings": ("settings.tcl",)},
+        ["settings: core_utilization 0.53 is not 0.65", "settings: core_size is not set, expected 2162.40 1081.08",
+         "settings: sram_stack pairs is not four"]),
+    "die size": (
+        {"layout": [("( 0 0 ) ( 2207520 1103760 )", "( 0 0 ) ( 2230080 1115100 )")]},
+        ["die (0.000, 0.000, 2230.080, 1115.100) is not (0.000, 0.000, 2207.520, 1103.760)"]),
+    "core rows": (
+        {"floorplan": [('"core": [22.560, 11.340, 2184.960, 1092.420]',
+                        '"core": [22.560, 11.340, 2184.960, 1096.200]')]},
+        ["core is 4505 sites by 287 rows, expected 4505 by 286"]),
+    "coefficient sram orientation": (
+        {"layout": [(ROW_COEF + COEF_MASTER + "( 471840 11340 ) FS", ROW_COEF + COEF_MASTER + "( 471840 11340 ) N")]},
+        [f"sram {ROW_COEF} has orientation N, expected FS"]),
+    "frame sram orientation": (
+        {"layout": [(FRAME1 + FRAME_MASTER + "( 1340640 755960 ) N", FRAME1 + FRAME_MASTER + "( 1340640 755960 ) FS")]},
+        [f"sram {FRAME1} has orientation FS, expected N"]),
+    "frame sram off the north edge": (
+        {"layout": [(FRAME0 + FRAME_MASTER + "( 471840 755960 )", FRAME0 + FRAME_MASTER + "( 471840 754960 )")]},
+        [f"sram {FRAME0}: its north edge lies -1.000 um from the north edge of the core",
+         "sram frame0: its south edge lies -1.00 um from the north edge of region middle_band_L"]),
+    "coefficient sram off the south edge": (
+        {"layout": [(COL_COEF + COEF_MASTER + "( 1340640 11340 )", COL_COEF + COEF_MASTER + "( 1340640 15120 )")]},
+        [f"sram {COL_COEF}: its south edge lies +3.780 um from the south edge of the core",
+         "sram colcoef: its north edge lies +3.78 um from the south edge of region multiplier_channel_R"]),
+    "frame sram out of its column": (
+        {"layout": [(FRAME1 + FRAME_MASTER + "( 1340640 755960 )", FRAME1 + FRAME_MASTER + "( 1341120 755960 )")]},
+        [f"sram {FRAME1} at x 1341.120 is not in the column of {COL_COEF} at x 1340.640"]),
+    "frame sram master": (
+        {"layout": [(FRAME0 + FRAME_MASTER, FRAME0 + " RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ")]},
+        ["sram slot frame0: 0 instances found", "sram frame0 cannot be held to region middle_band_L"]),
+    "missing halo": (
+        {"floorplan": [('"halo": 20.000', '"halo": 0.000')]},
+        ["floorplan halo 0.0 um is under 20.0"]),
+    "cell inside a halo": (
+        {"layout": [("PLACED ( 1276320 79380 )", "PLACED ( 1275840 79380 )")]},
+        [f"1 cells lie inside the halo of {ROW_COEF}"]),
+    "center channel": (
+        {"floorplan": [('"center_channel": [1256.480', '"center_channel": [1255.480')]},
+        ["region center_channel is 85.00 um wide, expected 84.0 um within 0.5 um"]),
+    "multiplier channel height": (
+        {"floorplan": [("[472.000, 75.700, 1256.480, 253.700]", "[472.000, 75.700, 1256.480, 265.700]")]},
+        ["region multiplier_channel_L is 190.00 um tall, expected 178.0 um within 0.5 um",
+         "region middle_band_L: its south edge lies -12.00 um from the north edge of region multiplier_channel_L"]),
+    "middle band short of the frame sram": (
+        {"floorplan": [("[1340.480, 253.700, 2124.960, 755.960]", "[1340.480, 253.700, 2124.960, 735.960]")]},
+        ["sram frame1: its south edge lies +20.00 um from the north edge of region middle_band_R"]),
+    "missing middle band": (
+        {"floorplan": [('    "middle_band_L": [472.000, 253.700, 1256.480, 755.960],\n', "")]},
+        ["floorplan has no region middle_band_L", "sram frame0 cannot be held to region middle_band_L"]),
+    "corner-turn channel present": (
+        {"floorplan": [('"multiplier_channel_R"', CORNER_TURN)]},
+        ["floorplan has region corner_turn_channel_L, which the four-SRAM stack does not hold"]),
+    "placed utilization": (
+        {}, ["utilization 27.0% is not within 5 points of 58%"]),
+    "region utilization": (
+        {"floorplan": [('"regions": {', SRAM4_FENCE_ROW)]},
+        ["region fence_row: utilization 80.0% is over 75%"]),
+    "west pin moved by one track": (
+        {"layout": [("( 360 530880 )", "( 360 531300 )")]},
+        ["pin scan_en is at (0.360, 531.300) on Metal3, not at (0.360, 530.880) on Metal3 as in release 1.5"]),
+    "lane pins moved by one track": (
+        {"layout": [("( 89280 360 )", "( 89760 360 )"), ("( 89280 1103400 )", "( 89760 1103400 )")]},
+        ["pin lane_s_data[0] is at (89.760, 0.360) on Metal4, not at (89.280, 0.360) on Metal4 as in release 1.5",
+         "pin lane_n_data[0] is at (89.760, 1103.400) on Metal4, not at (89.280, 1103.400) on Metal4 "
+         "as in release 1.5"]),
+    "pin on another layer": (
+        {"layout": [("LAYER Metal3 ( -360 -100 ) ( 360 100 ) + FIXED ( 2207160 539280 )",
+                     "LAYER Metal2 ( -360 -100 ) ( 360 100 ) + FIXED ( 2207160 539280 )")]},
+        ["pin m_axis_tdata[3] is at (2207.160, 539.280) on Metal2, not at (2207.160, 539.280) on Metal3 "
+         "as in release 1.5"]),
+    "fence width": (
+        {"layout": [("- stream_output ( 2144960 521640 )", "- stream_output ( 2164960 521640 )")]},
+        ["region stream_output is 20.00 um wide, under 40.0 um"]),
+}
+
+
+def test_sram4_settings_need_the_stack_but_no_corner_turn_channel(tmp_path):
+    settings = tmp_path / "settings.tcl"
+    settings.write_text("set core_size {2162.40 1081.08}\nset core_utilization 0.65\nset macro_halo 20.0\n"
+                        "set signal_layers Metal2-Metal5\n")
+    result = run_check(SRAM4 / "layout.def", SRAM4 / "floorplan.json", settings, targets="sram4")
+    assert "FAIL settings: sram_stack is not set, expected four\n" in result.stdout, result.stdout
+    assert "corner_turn_channel" not in result.stdout, result.stdout
+
+
+@pytest.mark.parametrize("fault", sorted(SRAM4_FAULTS))
+def test_sram4_fault_fails(tmp_path, fault):
+    edits, messages = SRAM4_FAULTS[fault]
+    result = sram4_case(tmp_path, **edits)
+    assert result.returncode == 1, result.stdout + result.stderr
+    for message in messages:
+        assert f"FAIL {message}\n" in result.stdout, result.stdout
