@@ -175,3 +175,56 @@ bench-lp-units:
 	  --top tb_gw_corner_turn $(LP_UNITS_SRC)/rtl/gw_col_pass.sv $(LP_UNITS_SRC)/rtl/gw_corner_turn.sv \
 	  lp/bench/tb_gw_corner_turn.sv) ) || failed=1; \
 	[ $$failed -eq 0 ] || { echo "unit benches of revision 3 failed, logs in $(LP_UNITS_DIR)"; exit 1; }
+
+# unit benches of revision 5's frame buffers and coefficient memory,
+# four-state, from a patched copy of the sources, with the expected words
+# written by that copy's model
+SRAM4_UNITS_SRC ?= build/sram4/src
+SRAM4_UNITS_TAPS ?= 4 5 6 8
+SRAM4_UNITS_DIR = $(SIM_DIR)/poppy/sram4_units
+SRAM4_UNITS_POPPY = poppy sim $(POPPY_FLAGS) $(SIM_MODELS) +data_dir=$(SRAM4_UNITS_DIR)/data
+SRAM4_COEF_RTL = $(addprefix $(SRAM4_UNITS_SRC)/rtl/,gw_sram_64x64.sv gw_clock_gate.sv gw_coef_mem.sv)
+SRAM4_TURN_RTL = $(addprefix $(SRAM4_UNITS_SRC)/rtl/,gw_sram_64x64.sv gw_sram_1024x64.sv gw_clock_gate.sv \
+                   gw_poly_filter.sv gw_coef_mem.sv gw_col_pass.sv gw_corner_turn.sv)
+
+define sram4_units_taps
+mkdir -p $(SRAM4_UNITS_DIR)/taps$(1); \
+( $(call run_all,+test=coef_mem +taps=$(1),$(SRAM4_UNITS_DIR)/taps$(1),$(SRAM4_UNITS_POPPY) \
+  --top tb_gw_coef_mem -G TAPS=$(1) $(SRAM4_COEF_RTL) sram4/bench/tb_gw_coef_mem.sv) ) || failed=1;
+endef
+
+.PHONY: bench-sram4-units
+
+bench-sram4-units:
+	@rm -rf $(SRAM4_UNITS_DIR) && mkdir -p $(SRAM4_UNITS_DIR)/frame_buffers
+	@python3 sram4/bench/gen_unit_data.py --model $(SRAM4_UNITS_SRC)/model --out $(SRAM4_UNITS_DIR)/data
+	@failed=0; \
+	$(foreach taps,$(SRAM4_UNITS_TAPS),$(call sram4_units_taps,$(taps))) \
+	( $(call run_all,+test=frame_buffers +seed=1;+test=frame_buffers +seed=2,$(SRAM4_UNITS_DIR)/frame_buffers, \
+	  $(SRAM4_UNITS_POPPY) --top tb_gw_frame_buffers $(SRAM4_TURN_RTL) sram4/bench/tb_gw_frame_buffers.sv) ) || failed=1; \
+	[ $$failed -eq 0 ] || { echo "unit benches of revision 5 failed, logs in $(SRAM4_UNITS_DIR)"; exit 1; }
+
+# the stall margin of a revision: the largest stall of the bench's worst
+# legal pattern (+test=margin +stall=N) that drops no frame, found by
+# bisection between STALL_LOW, which must pass, and STALL_HIGH, which must fail
+STALL_BEAT ?= 1000
+STALL_LOW ?= 100
+STALL_HIGH ?= 1500
+STALL_DIR = $(SIM_DIR)/verilator/stall_margin
+
+.PHONY: bench-stall-margin
+
+bench-stall-margin: $(SIM_DIR)/verilator/block/bench
+	@rm -rf $(STALL_DIR) && mkdir -p $(STALL_DIR)
+	@stall() { $(SIM_DIR)/verilator/block/bench +verilator+seed+1 +test=margin +stall=$$1 +stall_beat=$(STALL_BEAT) \
+	    +period_ns=$(SIM_PERIOD_NS) > $(STALL_DIR)/stall_$$1.log 2>&1 && grep -q '^BENCH PASS' $(STALL_DIR)/stall_$$1.log \
+	    && ! grep -q 'BENCH FAIL\|^%Error\|ERROR at' $(STALL_DIR)/stall_$$1.log; }; \
+	low=$(STALL_LOW); high=$(STALL_HIGH); \
+	stall $$low || { echo "a stall of $$low cycles drops a frame; logs in $(STALL_DIR)"; exit 1; }; \
+	! stall $$high || { echo "a stall of $$high cycles drops no frame; logs in $(STALL_DIR)"; exit 1; }; \
+	while [ $$((high - low)) -gt 1 ]; do \
+	  middle=$$(((low + high) / 2)); \
+	  if stall $$middle; then low=$$middle; else high=$$middle; fi; \
+	done; \
+	echo "$(BENCH_DESIGN): stall margin $$low cycles at beat $(STALL_BEAT), $$high drops a frame"; \
+	echo "FIGURE stall_margin_cycles $$low"
