@@ -65,6 +65,7 @@
       "+test=random +seed=2",
       "+test=warp",
       "+test=margin",
+      "+test=margin_drop",
       "+test=order",
       "+test=admission",
       "+test=config",
