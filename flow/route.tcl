@@ -95,6 +95,19 @@ if {$step == "grt"} {
   balance_clocks
   legalize_routed
 
+  # frame SRAM clock lead
+  # The 1024 x 64 read leaves about 0.45 ns beside its clock-to-output at
+  # slow, so each frame SRAM's clock pin moves up to the net that feeds its
+  # leaf buffer, one buffer earlier. The capture registers stay on their gated
+  # clock. It comes after the trees are balanced, which would otherwise spend
+  # the whole tree's insertion on pulling the lead back.
+  if {$frame_clock_lead} {
+    global_route -start_incremental
+    lead_frame_clocks
+    detailed_placement
+    global_route -end_incremental
+  }
+
   # repair on the global routes
   # Setup and the slew and capacitance limits keep margins for detailed
   # routing and the hold buffers still to come. Nets that the incremental

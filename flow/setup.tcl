@@ -75,6 +75,8 @@ set bank_clock_subtree 0
 # clock gates of SRAM capture registers placed again once the registers have
 # moved to the SRAM pins
 set capture_gates_follow 0
+# each frame SRAM's clock pin one level up the tree from its leaf buffer
+set frame_clock_lead 0
 
 # reset tree
 # a buffer tree of its own for each synchronized reset, built before the
@@ -220,6 +222,31 @@ proc corner_turn_channels {} {
     }
   }
   return $boxes
+}
+
+# each frame SRAM's clock pin on the net that feeds its leaf buffer, and the
+# leaf buffer removed once it drives nothing
+proc lead_frame_clocks {} {
+  foreach sram [sram_instances] {
+    if {[[$sram getMaster] getName] != "RM_IHPSG13_1P_1024x64_c2_bm_bist"} {
+      continue
+    }
+    set clock_pin [$sram findITerm A_CLK]
+    set leaf_net [$clock_pin getNet]
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    set feed [[$leaf findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    if {[llength [$leaf_net getITerms]] == 1} {
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+    }
+    puts "[$sram getName]: clock pin on [$feed getName]"
+  }
 }
 
 proc sram_instances {} {

@@ -28,4 +28,7 @@ set spare_cluster {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg1
   sg13g2_buf_2 sg13g2_and2_1 sg13g2_o21ai_1 sg13g2_mux2_1}
 
 # clock tree
+# The frame SRAMs' reads leave the least margin, so their clock pins come one
+# buffer ahead of their leaves (flow/route.tcl).
 set capture_gates_follow 1
+set frame_clock_lead 1
