@@ -2,8 +2,8 @@
 # the checks of every change: model, bench, mutants, synthesis and placement of gangway_dcr,
 # equivalence, early sign-off of both levels and the floorplan check, the model and counters of
 # revision 2 on its patched sources, the same layout steps on the 130 MHz grade,
-# revision 3 from its unit benches through placement, the function of revision 4, and its compact
-# derivative through placement
+# revision 3 from its unit benches through placement, the function of revision 4, its compact
+# derivative through placement, and revision 5 from its unit benches through placement
 set -u
 cd "$(dirname "$0")/.."
 
@@ -112,6 +112,17 @@ step compact-early-block signoff_early signoff/gangway_dcr_compact.toml build/co
 step compact-synthesis-pair make synth-pair RELEASE=1.5 SYNTH_THREADS=$THREADS
 step compact-early-pair signoff_early signoff/gangway_pair_compact.toml build/compact/pair/synth/gangway_pair.synth.v \
   build/ci/early_compact_pair
+
+# the four-SRAM derivative, revision 5, from its unit benches and its own
+# synthesis through placement
+step sram4-units make sram4-units SIM_THREADS=$THREADS
+step sram4-placement make sram4-dpl sram4-timing sram4-check-floorplan sram4-utilization SYNTH_THREADS=$THREADS
+step sram4-equivalence make sram4-equivalence SYNTH_THREADS=$THREADS
+step sram4-early-block signoff_early signoff/gangway_dcr_sram4.toml build/sram4/flow/6_dpl.def \
+  build/ci/early_sram4_block
+step sram4-synthesis-pair make synth-pair RELEASE=1.6 SYNTH_THREADS=$THREADS
+step sram4-early-pair signoff_early signoff/gangway_pair_sram4.toml build/sram4/pair/synth/gangway_pair.synth.v \
+  build/ci/early_sram4_pair
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
