@@ -43,6 +43,10 @@ set groups {}
 foreach {kind group color text} $legend {
   dict set groups $kind $group
 }
+set present [dict create sram 1]
+dict for {name box} $regions {
+  dict set present [regsub {_[LR]$} $name ""] 1
+}
 
 # region shades
 # Each region of the floorplan becomes a region of this session's database
@@ -118,7 +122,7 @@ set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 set legend_height [expr {0.16 * $die_y1}]
 proc draw_labels {text_size} {
-  global block dbu legend die_x1 legend_height
+  global block dbu legend present die_x1 legend_height
   gui::clear_labels
 
   foreach inst [$block getInsts] {
@@ -128,8 +132,12 @@ proc draw_labels {text_size} {
     set name [$inst getName]
     if {[regexp {bank(\d)} $name -> bank]} {
       set text "bank $bank"
+    } elseif {[regexp {frame(\d)} $name -> frame]} {
+      set text "frame $frame"
     } elseif {[regexp {coef_(row|col)\.u_(lo|hi)} $name -> pass half]} {
       set text "$pass coef $half"
+    } elseif {[regexp {coef_(row|col)\.g_whole\.u_mem} $name -> pass]} {
+      set text "$pass coef"
     } else {
       set text $name
     }
@@ -141,6 +149,9 @@ proc draw_labels {text_size} {
 
   set index 0
   foreach {kind group color text} $legend {
+    if {![dict exists $present $kind]} {
+      continue
+    }
     set x [expr {$die_x1 * (0.02 + 0.33 * ($index % 3))}]
     set y [expr {-$legend_height * (0.2 + 0.3 * ($index / 3))}]
     add_label -position [list $x $y] -anchor "left center" -color $color -size $text_size "\u25a0 $text"
