@@ -231,6 +231,8 @@ run_check equivalence_compact make compact-equivalence COMPACT_EQUIV_NETLIST=$CO
 run_check lef_compare_sram4 make sram4-lef-compare
 run_check units_sram4 make sram4-units
 run_check read_path_sram4 make sram4-read-path
+run_check stall_margin_sram4 make bench-stall-margin BENCH_DESIGN=designs/gangway_dcr_sram4.json SIM_DIR=build/sram4/bench_stall
+run_check stall_margin_compact make bench-stall-margin BENCH_DESIGN=designs/gangway_dcr_compact.json SIM_DIR=build/compact/bench_stall
 run_check scan_flush_sram4 make scan-flush SCAN_NETLIST=$SRAM4/10_final.v SCAN_DIR=build/sram4/scanflush
 run_check reset_known_sram4 make bench-reset-known RESET_CHECK_RTL=$SRAM4/10_final.v SIM_DIR=build/sram4/bench
 run_check spares_sram4 make sram4-spares
