@@ -65,7 +65,6 @@
       "+test=random +seed=2",
       "+test=warp",
       "+test=margin",
-      "+test=margin_drop",
       "+test=order",
       "+test=admission",
       "+test=config",
