@@ -270,7 +270,11 @@ FLAT_CORNER_NAMES = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 FLAT_INPUTS = $(foreach out,$(SIGNOFF_BLOCK) $(SIGNOFF_PAIR),$(out)/layout/final.v \
   $(foreach name,$(FLAT_CORNER_NAMES),$(out)/parasitics/$(name).spef))
 FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(PAIR_FLAT_DIR)/$(mode)_$(corner).txt))
-FLAT_ENV = BLOCK_OUT=$(abspath $(SIGNOFF_BLOCK)) PAIR_OUT=$(abspath $(SIGNOFF_PAIR)) PAIR_THREADS=$(PAIR_THREADS)
+# Flat timing of release 1.6 reads the Liberty that the block's sign-off
+# reads; releases 1.0 to 1.5 keep the kit's.
+FLAT_LIBERTY_1.6 = platform
+FLAT_ENV = BLOCK_OUT=$(abspath $(SIGNOFF_BLOCK)) PAIR_OUT=$(abspath $(SIGNOFF_PAIR)) PAIR_THREADS=$(PAIR_THREADS) \
+  FLOW_LIBERTY=$(FLAT_LIBERTY_$(RELEASE))
 
 pair-flat: $(FLAT_REPORTS)
 	python3 scripts/pair_flat.py --block $(SIGNOFF_BLOCK) --pair $(SIGNOFF_PAIR) \

@@ -1,16 +1,16 @@
 set started [clock seconds]
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file join [file dirname [info script]] libraries.tcl]
 set_thread_count [expr {[info exists ::env(PAIR_THREADS)] ? $::env(PAIR_THREADS) : 4}]
 
 # one corner a session
 # With several corners loaded, the fast corner is timed with slow delays.
 set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
+read_liberty $stdcell_lib_dir/sg13g2_stdcell_$corner_name.lib
 foreach master $::env(SRAM_MASTERS) {
-  read_liberty $kit/sg13g2_sram/lib/${master}_$sram_suffix.lib
+  read_liberty $sram_lib_dir/${master}_$sram_suffix.lib
 }
 
 # both blocks' final netlists under the pair's
