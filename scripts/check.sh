@@ -1,9 +1,8 @@
 #!/usr/bin/env bash
 # the checks of every change: model, bench, mutants, synthesis and placement of gangway_dcr,
-# equivalence, early sign-off of both levels and the floorplan check, the model and counters of
-# revision 2 on its patched sources, the same layout steps on the 130 MHz grade,
-# revision 3 from its unit benches through placement, the function of revision 4, its compact
-# derivative through placement, and revision 5 from its unit benches through placement
+# equivalence, early sign-off of both levels and the floorplan check, the model of revision 2 on
+# its patched sources, the same layout steps on the 130 MHz grade, the function of revision 4,
+# its compact derivative through placement, and revision 5 from its unit benches through placement
 set -u
 cd "$(dirname "$0")/.."
 
@@ -67,7 +66,6 @@ step mutants-coverage signoff_only signoff/gangway_dcr.toml mutants,coverage bui
 # revision 4's bench, which holds all of their tests, runs below on sources
 # that contain both revisions' changes.
 step eco1-model make eco1-model-check
-step eco1-counters make eco1-counters SIM_THREADS=$THREADS
 step reset-known make bench-reset-known SIM_THREADS=$THREADS
 step synthesis make synth synth-pair SYNTH_THREADS=$THREADS
 step placement make dpl timing
@@ -86,15 +84,11 @@ step grade-synthesis-pair make synth-pair RELEASE=1.2 SYNTH_THREADS=$THREADS
 step grade-early-pair signoff_early signoff/gangway_pair_130.toml build/g130/pair/synth/gangway_pair.synth.v \
   build/ci/early_grade_pair
 
-# revision 3 on its patched copy of the sources, from its own synthesis
-# through placement with its spare cells
-step lp-units make lp-units SIM_THREADS=$THREADS
-step lp-placement make lp-dpl lp-timing lp-check-floorplan lp-spares-placed SYNTH_THREADS=$THREADS
-step lp-equivalence make lp-equivalence SYNTH_THREADS=$THREADS
-step lp-early-block signoff_early signoff/gangway_dcr_lp.toml build/lp/flow/6_dpl.def build/ci/early_lp_block
-step lp-synthesis-pair make synth-pair RELEASE=1.3 SYNTH_THREADS=$THREADS
-step lp-early-pair signoff_early signoff/gangway_pair_lp.toml build/lp/pair/synth/gangway_pair.synth.v \
-  build/ci/early_lp_pair
+# Revision 3's unit benches, placement, equivalence and early sign-off of both
+# levels, and revision 2's counter benches, were checked here until revision 5
+# took CI past 20 minutes. Revision 4 supersedes both, and make signoff runs
+# each of these again on their final layouts (units_lp, counters,
+# equivalence_lp and the full sign-off of gangway_dcr_lp and gangway_pair_lp).
 
 # revision 4 on its patched copy of the sources; its layout is a change of
 # revision 3's routed database, which make signoff builds
