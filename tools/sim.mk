@@ -176,9 +176,10 @@ bench-lp-units:
 	  lp/bench/tb_gw_corner_turn.sv) ) || failed=1; \
 	[ $$failed -eq 0 ] || { echo "unit benches of revision 3 failed, logs in $(LP_UNITS_DIR)"; exit 1; }
 
-# unit benches of revision 5's frame buffers and coefficient memory,
-# four-state, from a patched copy of the sources, with the expected words
-# written by that copy's model
+# unit benches of revision 5's frame buffers and coefficient memory, and of
+# the frame store, whose drop and terms selects two mutants of the block's
+# draw change unseen at the ports; four-state, from a patched copy of the
+# sources, with the expected words written by that copy's model
 SRAM4_UNITS_SRC ?= build/sram4/src
 SRAM4_UNITS_TAPS ?= 4 5 6 8
 SRAM4_UNITS_DIR = $(SIM_DIR)/poppy/sram4_units
@@ -196,12 +197,15 @@ endef
 .PHONY: bench-sram4-units
 
 bench-sram4-units:
-	@rm -rf $(SRAM4_UNITS_DIR) && mkdir -p $(SRAM4_UNITS_DIR)/frame_buffers
+	@rm -rf $(SRAM4_UNITS_DIR) && mkdir -p $(SRAM4_UNITS_DIR)/frame_buffers $(SRAM4_UNITS_DIR)/frame_store
 	@python3 sram4/bench/gen_unit_data.py --model $(SRAM4_UNITS_SRC)/model --out $(SRAM4_UNITS_DIR)/data
 	@failed=0; \
 	$(foreach taps,$(SRAM4_UNITS_TAPS),$(call sram4_units_taps,$(taps))) \
 	( $(call run_all,+test=frame_buffers +seed=1;+test=frame_buffers +seed=2,$(SRAM4_UNITS_DIR)/frame_buffers, \
 	  $(SRAM4_UNITS_POPPY) --top tb_gw_frame_buffers $(SRAM4_TURN_RTL) sram4/bench/tb_gw_frame_buffers.sv) ) || failed=1; \
+	( $(call run_all,+test=frame_store +seed=1;+test=frame_store +seed=2,$(SRAM4_UNITS_DIR)/frame_store, \
+	  $(SRAM4_UNITS_POPPY) --top tb_gw_frame_store $(SRAM4_UNITS_SRC)/rtl/gw_frame_store.sv \
+	  sram4/bench/tb_gw_frame_store.sv) ) || failed=1; \
 	[ $$failed -eq 0 ] || { echo "unit benches of revision 5 failed, logs in $(SRAM4_UNITS_DIR)"; exit 1; }
 
 # the stall margin of a revision: the largest stall of the bench's worst
