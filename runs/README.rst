@@ -11,6 +11,8 @@ release run of release 1.3. Revision 4 is ECO 2 on the layout of L2, in the
 metal and via layers only (run E2), and R11 is the release run of release
 1.4. Runs C1 to C3 are the compact derivative of revision 4, laid out anew in
 a 2,207.52 x 1,103.76 um outline, and R12 is the release run of release 1.5.
+Runs B7 and F1 to F3 are revision 5, the four-SRAM derivative, in the outline
+and pins of release 1.5.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 configuration, written by ``signoff run --record``.
 
@@ -338,3 +340,43 @@ configuration, written by ``signoff run --record``.
      - 0
      - die 2.926 mm2 each, 2.437 mm2 the derivative
      - every step passes; six blocks PASS with ``--release``; six pairs open on input hold only; every recorded figure again; DEFs of 1.0 to 1.4 unchanged
+   * - B7
+     - 592fbec
+     - revision 5 at RTL: unit benches, stall margin of every revision
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unit benches 6 of 6, each fails on a planted fault; stall margin 286 cycles on revisions 1 to 4, 270 on revision 5; latency 4,191 and 4,199
+   * - F1
+     - 977556d
+     - four-SRAM derivative, first layout and a partial sign-off
+     - +0.204 (sign-off)
+     - 0.000
+     - +0.027 (fast, sign-off)
+     - 17 tracks at global routing
+     - not reached
+     - die 2.437 mm2, 56.1% at the floorplan, 59.4% routed
+     - corner-turn read +0.204 ns, the closest path; margin run failed on the locked constant 278; stopped in the deck
+   * - F2
+     - b4b244b, with the lead in the tree step (not committed)
+     - frame SRAM clock lead at the tree step, slack, power and drop
+     - +0.266 (sign-off)
+     - 0.000
+     - +0.026 (fast, sign-off)
+     - 29 tracks at global routing
+     - n/a
+     - die 2.437 mm2
+     - read +0.424 ns, but the balancer downsized 357 clock buffers and raised the mean arrival by 0.1 ns; not kept
+   * - F3
+     - 592fbec
+     - four-SRAM derivative, clock lead after balancing, full sign-off and its record
+     - +0.253
+     - 0.000
+     - +0.027 (fast)
+     - 16 tracks at global routing
+     - 0 (full deck, 862 rules)
+     - die 2.437 mm2, 59.4% routed
+     - release 1.6's layout; SIGNOFF PASS; corner-turn read +0.342 ns; 32.25 mW

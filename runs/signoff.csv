@@ -89,6 +89,21 @@ gangway_dcr_lp,setup_slack_ns,0.87419
 gangway_dcr_lp,synth_cells,35321
 gangway_dcr_lp,timed_endpoints,31562
 gangway_dcr_lp,wire_length_um,3.17726e+06
+gangway_dcr_sram4,bench_frame_cycles,4352
+gangway_dcr_sram4,bench_latency_cycles,4199
+gangway_dcr_sram4,cell_area_um2,759473
+gangway_dcr_sram4,core_area_um2,2.33773e+06
+gangway_dcr_sram4,die_area_um2,2.43657e+06
+gangway_dcr_sram4,excepted_endpoints,2492
+gangway_dcr_sram4,exceptions,20
+gangway_dcr_sram4,hold_slack_ns,0.0273
+gangway_dcr_sram4,max_delays_ns,68.695
+gangway_dcr_sram4,period_ns,8.695
+gangway_dcr_sram4,power_mw,32.2466
+gangway_dcr_sram4,setup_slack_ns,0.253197
+gangway_dcr_sram4,synth_cells,34096
+gangway_dcr_sram4,timed_endpoints,29118
+gangway_dcr_sram4,wire_length_um,2.40816e+06
 gangway_pair,cell_area_um2,7827.32
 gangway_pair,core_area_um2,6.23421e+06
 gangway_pair,die_area_um2,6.2555e+06
