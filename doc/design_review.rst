@@ -442,3 +442,78 @@ laid out.
      - minor
      - The figure is corrected.
      - None needed.
+
+Four-SRAM derivative
+--------------------
+
+The plan of the four-SRAM derivative (the plan, section Four-SRAM
+derivative) was read against the requirements, the plan of revision 3, the
+130 MHz grade and the compact derivative, the kit's SRAM figures, revision
+4's column pass and the locked bench's margin case. One finding was serious
+and five minor. Each changed the plan before the derivative was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - With a column loaded in 16 cycles, column 0's preload and the load of
+       column 63 during column 62 each end 8 cycles later, so a frame buffer
+       is released about 16 cycles later and the stall margin falls below
+       278 cycles. A stall of 278 cycles in the worst legal pattern then
+       drops a frame, and the locked bench's margin case fails. The plan had
+       said that the locked bench passes unchanged.
+     - serious
+     - Latency and stall margin are port figures that change, and are given
+       beside release 1.5's in the interface specification (section
+       Revisions), the integration notes and the README. Revision 5 has a
+       bench patch of its own that changes only the margin constant, with
+       its reason, and a new case checks that a stall of one cycle more
+       drops exactly one frame.
+     - The margin case and the new case at the margin plus one cycle on
+       revision 5 at RTL and on its final netlist (the derivative's
+       sign-off bench and gate simulation, run B7 and the release run R13).
+   * - 30
+     - At ``TAPS`` 5 to 8 the plan counted four coefficients that do not fit
+       a word. It is five to eight coefficients (80 to 128 bits).
+     - minor
+     - Corrected.
+     - None needed.
+   * - 31
+     - The switch from one coefficient SRAM to two lies between ``TAPS`` 4
+       and 5, and 5 has the only uneven split (3 + 2 taps), but the unit
+       benches were planned at 4, 6 and 8 only.
+     - minor
+     - The coefficient memory's unit benches run at 4, 5, 6 and 8.
+     - ``make sram4-units`` against the model (run B7).
+   * - 32
+     - The plan allowed the 130 MHz grade's bank-clock subtrees, which put
+       the capture registers on ungated leaves, so at 115 MHz revision 3's
+       capture gating would be lost (finding 18 again).
+     - minor
+     - Only the frame SRAM's clock pin may move ahead; the capture registers
+       stay under their gate.
+     - The clock tree at every corner with the SRAM pins (``make
+       block-clock-tree-corners RELEASE=1.6``), the corner-turn read on the
+       sign-off extraction (``make sram4-read-path``) and the power of each
+       group beside release 1.5 (``make sram4-power-groups``), in run F1.
+   * - 33
+     - The 1024 x 64's ``VDDARRAY!`` band runs from 45.465 um to the top edge
+       at 336.46 um. A strap placed from a rounded 336.5 um lands outside
+       the macro.
+     - minor
+     - The straps are placed from the pin shapes of the LEF.
+     - The straps over every supply band in the grid stage's log, and the
+       grid and drop checks of the derivative's sign-off (run F1).
+   * - 34
+     - The plan gave easier memory test as a purpose, but the wrappers tie
+       the BIST inputs low and no pin gives test access to an SRAM.
+     - minor
+     - The purpose is given as fewer memory instances and less SRAM area,
+       at a cost in power.
+     - None needed.

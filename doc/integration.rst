@@ -299,6 +299,61 @@ in 43 clusters, all free), and ``make handoff-check HANDOFF_RELEASE=1.5``
 reads it back. The tables under Placement below give releases 1.0 to 1.4;
 the derivative's outline, pitch and lane pins are those above.
 
+Release 1.6, four-SRAM derivative
+---------------------------------
+
+Release 1.6 is revision 5, the four-SRAM derivative (run F3): the data of
+revision 4 in four SRAMs instead of eight, synthesized and laid out anew in
+the outline, pins and pin offsets of release 1.5, so that it can take the
+compact derivative's place in the lane column with no change to the column's
+pitch or wiring. It is signed off as ``gangway_dcr_sram4`` with the release
+bars, and its pair ``gangway_pair_sram4`` abuts two copies at 1,103.76 um.
+Two port figures change, because the corner turn loads a column in 16 reads
+instead of 8: latency is 8 cycles longer and the stall margin 16 cycles
+shorter, so a chip whose output can stall for more than 270 cycles in the
+worst legal pattern drops a frame with this release where it did not with
+release 1.5.
+
+For chip integration, these change:
+
+===================== ==========================================================================================================================
+Item                  Release 1.6 against 1.5
+===================== ==========================================================================================================================
+memories              two 64 x 64 and two 1024 x 64 SRAMs (628,870 um2) in place of four 64 x 64 and four 512 x 64 (802,366 um2)
+stall margin          270 cycles in the worst legal pattern, against 286 (the locked bench holds releases 1.0 to 1.5 to 278)
+latency               4,199 cycles from the last pixel in to the last pixel out, against 4,191 (limit 4,500)
+power on the workload 32.25 mW at typical, against 33.11 mW
+input windows at slow lane_s_* setup -0.403 ns and hold 1.341 ns, cfg_* setup 4.657 ns and hold -1.147 ns (1.5: -0.288, 1.267, 4.974 and -1.177)
+mean register arrival 1.825 ns at slow (1.5: 1.829 ns)
+GDS and views         all new: LEF, GDS, netlist, Liberty at slow, typical and fast, and parasitics from the derivative's sign-off
+===================== ==========================================================================================================================
+
+``make sram4-lef-compare`` holds the LEF against release 1.5's and finds the
+outline, pins and obstructions equal; only the pins' antenna figures differ
+(``gangway_dcr.lef_compare.txt`` in the package).
+
+These stay as they are:
+
+=========================== ======================================================================================
+Item                        Release 1.6 and 1.5
+=========================== ======================================================================================
+outline                     2,207.52 x 1,103.76 um, core inset 22.56 um east and west and 11.34 um north and south
+pins and offsets            the same 271 pins, names, directions, layers and places, to the nanometre
+abutment pitch              1,103.76 um
+supply pins                 TopMetal1 straps at a 96.28 um pitch, fed at the same points
+clocks, modes, port budgets unchanged, the constraints of releases 1.3 to 1.5
+function, registers, ID     revision 4's function and register map, ID version 3
+frame interval              4,352 cycles
+scan                        8 chains, 6,575 flops; the order inside a chain follows the new placement
+=========================== ======================================================================================
+
+Timing at sign-off is +0.253 ns of setup at slow and +0.027 ns of hold at
+fast, and the block drops 0.034% statically. ``make handoff
+HANDOFF_RELEASE=1.6 RUN_NAME=NAME`` builds its package in
+``build/sram4/handoff``, with its own spare-cell list (420 cells in 42
+clusters, all free), and ``make handoff-check HANDOFF_RELEASE=1.6`` reads it
+back.
+
 Placement
 ---------
 
@@ -512,10 +567,13 @@ gangway_pair_130     1.2     1.579        -1.314/-0.886/-0.643 +0.139/+0.080/+0.
 gangway_pair_lp      1.3     1.883        -1.727/-1.136/-0.803 +0.150/+0.093/+0.015 +0.264/+0.129/+0.040   40 ps/28 ps
 gangway_pair_eco2    1.4     1.883        -1.727/-1.136/-0.803 +0.150/+0.093/+0.015 +0.268/+0.126/+0.039   40 ps/28 ps
 gangway_pair_compact 1.5     1.829        -1.580/-1.038/-0.718 +0.121/+0.067/+0.027 +0.353/+0.179/+0.060   37 ps/26 ps
+gangway_pair_sram4   1.6     1.825        -1.647/-1.071/-0.759 +0.185/+0.113/+0.045 +0.337/+0.204/+0.065   19 ps/8 ps
 ==================== ======= ============ ==================== ==================== ====================== =============
 
 The figures come from runs R5 and R7 (releases 1.0 and 1.1), G4 (1.2), L2
-(1.3), E2 (1.4) and C3 (1.5), and the release runs repeat them.
+(1.3), E2 (1.4), C3 (1.5) and F3 (1.6), and the release runs repeat them.
+Flat timing and the lane comparison of release 1.6 read the Liberty that the
+block's sign-off reads, those of releases 1.0 to 1.5 the kit's.
 
 Open items
 ----------

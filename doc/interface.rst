@@ -458,25 +458,35 @@ reset ends, the first access is taken within about eight ``cfg_clk`` cycles.
 Revisions
 ---------
 
-The block has four revisions. They differ only in the ``ID`` version, in the
-drop counters at 0xFFFF and in ``SATURATED``:
+The block has five revisions. They differ in the ``ID`` version, in the
+drop counters at 0xFFFF, in ``SATURATED`` and, in revision 5, in latency and
+stall margin:
 
-======== ======== ============= ================ ===================== ==========================================
-Revision Release  ``ID``        Drop counter     ``SATURATED``         Made as
-                                event at 0xFFFF  (``STATUS`` bit 12)
-======== ======== ============= ================ ===================== ==========================================
-1        1.0      0x4757_01TT   wraps to 0       reads 0               first layout
-2        1.1, 1.2 0x4757_02TT   stays at 0xFFFF  reads 0               functional ECO on the layout of release
-                                                                       1.0 (release 1.1), and a new layout at
-                                                                       130 MHz (the grade of release 1.2)
-3        1.3      0x4757_02TT   stays at 0xFFFF  reads 0               same function and ``ID`` as revision 2, on
-                                                                       a new low-power layout
-4        1.4, 1.5 0x4757_03TT   stays at 0xFFFF  1 while a drop        metal-only ECO on the layout of release 1.3
-                                                 counter holds 0xFFFF  (release 1.4), and a new layout in a
-                                                                       2,207.52 x 1,103.76 um outline (the
-                                                                       compact derivative of release 1.5)
-======== ======== ============= ================ ===================== ==========================================
+======== ======== ============= ================ ===================== ========= ======= ==========================================
+Revision Release  ``ID``        Drop counter     ``SATURATED``         Stall     Latency Made as
+                                event at 0xFFFF  (``STATUS`` bit 12)   margin
+======== ======== ============= ================ ===================== ========= ======= ==========================================
+1        1.0      0x4757_01TT   wraps to 0       reads 0               286       4,191   first layout
+2        1.1, 1.2 0x4757_02TT   stays at 0xFFFF  reads 0               286       4,191   functional ECO on the layout of release
+                                                                                         1.0 (release 1.1), and a new layout at
+                                                                                         130 MHz (the grade of release 1.2)
+3        1.3      0x4757_02TT   stays at 0xFFFF  reads 0               286       4,191   same function and ``ID`` as revision 2, on
+                                                                                         a new low-power layout
+4        1.4, 1.5 0x4757_03TT   stays at 0xFFFF  1 while a drop        286       4,191   metal-only ECO on the layout of release 1.3
+                                                 counter holds 0xFFFF                    (release 1.4), and a new layout in a
+                                                                                         2,207.52 x 1,103.76 um outline (the
+                                                                                         compact derivative of release 1.5)
+5        1.6      0x4757_03TT   stays at 0xFFFF  1 while a drop        270       4,199   the data of revision 4 in four SRAMs, in
+                                                 counter holds 0xFFFF                    the outline and pins of release 1.5 (the
+                                                                                         four-SRAM derivative)
+======== ======== ============= ================ ===================== ========= ======= ==========================================
+
+Stall margin and latency are in ``clk`` cycles, for the worst legal pattern
+and at full input rate without output stalls (section Timing figures), as
+measured by the testbench. Revision 5 loads each column of the corner turn in
+16 reads instead of 8, so its latency is 8 cycles longer and a frame buffer
+is released 16 cycles later, which takes 16 cycles off the stall margin.
 
 The ports, every other register and field, the frame format, the throughput
-of one frame per 4,352 cycles, the latency of at most 4,500 cycles and the
+of one frame per 4,352 cycles, the latency limit of 4,500 cycles and the
 cycle behaviour at every port are the same in every revision.

@@ -894,3 +894,116 @@ spare cells and the tree included. The power of the plan's groups is within
 the other combinational logic (4.76 against 4.62 mW), from the two sign-offs'
 per-instance power (``make compact-power-groups``). The spare cells are 430
 in 43 clusters, 0.96% of the final standard cells.
+
+Four-SRAM derivative
+--------------------
+
+The four-SRAM derivative is revision 5, which holds the data of revision 4 in
+four SRAMs instead of eight. It has fewer memory instances and 21.6% less
+SRAM area, and keeps release 1.5's module name, outline, pins and pin
+offsets, register map, ``ID``, clocks, modes and port budgets, scan ports and
+chain count and lane feedthrough, so that it can take the compact
+derivative's place in the lane column. It is delivered as release 1.6 and
+signed off as ``gangway_dcr_sram4`` and ``gangway_pair_sram4``, with the
+limits of revision 3 and the die of release 1.5. Its sources are the patch
+``sram4/rtl.patch`` on revision 4's.
+
+Memories
+~~~~~~~~
+
+=============== ==================================== =============== =========================================
+Instance        Macro                                Size (um)       Use
+=============== ==================================== =============== =========================================
+``u_coef_row``  ``RM_IHPSG13_1P_64x64_c2_bm_bist``   784.48 x 64.36  row-pass coefficients, address = phase,
+                                                                     tap k in bits 16k + 15 to 16k
+``u_coef_col``  ``RM_IHPSG13_1P_64x64_c2_bm_bist``   784.48 x 64.36  column-pass coefficients, the same layout
+``u_ct_frame0`` ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` 784.48 x 336.46 corner turn, frame buffer 0
+``u_ct_frame1`` ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` 784.48 x 336.46 corner turn, frame buffer 1
+=============== ==================================== =============== =========================================
+
+A frame buffer word holds four vertically adjacent pixels of one column, rows
+4g to 4g + 3 in bits 16l + 15 to 16l for row 4g + l, and word (x, g) lies at
+address 16x + g. The row pass writes one pixel a cycle into the buffer that
+it owns, with the bit mask selecting the pixel's lane, and the column pass
+reads the other buffer. Ownership of the two buffers is revision 4's, so each
+SRAM is accessed by one pass at a time. The coefficient memory at ``TAPS`` up
+to 4 is one SRAM a pass, read once for each output pixel. At ``TAPS`` 5 to 8
+the five to eight coefficients do not fit one word, and the memory keeps
+revision 4's two SRAMs a pass. The block is built at ``TAPS`` = 4. Every SRAM
+output is captured at its pins, with no logic between, in registers whose
+clock gate opens only in the cycle after a read of that SRAM.
+
+Column schedule
+~~~~~~~~~~~~~~~
+
+The column pass reads a column in 16 reads, one word a cycle, into the idle
+half of its column buffer while it filters the current column in 64 cycles.
+Words 0 to 7 go to the region of rows 0 to 31 and words 8 to 15 to the other,
+each region shifting by four rows a word. Column 0 is loaded before the run,
+and column u + 1 during the first 16 items of column u. A frame buffer is
+released when the last word of column 63 arrives.
+
+With W reads a column and the corner turn's read latency of 3 cycles, column
+1 starts W + 7 cycles after column 0's first read, the columns follow every
+64 cycles, and the last word of column 63 arrives W + 2 cycles after its
+first read, so the buffer is released 2W + 3,977 cycles after the column
+pass's first read. At full rate that read comes 4,425 cycles after the
+frame's first word, and frame n + 2's first word 8,704 cycles after it. The
+stall margin is therefore 302 - 2W cycles: 286 in revisions 1 to 4 (W = 8)
+and 270 in revision 5 (W = 16), as the bench measures (run B7). Latency grows
+by the 8 cycles of column 0's longer preload, from 4,191 to 4,199 cycles,
+under the limit of 4,500. The frame interval stays 4,352 cycles.
+
+Read path
+~~~~~~~~~
+
+A 1024 x 64 read takes 7.27 ns from clock to output at slow (6.42 ns for the
+512 x 64). With 5% OCV, the 260 ps uncertainty and the capture flop's setup,
+a read keeps about 0.45 ns of the 8.695 ns cycle at zero skew, against about
+1.3 ns in release 1.5. The capture registers therefore sit at the frame
+SRAM's pins, at the top of the middle band, and each frame SRAM's clock pin
+is moved, after the trees are balanced at global routing, from its leaf
+buffer to the net that feeds it (``frame_clock_lead``), so that it comes one
+buffer earlier. The pins may come up to 0.35 ns before the mean arrival. The
+capture registers stay on their gated clock. Moved at the tree step instead,
+the lead was taken for skew by the balancer, which downsized 357 clock
+buffers and raised the mean arrival by 0.1 ns (run F2).
+
+Floorplan
+~~~~~~~~~
+
+The die, core, margins, pin script and region widths are release 1.5's. Each
+SRAM column holds, south to north, the coefficient SRAM in MX with its pins
+facing north, the multiplier channel, the middle band and the frame SRAM in
+R0 with its pins facing south, flush with the north edge of the core. The
+corner-turn channels are gone. The SRAM stack is 400.82 um, which leaves
+680.26 um of each column between the two SRAMs, against 569.68 um of
+channels and band in release 1.5. The multiplier channel keeps 178 um from
+the coefficient SRAM's edge and the middle band takes the rest, 502.26 um.
+The full-height regions keep their widths, since release 1.5 placed them at
+51 to 59% (``make sram4-budget``, run C3). The derivative starts at 56.1%,
+and its placer spreads the west logic into the columns, which now have room:
+
+========================= ================ =============== ============ ===================
+Region                    Release 1.5 (um) Derivative (um) Placed (C3)  Placed, routed (F3)
+========================= ================ =============== ============ ===================
+west interface            66               66              50.6%        17.9%, 21.5%
+lane corridor             130              130             55.2%        28.6%, 30.7%
+west logic                253.44           253.44          58.9%        34.5%, 39.0%
+center channel            84               84              59.0%        31.9%, 32.2%
+east edge                 60               60              32.4%        12.2%, 13.1%
+multiplier channel L      178              178             51.5%        55.7%, 58.8%
+multiplier channel R      178              178             59.0%        30.7%, 32.2%
+middle band L             311.68           502.26          61.8%        56.7%, 61.3%
+middle band R             311.68           502.26          67.2%        56.2%, 58.7%
+corner-turn channel L / R 80               none            38.1 / 36.7% none
+whole core                                                 66.0%        57.2%, 59.4%
+========================= ================ =============== ============ ===================
+
+The grid keeps release 1.5's structure and pitches. Each SRAM's Metal5
+straps start from the middle of its ``VDDARRAY!`` band as the LEF gives it in
+the SRAM's orientation, 45.465 to 336.46 um of the 1024 x 64 in R0 and 0 to
+18.9 um of the 64 x 64 in MX. The grid stage counts the straps over every
+supply band of every SRAM and stops if one has none. The clock tree is built
+as in revision 3, over four SRAM clock pins instead of eight, and spare
+cells are placed as in revision 3.
