@@ -1007,3 +1007,69 @@ the SRAM's orientation, 45.465 to 336.46 um of the 1024 x 64 in R0 and 0 to
 supply band of every SRAM and stops if one has none. The clock tree is built
 as in revision 3, over four SRAM clock pins instead of eight, and spare
 cells are placed as in revision 3.
+
+Power and area
+~~~~~~~~~~~~~~
+
+SRAM area falls by 173,496 um2 (21.6%), and synthesis gives 34,096 cells
+(31,568 logic) and 587,820 um2, 683,550 um2 with scan twins, against 35,274
+cells and 711,294 um2 in release 1.5. With the die of release 1.5 the
+derivative starts at 56.1% instead of 64.7%.
+
+The kit's Liberty gives a 1024 x 64 110.9 pJ a write and 91.8 pJ a read at
+typical, against 80.0 and 68.9 pJ for the 512 x 64, so the plan expected the
+corner-turn SRAMs near 8.8 mW and the block near 35.5 mW. The sign-off's
+per-instance power on the workload gives less (``make sram4-power-groups``,
+run F3):
+
+======================== ================ ===============
+Group                    Release 1.5 (mW) Derivative (mW)
+======================== ================ ===============
+coefficient SRAMs        5.32             5.25
+corner-turn SRAMs        6.39             7.18
+row-pass slot registers  0.71             0.69
+corner-turn read capture 0.11             0.10
+column buffer halves     0.34             0.63
+coefficient capture      0.54             0.55
+clock gates              0.19             0.19
+other registers          9.60             9.08
+clock network            5.15             4.71
+other combinational      4.76             3.88
+total                    33.11            32.25
+======================== ================ ===============
+
+The column buffer halves are clocked once for each 64-bit word instead of
+each 128-bit pair. The narrower read mux, the coefficient selects, four SRAM
+clock pins fewer and the shorter trunks of a less crowded core give back
+more than the frame SRAMs add.
+
+Results
+~~~~~~~
+
+=================================== ====================== ======================
+Figure                              Release 1.5 (run C3)   Derivative (run F3)
+=================================== ====================== ======================
+die                                 2,207.52 x 1,103.76 um the same, pins at the
+                                                           same offsets
+core                                2,162.40 x 1,081.08 um the same
+SRAMs                               8 (802,366 um2)        4 (628,870 um2)
+utilization at the floorplan        64.7%                  56.1%
+utilization placed, routed          66.0%, 68.7%           57.2%, 59.4%
+standard-cell area routed           804,512 um2            759,473 um2
+wire length                         3.182 m                2.408 m
+global routing overflow             439 tracks             16 tracks
+latency, stall margin               4,191, 286 cycles      4,199, 270 cycles
+power on the workload, typical      33.11 mW               32.25 mW
+setup slack at slow                 +0.908 ns              +0.253 ns
+corner-turn read at slow            about +1.3 ns          +0.342 ns
+hold slack at fast                  +0.030 ns              +0.027 ns
+clock insertion at slow             1.833 to 2.095 ns      1.709 to 2.050 ns
+clock skew at slow, typical, fast   0.262, 0.221, 0.179 ns 0.341, 0.275, 0.221 ns
+static IR drop, VDD and VSS         0.042%, 0.047%         0.033%, 0.034%
+spare cells                         430 in 43 clusters     420 in 42 clusters
+=================================== ====================== ======================
+
+The skew of the derivative includes the frame SRAM pins, which come 0.230
+ns before the mean at slow on purpose. The corner-turn read of release 1.5
+is the plan's estimate at zero skew; the derivative's is the sign-off
+extraction's (``make sram4-read-path``).
