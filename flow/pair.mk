@@ -108,7 +108,7 @@ RELEASE ?= 1.0
 ifeq ($(filter $(RELEASES),$(RELEASE)),)
 $(error RELEASE is one of $(RELEASES), not '$(RELEASE)')
 endif
-ifeq ($(RELEASE),1.6)
+ifneq ($(filter 1.6,$(RELEASE) $(HANDOFF_RELEASE)),)
 SRAM_MASTERS = $(SRAM4_MASTERS)
 endif
 
