@@ -182,3 +182,16 @@ gangway_pair_lp,setup_slack_ns,0.274424
 gangway_pair_lp,synth_cells,1
 gangway_pair_lp,timed_endpoints,808
 gangway_pair_lp,wire_length_um,41125.1
+gangway_pair_sram4,cell_area_um2,7827.32
+gangway_pair_sram4,core_area_um2,5.22195e+06
+gangway_pair_sram4,die_area_um2,5.24144e+06
+gangway_pair_sram4,excepted_endpoints,64
+gangway_pair_sram4,exceptions,14
+gangway_pair_sram4,hold_slack_ns,-1.64657
+gangway_pair_sram4,max_delays_ns,68.695
+gangway_pair_sram4,period_ns,8.695
+gangway_pair_sram4,power_mw,64.8453
+gangway_pair_sram4,setup_slack_ns,0.45765
+gangway_pair_sram4,synth_cells,1
+gangway_pair_sram4,timed_endpoints,808
+gangway_pair_sram4,wire_length_um,35485.5
