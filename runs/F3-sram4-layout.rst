@@ -108,6 +108,27 @@ Spare cells: 420 in 42 clusters, 1.01% of 41,400 standard cells, all free.
 LEF against release 1.5 (``make sram4-lef-compare``): outline, 271 pins and
 obstructions equal; only the antenna figures of 198 pins differ.
 
+Pair
+----
+
+``gangway_pair_sram4``, routed on the views written from this sign-off's
+extraction, gave SIGNOFF OPEN with ``--record``: 28 checks passed, the whole
+deck (862 rules) with no marker, and only the pending row of the pairs open,
+input hold against the pair's pin clock -1.647, -1.071 and -0.759 ns at
+slow, typical and fast. Every failing path that the report lists starts at a
+pair input (``lane_s_data``, ``cfg_addr``, ``cfg_wdata``) and ends at a block
+input. Flat timing of the pair (``make pair-flat RELEASE=1.6``, with the
+Liberty that sign-off reads) meets every endpoint of both modes at every
+corner, hold +0.185, +0.113 and +0.045 ns and hold from the pair's inputs
++0.337, +0.204 and +0.065 ns; the lane paths through the views are within 19
+ps of flat timing at slow and 8 ps at fast, with no violation; TopMetal2
+spacing passes. Mutants 96.7% / 100%, coverage 100% / 99.46% (the branch
+that offers the older of two written frames is not reached by the pair's
+bench). The same command run again on the compact derivative's pair, with
+the pending row as it was, gave the same -1.5797 ns at slow. The hand-off
+package (``make handoff HANDOFF_RELEASE=1.6``) holds 72 files and reads back
+with 877 items passed.
+
 Surviving mutants
 -----------------
 
