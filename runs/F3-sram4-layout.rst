@@ -68,6 +68,21 @@ checked. Figures::
   PASS  mutants all 90 % (27 of 30 caught), control 85 % (17 of 20)
   PASS  coverage lines 100 % (688 of 688), branches 99.728 % (367 of 368)
 
+Macro grids
+-----------
+
+The grid stage places each SRAM's Metal5 straps from its ``VDDARRAY!`` pin
+shape in the SRAM's orientation and counts the straps that lie wholly over
+each supply band (``2_pdn.log``)::
+
+  straps over u_col_pass.u_coef_col.g_whole.u_mem.u_macro (MX): VDD! 3, VDDARRAY! 1, VSS! 2
+  straps over u_corner_turn.u_ct_frame0.u_macro (R0): VDD! 14, VDDARRAY! 12, VSS! 13
+  straps over u_corner_turn.u_ct_frame1.u_macro (R0): VDD! 14, VDDARRAY! 12, VSS! 13
+  straps over u_row_pass.u_coef_row.g_whole.u_mem.u_macro (MX): VDD! 3, VDDARRAY! 1, VSS! 2
+
+The sign-off's grid check passes, and the static drop is 0.033% on VDD and
+0.034% on VSS at the 138 and 115 feed points of release 1.5.
+
 Power by group
 --------------
 
