@@ -12,7 +12,7 @@ metal and via layers only (run E2), and R11 is the release run of release
 1.4. Runs C1 to C3 are the compact derivative of revision 4, laid out anew in
 a 2,207.52 x 1,103.76 um outline, and R12 is the release run of release 1.5.
 Runs B7 and F1 to F3 are revision 5, the four-SRAM derivative, in the outline
-and pins of release 1.5.
+and pins of release 1.5, and R13 is the release run of release 1.6.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 configuration, written by ``signoff run --record``.
 
@@ -380,3 +380,13 @@ configuration, written by ``signoff run --record``.
      - 0 (full deck, 862 rules)
      - die 2.437 mm2, 59.4% routed
      - release 1.6's layout; SIGNOFF PASS; corner-turn read +0.342 ns; 32.25 mW
+   * - R13
+     - d7e0e4a
+     - release 1.6, ``make signoff`` from a clean checkout
+     - +1.041 (115 MHz), +0.431 (grade), +0.874 (revision 3), +0.873 (revision 4), +0.908 (compact), +0.253 (four-SRAM)
+     - 0.000
+     - +0.033 (fast, 115 MHz), +0.039 (grade), +0.022 (revisions 3 and 4), +0.030 (compact), +0.027 (four-SRAM)
+     - routed clean
+     - 0
+     - die 2.926 mm2 each, 2.437 mm2 both derivatives
+     - 155 steps pass in 132 minutes; seven blocks PASS with ``--release``; seven pairs open on input hold only; every recorded figure again; DEFs of 1.0 to 1.5 unchanged
