@@ -388,7 +388,11 @@ pin exactly.
 
 The abutment top ``gangway_pair`` (run R5) holds two copies, ``u_lane1``
 directly above ``u_lane0``, with the 76 lane nets joined pin to pin and the
-chip's TopMetal2 straps across both.
+chip's TopMetal2 straps across both. Its stream and register ports are two-wide
+buses, and index 0 of each (``m_axis_*[0]``, ``m_axis_tdata[15:0]``,
+``cfg_req[0]``, ``cfg_we[0]``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``,
+``cfg_ack[0]``, ``cfg_rdata[31:0]``, ``scan_in[7:0]``, ``scan_out[7:0]``)
+belongs to ``u_lane0`` and index 1 to ``u_lane1``.
 
 ==================== ========== ================================================================
 Pins                 Layer      Place

@@ -55,9 +55,9 @@ Lanes
 -----
 
 North lane k carries south lane k+1 delayed by exactly one ``clk`` cycle, for k
-from 0 to 2, whatever the state of the block. North lane 3 is driven idle (all
-zero). During a core reset the north ``valid``, ``first`` and ``last`` bits are
-0. Lane 0 is registered once on entry and feeds the frame parser.
+from 0 to 2, in every state of the block except a core reset (section Resets).
+North lane 3 is driven idle (all zero). Lane 0 is registered once on entry and
+feeds the frame parser.
 
 Number formats
 --------------
@@ -215,8 +215,9 @@ Frame admission
 ---------------
 
 The block has two frame buffers. A frame holds its buffer from admission until
-the column pass has read its last column, which is 64 cycles before its last
-pixel leaves the block when the output is not stalled.
+the column pass has read its last column, which, when the output is not
+stalled, is 116 cycles before its last pixel leaves the block in revisions 5
+and 7 and 124 cycles in the others. A frame takes buffer 0 when both are free.
 
 ================================================= ================================================
 Case                                              Outcome
@@ -247,10 +248,11 @@ buffer's frame untouched.
 Timing figures
 --------------
 
-At full input rate (a ``first`` every 4,352 cycles, words on consecutive
-cycles) and without output stalls, frames leave at the input rate, and the
-last pixel of a frame leaves at most 4,500 cycles after its last input pixel.
-The measured figures are in the README.
+Without output stalls, the last pixel of a frame leaves at most 4,500 cycles
+after its last input pixel for any legal input (a ``first`` at least 4,352
+cycles after the previous one, words on any cycle). At full input rate (a
+``first`` every 4,352 cycles, words on consecutive cycles) frames leave at the
+input rate. The measured figures are in the README.
 
 The stall margin is the total time by which ``m_axis_tready`` may hold the
 column pass of one frame without any frame being dropped. It is smallest when a
@@ -268,8 +270,14 @@ An access is a four-phase handshake on ``cfg_clk``. The master raises
 them until ``cfg_ack`` is high. The block raises ``cfg_ack`` once the access
 is done, with ``cfg_rdata`` valid for a read (0 for a write). The master then
 drops ``cfg_req``, and the block drops ``cfg_ack``. The master starts the next
-access only after ``cfg_ack`` is low. An access takes about ten ``cfg_clk``
-cycles.
+access only after ``cfg_ack`` is low.
+
+At the rated clocks the master samples ``cfg_ack`` high at most 11 ``cfg_clk``
+cycles after it raises ``cfg_req``, even when it raises it as soon as the
+previous ``cfg_ack`` is low. In that time the request and the acknowledge each
+cross their two-stage synchronizer twice, once to close the previous handshake
+and once for this access, and a ``COEF_DATA`` access spends five more ``clk``
+cycles in its memory.
 
 The register file is in the core domain. ``cfg_req`` is taken only while the
 block has seen both domains out of reset and the previous handshake fully
@@ -281,7 +289,12 @@ Registers
 
 Word addresses. Unlisted addresses read 0 and ignore writes. Read-only
 registers ignore writes. "Idle" means ``ENABLE`` is 0 and no admitted frame is
-left anywhere in the block (``STATUS.IDLE``).
+left anywhere in the block (``STATUS.IDLE``). ``IDLE`` reads 1 at most 9
+``clk`` cycles after the last of these edges: the edge that serves the ``CTRL``
+write clearing ``ENABLE``, an edge that takes the last beat of a frame, and an
+edge that takes the lane word, or serves the ``ABORT`` write, that drops an
+admitted frame. Accesses that need idle are accepted exactly while ``IDLE``
+reads 1.
 
 ======= ================== ========== =============== ==================================================
 Address Name               Access     Reset           Fields
@@ -313,7 +326,7 @@ Address Name               Access     Reset           Fields
 0x21    ``COEF_DATA``      RW idle    (memory)        [15:0] coefficient at ``COEF_ADDR``, S1.14
 ======= ================== ========== =============== ==================================================
 
-16-bit registers read back with bits 31 to 16 zero. ``FRAMES_IN`` and
+Bits outside a register's fields read 0 and ignore writes. ``FRAMES_IN`` and
 ``FRAMES_OUT`` wrap at 2^16 in every revision, because the frame number in the
 output header is ``FRAMES_IN`` modulo 2^16. The three drop counters wrap at
 2^16 in revision 1. From revision 2 on they hold at 0xFFFF, and an event at
@@ -395,8 +408,8 @@ Reset                             Effect
 ``rst_n`` alone                   Core domain: frames in flight are lost, buffers freed, counters,
                                   sticky bits and registers return to their reset values, the
                                   output stream drops ``m_axis_tvalid``, north ``valid``,
-                                  ``first`` and ``last`` are 0. The lanes carry idle words
-                                  while the reset lasts. The configuration side sees the core
+                                  ``first`` and ``last`` are 0 and the data bits of north
+                                  lanes 0 to 2 are free. The configuration side sees the core
                                   reset through a two-stage synchronizer and takes no new
                                   request until it sees the core out of reset.
 ``cfg_rst_n`` alone               ``cfg_clk`` domain: ``cfg_ack`` and ``cfg_rdata`` go to 0, the
@@ -423,9 +436,9 @@ request served, acknowledge in flight    Done once; acknowledged after the reset
 acknowledge high, request not yet low    Done once; ``cfg_ack`` falls after ``cfg_req`` falls.
 ======================================== ====================================================
 
-A configuration reset during an access leaves it done once (if the core had
-already served it) or not at all, and it is never acknowledged: the master is
-reset with the configuration domain.
+A configuration reset during an access leaves it done once (if the request had
+already reached the core) or not at all, and it is never acknowledged: the
+master is reset with the configuration domain.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -452,8 +465,13 @@ Reset           Minimum low  Derivation
 ``cfg_rst_n``   40 ns        two ``cfg_clk`` periods
 =============== ============ ==========================================
 
-Both clocks must run during a reset for its release to take effect. After a
-reset ends, the first access is taken within about eight ``cfg_clk`` cycles.
+Both clocks must run during a reset for its release to take effect. The master
+samples ``cfg_ack`` of the first access after a reset high at most 16
+``cfg_clk`` cycles after the reset ends (the later release, if both resets were
+asserted), or 11 cycles after it raises ``cfg_req``, whichever is later. Before
+it takes the request, the configuration side passes its own reset synchronizer,
+sees the core out of reset through two more stages and waits three cycles with
+the request line low.
 
 Revisions
 ---------
@@ -489,4 +507,5 @@ is released 16 cycles later, which takes 16 cycles off the stall margin.
 
 The ports, every other register and field, the frame format, the throughput
 of one frame per 4,352 cycles, the latency limit of 4,500 cycles and the
-cycle behaviour at every port are the same in every revision.
+cycle behaviour at every port are the same in every revision, apart from
+latency, buffer release and stall margin in revisions 5 and 7.
