@@ -25,6 +25,7 @@ include flow/lp.mk
 include flow/eco2.mk
 include flow/compact.mk
 include flow/sram4.mk
+include flow/status.mk
 include flow/power.mk
 include flow/reset.mk
 
@@ -42,8 +43,8 @@ signoff:
 # The package never rebuilds the layout, since a rebuilt one would not be the
 # one that was signed off. HANDOFF_RELEASE=1.0 packages release 1.0, and
 # HANDOFF_RELEASE=1.2 the 130 MHz grade that release 1.2 adds, and
-# HANDOFF_RELEASE=1.5 the compact derivative and HANDOFF_RELEASE=1.6 the
-# four-SRAM derivative.
+# HANDOFF_RELEASE=1.7, 1.8 and 1.9 the full-size part, the compact derivative
+# and the four-SRAM derivative of revisions 6 and 7.
 RUN_NAME ?=
 HANDOFF_RELEASE ?= 1.1
 ifeq ($(filter $(RELEASES),$(HANDOFF_RELEASE)),)
@@ -53,9 +54,9 @@ HANDOFF_DIR_1.0 = build/handoff
 HANDOFF_DIR_1.1 = build/eco1/handoff
 HANDOFF_DIR_1.2 = build/g130/handoff
 HANDOFF_DIR_1.3 = build/lp/handoff
-HANDOFF_DIR_1.4 = build/eco2/handoff
-HANDOFF_DIR_1.5 = build/compact/handoff
-HANDOFF_DIR_1.6 = build/sram4/handoff
+HANDOFF_DIR_1.7 = build/rev6/handoff
+HANDOFF_DIR_1.8 = build/compact/handoff
+HANDOFF_DIR_1.9 = build/sram4/handoff
 HANDOFF_DIR ?= $(HANDOFF_DIR_$(HANDOFF_RELEASE))
 HANDOFF_GRADE = $(if $(filter 1.2,$(HANDOFF_RELEASE)),'130 MHz')
 HANDOFF_BLOCK = $(BLOCK_BUILD_$(HANDOFF_RELEASE))
@@ -68,25 +69,18 @@ PAIR_REPORT ?= $(SIGNOFF_PAIR_$(HANDOFF_RELEASE))/report.json
 HANDOFF_LEF_COMPARE_1.1 = $(LEF_COMPARE_REPORT)
 HANDOFF_LEF_COMPARE_1.2 = $(G130_LEF_COMPARE_REPORT)
 HANDOFF_LEF_COMPARE_1.3 = $(LP_LEF_COMPARE_REPORT)
-HANDOFF_LEF_COMPARE_1.4 = $(ECO2_LEF_COMPARE_REPORT)
-HANDOFF_LEF_COMPARE_1.5 = $(COMPACT_LEF_COMPARE_REPORT)
-HANDOFF_LEF_COMPARE_1.6 = $(SRAM4_LEF_COMPARE_REPORT)
+HANDOFF_LEF_COMPARE_1.7 = $(REV6_LEF_COMPARE_REPORT)
+HANDOFF_LEF_COMPARE_1.8 = $(COMPACT_LEF_COMPARE_REPORT)
+HANDOFF_LEF_COMPARE_1.9 = $(SRAM4_LEF_COMPARE_REPORT)
 HANDOFF_LEF_COMPARE = $(HANDOFF_LEF_COMPARE_$(HANDOFF_RELEASE))
 # revision 3 carries spare cells, and its constraints are resolved with the
 # Liberty that its views were written with
 HANDOFF_SPARES_1.3 = $(LP_SPARES)
-HANDOFF_SPARES_1.4 = $(ECO2_SPARES)
-HANDOFF_SPARES_1.5 = $(COMPACT_SPARES)
-HANDOFF_SPARES_1.6 = $(SRAM4_SPARES)
+HANDOFF_SPARES_1.7 = $(REV6_SPARES)
+HANDOFF_SPARES_1.8 = $(COMPACT_SPARES)
+HANDOFF_SPARES_1.9 = $(SRAM4_SPARES)
 HANDOFF_SPARES = $(HANDOFF_SPARES_$(HANDOFF_RELEASE))
-# revision 4 lists which spares it uses, and the layers that differ from the
-# GDS of release 1.3
-HANDOFF_GDS_COMPARE_1.4 = $(ECO2_GDS_COMPARE)
-HANDOFF_GDS_COMPARE = $(HANDOFF_GDS_COMPARE_$(HANDOFF_RELEASE))
-HANDOFF_RELEASED_GDS_1.4 = $(BLOCK_BUILD_1.3)/gangway_dcr.gds
-HANDOFF_RELEASED_GDS = $(HANDOFF_RELEASED_GDS_$(HANDOFF_RELEASE))
-HANDOFF_SPARE_CHECK_1.4 = --spare-use
-HANDOFF_SPARE_CHECK = $(if $(HANDOFF_SPARES),$(or $(HANDOFF_SPARE_CHECK_$(HANDOFF_RELEASE)),--spares))
+HANDOFF_SPARE_CHECK = $(if $(HANDOFF_SPARES),--spares)
 HANDOFF_JOBS ?= 3
 
 handoff:
@@ -97,14 +91,13 @@ handoff:
 	  --lanes $(HANDOFF_PAIR)/flat/lanes --pair-flat $(HANDOFF_PAIR)/flat \
 	  --pair-def $(HANDOFF_PAIR)/6_final.def --pair-gds $(HANDOFF_PAIR)/6_final.gds \
 	  --constraints $(CONSTRAINTS_$(HANDOFF_RELEASE)).{mode}.sdc $(if $(HANDOFF_GRADE),--grade $(HANDOFF_GRADE)) \
-	  $(if $(HANDOFF_LEF_COMPARE),--lef-compare $(HANDOFF_LEF_COMPARE)) $(if $(HANDOFF_SPARES),--spares $(HANDOFF_SPARES)) \
-	  $(if $(HANDOFF_GDS_COMPARE),--gds-compare $(HANDOFF_GDS_COMPARE)) --jobs $(HANDOFF_JOBS)
+	  $(if $(HANDOFF_LEF_COMPARE),--lef-compare $(HANDOFF_LEF_COMPARE)) $(if $(HANDOFF_SPARES),--spares $(HANDOFF_SPARES)) --jobs $(HANDOFF_JOBS)
 
 # the package read back with standard tools against the final layout
 handoff-check:
 	$(PYTHON) scripts/handoff_check.py --package $(HANDOFF_DIR) --def $(HANDOFF_BLOCK)/$(HANDOFF_STAGE).def \
 	  --release $(HANDOFF_RELEASE) --revision $(REVISION_$(HANDOFF_RELEASE)) $(if $(HANDOFF_GRADE),--grade $(HANDOFF_GRADE)) \
-	  $(HANDOFF_SPARE_CHECK) $(if $(HANDOFF_RELEASED_GDS),--gds-compare $(HANDOFF_RELEASED_GDS))
+	  $(HANDOFF_SPARE_CHECK)
 
 synth: $(SYNTH_DIR)/gangway_dcr.synth.v
 
@@ -120,17 +113,13 @@ ifeq ($(RELEASE),1.3)
 $(PAIR_SYNTH): $(LP_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
 	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(LP_RTL)'
 endif
-ifeq ($(RELEASE),1.4)
-$(PAIR_SYNTH): $(ECO2_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
-	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(ECO2_RTL)'
+ifneq ($(filter 1.7 1.8,$(RELEASE)),)
+$(PAIR_SYNTH): $(REV6_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
+	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(REV6_RTL)'
 endif
-ifeq ($(RELEASE),1.5)
-$(PAIR_SYNTH): $(ECO2_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
-	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(ECO2_RTL)'
-endif
-ifeq ($(RELEASE),1.6)
-$(PAIR_SYNTH): $(SRAM4_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
-	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(SRAM4_RTL)' SRAM_MASTERS='$(SRAM4_MASTERS)'
+ifeq ($(RELEASE),1.9)
+$(PAIR_SYNTH): $(REV7_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
+	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(REV7_RTL)' SRAM_MASTERS='$(SRAM4_MASTERS)'
 endif
 ifeq ($(RELEASE),1.2)
 $(PAIR_SYNTH): $(ECO1_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair_130.func.sdc

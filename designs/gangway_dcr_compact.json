@@ -1,25 +1,25 @@
 {
   "top": "gangway_dcr",
   "files": [
-    "build/eco2/src/rtl/gw_sync.sv",
-    "build/eco2/src/rtl/gw_reset_sync.sv",
-    "build/eco2/src/rtl/gw_clock_gate.sv",
-    "build/eco2/src/rtl/gw_sram_64x64.sv",
-    "build/eco2/src/rtl/gw_sram_512x64.sv",
-    "build/eco2/src/rtl/gw_lane_port.sv",
-    "build/eco2/src/rtl/gw_frame_in.sv",
-    "build/eco2/src/rtl/gw_descan.sv",
-    "build/eco2/src/rtl/gw_frame_store.sv",
-    "build/eco2/src/rtl/gw_poly_filter.sv",
-    "build/eco2/src/rtl/gw_coef_mem.sv",
-    "build/eco2/src/rtl/gw_row_pass.sv",
-    "build/eco2/src/rtl/gw_corner_turn.sv",
-    "build/eco2/src/rtl/gw_col_pass.sv",
-    "build/eco2/src/rtl/gw_out_stream.sv",
-    "build/eco2/src/rtl/gw_cfg_port.sv",
-    "build/eco2/src/rtl/gw_cfg_word.sv",
-    "build/eco2/src/rtl/gw_regs.sv",
-    "build/eco2/src/rtl/gangway_dcr.sv"
+    "build/rev6/src/rtl/gw_sync.sv",
+    "build/rev6/src/rtl/gw_reset_sync.sv",
+    "build/rev6/src/rtl/gw_clock_gate.sv",
+    "build/rev6/src/rtl/gw_sram_64x64.sv",
+    "build/rev6/src/rtl/gw_sram_512x64.sv",
+    "build/rev6/src/rtl/gw_lane_port.sv",
+    "build/rev6/src/rtl/gw_frame_in.sv",
+    "build/rev6/src/rtl/gw_descan.sv",
+    "build/rev6/src/rtl/gw_frame_store.sv",
+    "build/rev6/src/rtl/gw_poly_filter.sv",
+    "build/rev6/src/rtl/gw_coef_mem.sv",
+    "build/rev6/src/rtl/gw_row_pass.sv",
+    "build/rev6/src/rtl/gw_corner_turn.sv",
+    "build/rev6/src/rtl/gw_col_pass.sv",
+    "build/rev6/src/rtl/gw_out_stream.sv",
+    "build/rev6/src/rtl/gw_cfg_port.sv",
+    "build/rev6/src/rtl/gw_cfg_word.sv",
+    "build/rev6/src/rtl/gw_regs.sv",
+    "build/rev6/src/rtl/gangway_dcr.sv"
   ],
   "inc": [],
   "clocks": [
@@ -49,10 +49,10 @@
   "bench": {
     "top": "tb_gangway_dcr",
     "files": [
-      "build/eco2/src/tb/tb_gangway_dcr.sv"
+      "build/rev6/src/tb/tb_gangway_dcr.sv"
     ],
     "inc": [
-      "build/eco2/src/tb"
+      "build/rev6/src/tb"
     ],
     "data": [
       "tests/cases"
@@ -71,11 +71,12 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=sweep",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=status"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco2/src/model/gangway_model.py",
+  "model": "build/rev6/src/model/gangway_model.py",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist"

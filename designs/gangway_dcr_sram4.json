@@ -1,25 +1,25 @@
 {
   "top": "gangway_dcr",
   "files": [
-    "build/sram4/src/rtl/gw_sync.sv",
-    "build/sram4/src/rtl/gw_reset_sync.sv",
-    "build/sram4/src/rtl/gw_clock_gate.sv",
-    "build/sram4/src/rtl/gw_sram_64x64.sv",
-    "build/sram4/src/rtl/gw_sram_1024x64.sv",
-    "build/sram4/src/rtl/gw_lane_port.sv",
-    "build/sram4/src/rtl/gw_frame_in.sv",
-    "build/sram4/src/rtl/gw_descan.sv",
-    "build/sram4/src/rtl/gw_frame_store.sv",
-    "build/sram4/src/rtl/gw_poly_filter.sv",
-    "build/sram4/src/rtl/gw_coef_mem.sv",
-    "build/sram4/src/rtl/gw_row_pass.sv",
-    "build/sram4/src/rtl/gw_corner_turn.sv",
-    "build/sram4/src/rtl/gw_col_pass.sv",
-    "build/sram4/src/rtl/gw_out_stream.sv",
-    "build/sram4/src/rtl/gw_cfg_port.sv",
-    "build/sram4/src/rtl/gw_cfg_word.sv",
-    "build/sram4/src/rtl/gw_regs.sv",
-    "build/sram4/src/rtl/gangway_dcr.sv"
+    "build/rev7/src/rtl/gw_sync.sv",
+    "build/rev7/src/rtl/gw_reset_sync.sv",
+    "build/rev7/src/rtl/gw_clock_gate.sv",
+    "build/rev7/src/rtl/gw_sram_64x64.sv",
+    "build/rev7/src/rtl/gw_sram_1024x64.sv",
+    "build/rev7/src/rtl/gw_lane_port.sv",
+    "build/rev7/src/rtl/gw_frame_in.sv",
+    "build/rev7/src/rtl/gw_descan.sv",
+    "build/rev7/src/rtl/gw_frame_store.sv",
+    "build/rev7/src/rtl/gw_poly_filter.sv",
+    "build/rev7/src/rtl/gw_coef_mem.sv",
+    "build/rev7/src/rtl/gw_row_pass.sv",
+    "build/rev7/src/rtl/gw_corner_turn.sv",
+    "build/rev7/src/rtl/gw_col_pass.sv",
+    "build/rev7/src/rtl/gw_out_stream.sv",
+    "build/rev7/src/rtl/gw_cfg_port.sv",
+    "build/rev7/src/rtl/gw_cfg_word.sv",
+    "build/rev7/src/rtl/gw_regs.sv",
+    "build/rev7/src/rtl/gangway_dcr.sv"
   ],
   "inc": [],
   "clocks": [
@@ -49,10 +49,10 @@
   "bench": {
     "top": "tb_gangway_dcr",
     "files": [
-      "build/sram4/src/tb/tb_gangway_dcr.sv"
+      "build/rev7/src/tb/tb_gangway_dcr.sv"
     ],
     "inc": [
-      "build/sram4/src/tb"
+      "build/rev7/src/tb"
     ],
     "data": [
       "tests/cases"
@@ -71,11 +71,12 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=sweep",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=status"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/sram4/src/model/gangway_model.py",
+  "model": "build/rev7/src/model/gangway_model.py",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_1024x64_c2_bm_bist"

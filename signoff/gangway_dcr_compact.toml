@@ -67,7 +67,12 @@ reason = "read data is held from before the acknowledge level rises until the re
 # repeats at every start, and counts for coverage and mutants only.
 [[extra_bench]]
 top = "tb_gangway_dcr"
-files = ["build/eco2/src/tb/tb_gangway_dcr.sv"]
-inc = ["build/eco2/src/tb"]
+files = ["build/rev6/src/tb/tb_gangway_dcr.sv"]
+inc = ["build/rev6/src/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=saturate_abort"]
+
+# the STATUS fields back on two edges, which the status run must catch
+[[fault]]
+patch = "tests/faults/status_lag_rev6.patch"
+fails = "bench"
