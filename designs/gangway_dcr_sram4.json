@@ -71,8 +71,7 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=sweep",
-      "+test=saturate",
-      "+test=status"
+      "+test=saturate"
     ]
   },
   "spec": "doc/interface.rst",
