@@ -5,8 +5,9 @@ Gangway-DCR resamples each 64 x 64 detector frame of lane 0 through an affine
 warp that corrects the descan of a 4D-STEM scan, and streams the corrected
 frame to the east. Lanes 1 to 3 pass through to the north. This document gives
 everything that is seen at the ports and registers of ``gangway_dcr``, in
-revisions 1 to 4 of the block. The reference model (``model/gangway_model.py``)
-follows it bit for bit, with the revision as an option.
+every revision of the block (section Revisions). The reference model
+(``model/gangway_model.py``) follows it bit for bit, with revision 1 to 4 as an
+option; revisions 5 to 7 give the frames and register values of revision 4.
 
 Ports
 -----
@@ -300,13 +301,13 @@ reads 1.
 Address Name               Access     Reset           Fields
 ======= ================== ========== =============== ==================================================
 0x00    ``ID``             RO         0x4757_0vTT     [31:16] 0x4757, [15:8] version v (1 in revision 1,
-                                                      2 in revisions 2 and 3, 3 in revision 4), [7:0] ``TAPS``
+                                                      2 in revisions 2 and 3, 3 from revision 4), [7:0] ``TAPS``
 0x01    ``CTRL``           RW always  0               [0] ``ENABLE``; [1] ``ABORT``, [2] ``CLEAR_STATUS``,
                                                       [3] ``CLEAR_COUNTS``, each acts when written 1 and reads 0
 0x02    ``STATUS``         RO         see fields      [0] ``IDLE``, [1] ``RECEIVING``, [3:2] buffers in use;
                                                       sticky, cleared by ``CLEAR_STATUS``: [8] ``MALFORMED``,
                                                       [9] ``NO_BUFFER``, [10] ``ABORTED``, [11] ``REFUSED``;
-                                                      not sticky: [12] ``SATURATED`` (revision 4)
+                                                      not sticky: [12] ``SATURATED`` (from revision 4)
 0x03    ``FRAMES_IN``      RO         0               [15:0] frames admitted
 0x04    ``FRAMES_OUT``     RO         0               [15:0] output frames whose last beat was taken
 0x05    ``DROP_MALFORMED`` RO         0               [15:0]
@@ -333,8 +334,14 @@ output header is ``FRAMES_IN`` modulo 2^16. The three drop counters wrap at
 0xFFFF leaves 0xFFFF. ``CLEAR_COUNTS`` clears all five counters together.
 ``CLEAR_STATUS`` clears the four sticky bits. An event in the same cycle as its
 clear is lost. ``STATUS`` bits 3 and 2 give buffer 1 and buffer 0 in use.
+From revision 6, a buffer reads in use from the ``clk`` edge that admits its
+frame and free from the edge that drops it, so ``RECEIVING`` and the buffer bit
+of the frame being received change at the same edge. The column pass's release
+of a buffer changes only its bit. In revisions 1 to 5 the buffer bit follows an
+admission one edge after ``RECEIVING``, so a read served at that edge returns
+``RECEIVING`` without the frame's buffer.
 
-In revision 4, ``SATURATED`` reads 1 while at least one of ``DROP_MALFORMED``,
+From revision 4, ``SATURATED`` reads 1 while at least one of ``DROP_MALFORMED``,
 ``DROP_NO_BUFFER`` and ``DROP_ABORT`` holds 0xFFFF, and 0 while none does.
 ``FRAMES_IN`` and ``FRAMES_OUT`` have no effect on it. The bit is not sticky.
 It follows the drop counters, so ``CLEAR_COUNTS`` and the core reset clear it
@@ -374,11 +381,12 @@ Requests in the same cycle                     Outcome
 ============================================== =====================================================
 ``CLEAR_COUNTS`` and a counted event           The event is lost; the counter reads 0.
 ``STATUS`` read and the drop that brings a     The read returns ``SATURATED`` 0, because the
-drop counter to 0xFFFF (revision 4)            counter still reads 0xFFFE in that cycle. A read
+drop counter to 0xFFFF (from revision 4)       counter still reads 0xFFFE in that cycle. A read
                                                in any later cycle returns 1 until the counters
                                                are cleared.
 ``CLEAR_COUNTS`` and the drop that would       The clear has priority, so the counter reads 0 and
-bring a drop counter to 0xFFFF (revision 4)    ``SATURATED`` reads 0.
+bring a drop counter to 0xFFFF (from           ``SATURATED`` reads 0.
+revision 4)
 ``CLEAR_STATUS`` and a sticky event            The event is lost; the bit reads 0.
 ``ABORT`` and the word that completes or drops The lane word is handled first; ``ABORT`` then finds
 the frame                                      no frame being received and has no effect.
@@ -476,36 +484,49 @@ the request line low.
 Revisions
 ---------
 
-The block has five revisions. They differ in the ``ID`` version, in the
-drop counters at 0xFFFF, in ``SATURATED`` and, in revision 5, in latency and
-stall margin:
+The block has seven revisions. They differ in the ``ID`` version, in the
+drop counters at 0xFFFF, in ``SATURATED``, in revisions 5 and 7 in latency and
+stall margin, and in revisions 6 and 7 in the edge at which ``STATUS`` shows an
+admission:
 
-======== ======== ============= ================ ===================== ========= ======= ==========================================
-Revision Release  ``ID``        Drop counter     ``SATURATED``         Stall     Latency Made as
-                                event at 0xFFFF  (``STATUS`` bit 12)   margin
-======== ======== ============= ================ ===================== ========= ======= ==========================================
-1        1.0      0x4757_01TT   wraps to 0       reads 0               286       4,191   first layout
-2        1.1, 1.2 0x4757_02TT   stays at 0xFFFF  reads 0               286       4,191   functional ECO on the layout of release
-                                                                                         1.0 (release 1.1), and a new layout at
-                                                                                         130 MHz (the grade of release 1.2)
-3        1.3      0x4757_02TT   stays at 0xFFFF  reads 0               286       4,191   same function and ``ID`` as revision 2, on
-                                                                                         a new low-power layout
-4        1.4, 1.5 0x4757_03TT   stays at 0xFFFF  1 while a drop        286       4,191   metal-only ECO on the layout of release 1.3
-                                                 counter holds 0xFFFF                    (release 1.4), and a new layout in a
-                                                                                         2,207.52 x 1,103.76 um outline (the
-                                                                                         compact derivative of release 1.5)
-5        1.6      0x4757_03TT   stays at 0xFFFF  1 while a drop        270       4,199   the data of revision 4 in four SRAMs, in
-                                                 counter holds 0xFFFF                    the outline and pins of release 1.5 (the
-                                                                                         four-SRAM derivative)
-======== ======== ============= ================ ===================== ========= ======= ==========================================
+======== ========= ============= =============== ==================== ============= ====== ======= ========================================
+Revision Release   ``ID``        Drop counter    ``SATURATED``        ``RECEIVING`` Stall  Latency Made as
+                                 event at 0xFFFF (``STATUS`` bit 12)  at an         margin
+                                                                      admission
+======== ========= ============= =============== ==================== ============= ====== ======= ========================================
+1        1.0       0x4757_01TT   wraps to 0      reads 0              one edge      286    4,191   first layout
+                                                                      before the
+                                                                      buffer bit
+2        1.1, 1.2  0x4757_02TT   stays at 0xFFFF reads 0              as revision 1 286    4,191   functional ECO on the layout of release
+                                                                                                   1.0 (release 1.1), and a new layout at
+                                                                                                   130 MHz (the grade of release 1.2)
+3        1.3       0x4757_02TT   stays at 0xFFFF reads 0              as revision 1 286    4,191   same function and ``ID`` as revision 2,
+                                                                                                   on a new low-power layout
+4        1.4, 1.5  0x4757_03TT   stays at 0xFFFF 1 while a drop       as revision 1 286    4,191   metal-only ECO on the layout of release
+                                                 counter holds 0xFFFF                              1.3 (release 1.4), and a new layout in a
+                                                                                                   2,207.52 x 1,103.76 um outline (the
+                                                                                                   compact derivative of release 1.5)
+5        1.6       0x4757_03TT   stays at 0xFFFF as revision 4        as revision 1 270    4,199   the data of revision 4 in four SRAMs, in
+                                                                                                   the outline and pins of release 1.5 (the
+                                                                                                   four-SRAM derivative)
+6        1.7, 1.8  0x4757_03TT   stays at 0xFFFF as revision 4        at the same   286    4,191   revision 4 with ``STATUS`` bits 3 to 1
+                                                                      edge as the                  taken at one edge, laid out anew at full
+                                                                      buffer bit                   size with the settings of release 1.3
+                                                                                                   (release 1.7) and in the compact outline
+                                                                                                   (release 1.8)
+7        1.9       0x4757_03TT   stays at 0xFFFF as revision 4        as revision 6 270    4,199   revision 5 with the ``STATUS`` change of
+                                                                                                   revision 6, laid out anew as the
+                                                                                                   four-SRAM derivative
+======== ========= ============= =============== ==================== ============= ====== ======= ========================================
 
 Stall margin and latency are in ``clk`` cycles, for the worst legal pattern
 and at full input rate without output stalls (section Timing figures), as
-measured by the testbench. Revision 5 loads each column of the corner turn in
-16 reads instead of 8, so its latency is 8 cycles longer and a frame buffer
-is released 16 cycles later, which takes 16 cycles off the stall margin.
+measured by the testbench. Revisions 5 and 7 load each column of the corner
+turn in 16 reads instead of 8, so their latency is 8 cycles longer and a frame
+buffer is released 16 cycles later, which takes 16 cycles off the stall margin.
 
 The ports, every other register and field, the frame format, the throughput
 of one frame per 4,352 cycles, the latency limit of 4,500 cycles and the
 cycle behaviour at every port are the same in every revision, apart from
-latency, buffer release and stall margin in revisions 5 and 7.
+latency, buffer release and stall margin in revisions 5 and 7 and the edge at
+which ``STATUS`` shows an admission in revisions 1 to 5.
