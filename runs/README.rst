@@ -12,7 +12,9 @@ metal and via layers only (run E2), and R11 is the release run of release
 1.4. Runs C1 to C3 are the compact derivative of revision 4, laid out anew in
 a 2,207.52 x 1,103.76 um outline, and R12 is the release run of release 1.5.
 Runs B7 and F1 to F3 are revision 5, the four-SRAM derivative, in the outline
-and pins of release 1.5, and R13 is the release run of release 1.6.
+and pins of release 1.5, and R13 is the release run of release 1.6. Run M1 is
+revisions 6 and 7 laid out anew as releases 1.7 to 1.9, and R14 is their
+release run.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 configuration, written by ``signoff run --record``.
 
@@ -390,3 +392,13 @@ configuration, written by ``signoff run --record``.
      - 0
      - die 2.926 mm2 each, 2.437 mm2 both derivatives
      - 155 steps pass in 132 minutes; seven blocks PASS with ``--release``; seven pairs open on input hold only; every recorded figure again; DEFs of 1.0 to 1.5 unchanged
+   * - M1
+     - 50de919
+     - revisions 6 and 7 at full size, compact and four-SRAM, full sign-off of blocks and pairs and their record
+     - +0.903 (1.7), +0.736 (1.8), +0.196 (1.9)
+     - 0.000
+     - +0.028, +0.042, +0.033 (fast)
+     - 262, 648 and 44 tracks at global routing
+     - 0 (full deck, 862 rules)
+     - die 2.926 mm2, 2.437 mm2 both derivatives
+     - three blocks SIGNOFF PASS; pairs fail hold in both modes on the pin-clock count, shift now on a row of its own; status sweep fails on revisions 4 and 5
