@@ -354,6 +354,58 @@ HANDOFF_RELEASE=1.6 RUN_NAME=NAME`` builds its package in
 clusters, all free), and ``make handoff-check HANDOFF_RELEASE=1.6`` reads it
 back.
 
+Releases 1.7 to 1.9, revisions 6 and 7
+--------------------------------------
+
+Releases 1.7, 1.8 and 1.9 replace releases 1.4, 1.5 and 1.6 with the same
+three parts carrying revisions 6 and 7 (run M1): the full-size part, the
+compact derivative and the four-SRAM derivative. Each was synthesized and laid
+out anew in the outline, pins, SRAM places and settings of the release that it
+replaces, and is signed off with the release bars as ``gangway_dcr_rev6``,
+``gangway_dcr_compact`` and ``gangway_dcr_sram4``, with its pair
+``gangway_pair_rev6``, ``gangway_pair_compact`` or ``gangway_pair_sram4``. The
+one change of function is in ``STATUS``: a buffer bit now changes at the edge
+that admits or drops its frame, together with ``RECEIVING`` (interface
+specification, sections Registers and Revisions). A read no longer returns
+``RECEIVING`` with the frame's buffer free. Releases 1.4 to 1.6 are built
+and packaged at commit ``d7e0e4a``, where the commands of their sections
+above run.
+
+For chip integration, these change:
+
+============================= ====================== ====================== ======================
+Item                          1.7 against 1.4        1.8 against 1.5        1.9 against 1.6
+============================= ====================== ====================== ======================
+cells, placement, tree,       all new                all new                all new
+routing, GDS and views
+mean register arrival at slow 1.997 ns (1.883)       1.829 ns (1.829)       1.728 ns (1.825)
+input windows at slow,        -0.436, 1.468 ns       -0.023, 1.003 ns       -0.393, 1.185 ns
+``lane_s_*`` setup and hold   (-0.231, 1.431)        (-0.288, 1.267)        (-0.403, 1.341)
+input windows at slow,        4.493, -1.226 ns       3.988, -1.301 ns       4.361, -1.219 ns
+``cfg_*`` setup and hold      (5.297, -1.164)        (4.974, -1.177)        (4.657, -1.147)
+timing at sign-off, setup at  +0.903, +0.028 ns      +0.736, +0.042 ns      +0.196, +0.033 ns
+slow and hold at fast         (+0.873, +0.022)       (+0.908, +0.030)       (+0.253, +0.027)
+power on the workload         32.97 mW (33.28)       33.26 mW (33.11)       32.53 mW (32.25)
+static drop                   0.059% (0.061%)        0.052% (0.047%)        0.038% (0.034%)
+spare cells                   430 in 43 clusters,    430 in 43 clusters,    420 in 42 clusters,
+                              all free (10 used)     all free               all free
+scan                          8 chains, 6,905 flops, 8 chains, 6,905 flops, 8 chains, 6,575 flops,
+                              order of the new       order of the new       order of the new
+                              placement              placement              placement
+============================= ====================== ====================== ======================
+
+The figures of the release replaced are in parentheses. The chip's clock tree
+must be balanced to the new mean arrival. Outline, pins and pin offsets,
+abutment pitch, supply pins, clocks, modes and port budgets, the register map
+and ``ID`` version 3, latency, stall margin and frame interval are those of
+the release replaced. ``make handoff HANDOFF_RELEASE=1.7`` (``1.8``, ``1.9``)
+``RUN_NAME=NAME`` builds each package in ``build/rev6/handoff``,
+``build/compact/handoff`` or ``build/sram4/handoff``, and ``make
+handoff-check`` with the same release reads it back. Each part's LEF is
+compared with the one it stands in for (``make rev6-lef-compare`` against
+release 1.3, ``compact-lef-compare`` against 1.7, ``sram4-lef-compare``
+against 1.8).
+
 Placement
 ---------
 
