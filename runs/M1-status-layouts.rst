@@ -135,5 +135,20 @@ gangway_pair_sram4   -1.531 ns     96.7/100     100/99.46      0 markers
 ==================== ============= ============ ============== ===========
 
 The pair of release 1.9 keeps mutant 21 (revision 3's slot-group gate, which
-``make lp-units`` catches). Flat timing of the pairs, the lane comparison and
-the port windows come from the release run (R14).
+``make lp-units`` catches).
+
+Flat timing of each pair on these sign-off outputs (``make pair-flat
+lane-slack port-window RELEASE=1.7``, ``1.8``, ``1.9``) meets every endpoint
+of both modes at the three corners:
+
+======= ============================ ============================ ===========
+Release Hold, slow / typical / fast  Input hold                   Lanes against
+                                                                  flat timing
+======= ============================ ============================ ===========
+1.7     +0.152 / +0.082 / +0.028 ns  +0.420 / +0.249 / +0.108 ns  10 ps / 5 ps
+1.8     +0.131 / +0.075 / +0.042 ns  +0.368 / +0.218 / +0.106 ns  14 ps / 7 ps
+1.9     +0.197 / +0.108 / +0.040 ns  +0.363 / +0.198 / +0.069 ns  9 ps / 5 ps
+======= ============================ ============================ ===========
+
+The blocks' mean register arrival at slow is 1.997, 1.829 and 1.728 ns, and
+the input windows are in the integration notes (section Releases 1.7 to 1.9).

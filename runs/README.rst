@@ -402,3 +402,13 @@ configuration, written by ``signoff run --record``.
      - 0 (full deck, 862 rules)
      - die 2.926 mm2, 2.437 mm2 both derivatives
      - three blocks SIGNOFF PASS; pairs fail hold in both modes on the pin-clock count, shift now on a row of its own; status sweep fails on revisions 4 and 5
+   * - R14
+     - d4a61c6
+     - release 1.9, ``make signoff`` from a clean checkout
+     - +1.041 (115 MHz), +0.431 (grade), +0.874 (revision 3), +0.903 (1.7), +0.736 (1.8), +0.196 (1.9)
+     - 0.000
+     - +0.033 (fast, 115 MHz), +0.039 (grade), +0.022 (revision 3), +0.028 (1.7), +0.042 (1.8), +0.033 (1.9)
+     - routed clean
+     - 0
+     - die 2.926 mm2 each, 2.437 mm2 both derivatives
+     - 153 steps pass in 171 minutes; seven blocks PASS with ``--release``; seven pairs open on the two input hold rows only; every recorded figure again; DEFs of 1.0 to 1.3 as R13, of 1.7 to 1.9 as M1
