@@ -606,7 +606,8 @@ Pair sign-off figures
 The pair's sign-off command counts the input budgets from the clock at the
 pair's pin, because every register of the pair sits inside the blocks'
 Liberty views, and so it reports hold misses at block inputs fed straight from
-pair inputs. This stays open in ``signoff/pending`` as a row of the command's.
+pair inputs, in functional and in shift mode alike. This stays open in
+``signoff/pending`` as two rows of the command's, one for each mode.
 The project's flat timing of the pair (``make pair-flat``) counts the budgets
 from the blocks' mean register arrival and stands in for it, with the views
 against flat timing on every lane path (``make lane-slack``). The table gives
@@ -624,12 +625,17 @@ gangway_pair_lp      1.3     1.883        -1.727/-1.136/-0.803 +0.150/+0.093/+0.
 gangway_pair_eco2    1.4     1.883        -1.727/-1.136/-0.803 +0.150/+0.093/+0.015 +0.268/+0.126/+0.039   40 ps/28 ps
 gangway_pair_compact 1.5     1.829        -1.580/-1.038/-0.718 +0.121/+0.067/+0.027 +0.353/+0.179/+0.060   37 ps/26 ps
 gangway_pair_sram4   1.6     1.825        -1.647/-1.071/-0.759 +0.185/+0.113/+0.045 +0.337/+0.204/+0.065   19 ps/8 ps
+gangway_pair_rev6    1.7     1.997        -1.736/-1.114/-0.770 +0.152/+0.082/+0.028 +0.420/+0.249/+0.108   10 ps/5 ps
+gangway_pair_compact 1.8     1.829        -1.621/-1.056/-0.732 +0.131/+0.075/+0.042 +0.368/+0.218/+0.106   14 ps/7 ps
+gangway_pair_sram4   1.9     1.728        -1.531/-1.004/-0.702 +0.197/+0.108/+0.040 +0.363/+0.198/+0.069   9 ps/5 ps
 ==================== ======= ============ ==================== ==================== ====================== =============
 
 The figures come from runs R5 and R7 (releases 1.0 and 1.1), G4 (1.2), L2
-(1.3), E2 (1.4), C3 (1.5) and F3 (1.6), and the release runs repeat them.
-Flat timing and the lane comparison of release 1.6 read the Liberty that the
-block's sign-off reads, those of releases 1.0 to 1.5 the kit's.
+(1.3), E2 (1.4), C3 (1.5), F3 (1.6) and M1 (1.7 to 1.9), and the release
+runs repeat them. The
+sign-off command's figures are the same in functional and shift mode. Flat
+timing and the lane comparison of releases 1.6 to 1.9 read the Liberty that
+the block's sign-off reads, those of releases 1.0 to 1.5 the kit's.
 
 Open items
 ----------
