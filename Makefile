@@ -43,8 +43,8 @@ signoff:
 # The package never rebuilds the layout, since a rebuilt one would not be the
 # one that was signed off. HANDOFF_RELEASE=1.0 packages release 1.0, and
 # HANDOFF_RELEASE=1.2 the 130 MHz grade that release 1.2 adds, and
-# HANDOFF_RELEASE=1.7, 1.8 and 1.9 the full-size part, the compact derivative
-# and the four-SRAM derivative of revisions 6 and 7.
+# HANDOFF_RELEASE=1.10, 1.11 and 1.12 the full-size part, the compact derivative
+# and the four-SRAM derivative of revisions 8 and 9.
 RUN_NAME ?=
 HANDOFF_RELEASE ?= 1.1
 ifeq ($(filter $(RELEASES),$(HANDOFF_RELEASE)),)
@@ -54,9 +54,9 @@ HANDOFF_DIR_1.0 = build/handoff
 HANDOFF_DIR_1.1 = build/eco1/handoff
 HANDOFF_DIR_1.2 = build/g130/handoff
 HANDOFF_DIR_1.3 = build/lp/handoff
-HANDOFF_DIR_1.7 = build/rev6/handoff
-HANDOFF_DIR_1.8 = build/compact/handoff
-HANDOFF_DIR_1.9 = build/sram4/handoff
+HANDOFF_DIR_1.10 = build/rev8/handoff
+HANDOFF_DIR_1.11 = build/compact/handoff
+HANDOFF_DIR_1.12 = build/sram4/handoff
 HANDOFF_DIR ?= $(HANDOFF_DIR_$(HANDOFF_RELEASE))
 HANDOFF_GRADE = $(if $(filter 1.2,$(HANDOFF_RELEASE)),'130 MHz')
 HANDOFF_BLOCK = $(BLOCK_BUILD_$(HANDOFF_RELEASE))
@@ -69,16 +69,16 @@ PAIR_REPORT ?= $(SIGNOFF_PAIR_$(HANDOFF_RELEASE))/report.json
 HANDOFF_LEF_COMPARE_1.1 = $(LEF_COMPARE_REPORT)
 HANDOFF_LEF_COMPARE_1.2 = $(G130_LEF_COMPARE_REPORT)
 HANDOFF_LEF_COMPARE_1.3 = $(LP_LEF_COMPARE_REPORT)
-HANDOFF_LEF_COMPARE_1.7 = $(REV6_LEF_COMPARE_REPORT)
-HANDOFF_LEF_COMPARE_1.8 = $(COMPACT_LEF_COMPARE_REPORT)
-HANDOFF_LEF_COMPARE_1.9 = $(SRAM4_LEF_COMPARE_REPORT)
+HANDOFF_LEF_COMPARE_1.10 = $(REV8_LEF_COMPARE_REPORT)
+HANDOFF_LEF_COMPARE_1.11 = $(COMPACT_LEF_COMPARE_REPORT)
+HANDOFF_LEF_COMPARE_1.12 = $(SRAM4_LEF_COMPARE_REPORT)
 HANDOFF_LEF_COMPARE = $(HANDOFF_LEF_COMPARE_$(HANDOFF_RELEASE))
 # revision 3 carries spare cells, and its constraints are resolved with the
 # Liberty that its views were written with
 HANDOFF_SPARES_1.3 = $(LP_SPARES)
-HANDOFF_SPARES_1.7 = $(REV6_SPARES)
-HANDOFF_SPARES_1.8 = $(COMPACT_SPARES)
-HANDOFF_SPARES_1.9 = $(SRAM4_SPARES)
+HANDOFF_SPARES_1.10 = $(REV8_SPARES)
+HANDOFF_SPARES_1.11 = $(COMPACT_SPARES)
+HANDOFF_SPARES_1.12 = $(SRAM4_SPARES)
 HANDOFF_SPARES = $(HANDOFF_SPARES_$(HANDOFF_RELEASE))
 HANDOFF_SPARE_CHECK = $(if $(HANDOFF_SPARES),--spares)
 HANDOFF_JOBS ?= 3
@@ -113,13 +113,13 @@ ifeq ($(RELEASE),1.3)
 $(PAIR_SYNTH): $(LP_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
 	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(LP_RTL)'
 endif
-ifneq ($(filter 1.7 1.8,$(RELEASE)),)
-$(PAIR_SYNTH): $(REV6_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
-	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(REV6_RTL)'
+ifneq ($(filter 1.10 1.11,$(RELEASE)),)
+$(PAIR_SYNTH): $(REV8_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
+	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(REV8_RTL)'
 endif
-ifeq ($(RELEASE),1.9)
-$(PAIR_SYNTH): $(REV7_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
-	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(REV7_RTL)' SRAM_MASTERS='$(SRAM4_MASTERS)'
+ifeq ($(RELEASE),1.12)
+$(PAIR_SYNTH): $(REV9_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair.func.sdc
+	$(MAKE) --no-print-directory $@ RELEASE=1.0 SYNTH_DIR=$(@D) RTL='$(REV9_RTL)' SRAM_MASTERS='$(SRAM4_MASTERS)'
 endif
 ifeq ($(RELEASE),1.2)
 $(PAIR_SYNTH): $(ECO1_DIR)/source.stamp tools/synth.tcl constraints/gangway_pair_130.func.sdc

@@ -1,25 +1,25 @@
 {
   "top": "gangway_dcr",
   "files": [
-    "build/rev6/src/rtl/gw_sync.sv",
-    "build/rev6/src/rtl/gw_reset_sync.sv",
-    "build/rev6/src/rtl/gw_clock_gate.sv",
-    "build/rev6/src/rtl/gw_sram_64x64.sv",
-    "build/rev6/src/rtl/gw_sram_512x64.sv",
-    "build/rev6/src/rtl/gw_lane_port.sv",
-    "build/rev6/src/rtl/gw_frame_in.sv",
-    "build/rev6/src/rtl/gw_descan.sv",
-    "build/rev6/src/rtl/gw_frame_store.sv",
-    "build/rev6/src/rtl/gw_poly_filter.sv",
-    "build/rev6/src/rtl/gw_coef_mem.sv",
-    "build/rev6/src/rtl/gw_row_pass.sv",
-    "build/rev6/src/rtl/gw_corner_turn.sv",
-    "build/rev6/src/rtl/gw_col_pass.sv",
-    "build/rev6/src/rtl/gw_out_stream.sv",
-    "build/rev6/src/rtl/gw_cfg_port.sv",
-    "build/rev6/src/rtl/gw_cfg_word.sv",
-    "build/rev6/src/rtl/gw_regs.sv",
-    "build/rev6/src/rtl/gangway_dcr.sv"
+    "build/rev8/src/rtl/gw_sync.sv",
+    "build/rev8/src/rtl/gw_reset_sync.sv",
+    "build/rev8/src/rtl/gw_clock_gate.sv",
+    "build/rev8/src/rtl/gw_sram_64x64.sv",
+    "build/rev8/src/rtl/gw_sram_512x64.sv",
+    "build/rev8/src/rtl/gw_lane_port.sv",
+    "build/rev8/src/rtl/gw_frame_in.sv",
+    "build/rev8/src/rtl/gw_descan.sv",
+    "build/rev8/src/rtl/gw_frame_store.sv",
+    "build/rev8/src/rtl/gw_poly_filter.sv",
+    "build/rev8/src/rtl/gw_coef_mem.sv",
+    "build/rev8/src/rtl/gw_row_pass.sv",
+    "build/rev8/src/rtl/gw_corner_turn.sv",
+    "build/rev8/src/rtl/gw_col_pass.sv",
+    "build/rev8/src/rtl/gw_out_stream.sv",
+    "build/rev8/src/rtl/gw_cfg_port.sv",
+    "build/rev8/src/rtl/gw_cfg_word.sv",
+    "build/rev8/src/rtl/gw_regs.sv",
+    "build/rev8/src/rtl/gangway_dcr.sv"
   ],
   "inc": [],
   "clocks": [
@@ -49,10 +49,10 @@
   "bench": {
     "top": "tb_gangway_dcr",
     "files": [
-      "build/rev6/src/tb/tb_gangway_dcr.sv"
+      "build/rev8/src/tb/tb_gangway_dcr.sv"
     ],
     "inc": [
-      "build/rev6/src/tb"
+      "build/rev8/src/tb"
     ],
     "data": [
       "tests/cases"
@@ -75,7 +75,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/rev6/src/model/gangway_model.py",
+  "model": "build/rev8/src/model/gangway_model.py",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist"

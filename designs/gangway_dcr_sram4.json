@@ -1,25 +1,25 @@
 {
   "top": "gangway_dcr",
   "files": [
-    "build/rev7/src/rtl/gw_sync.sv",
-    "build/rev7/src/rtl/gw_reset_sync.sv",
-    "build/rev7/src/rtl/gw_clock_gate.sv",
-    "build/rev7/src/rtl/gw_sram_64x64.sv",
-    "build/rev7/src/rtl/gw_sram_1024x64.sv",
-    "build/rev7/src/rtl/gw_lane_port.sv",
-    "build/rev7/src/rtl/gw_frame_in.sv",
-    "build/rev7/src/rtl/gw_descan.sv",
-    "build/rev7/src/rtl/gw_frame_store.sv",
-    "build/rev7/src/rtl/gw_poly_filter.sv",
-    "build/rev7/src/rtl/gw_coef_mem.sv",
-    "build/rev7/src/rtl/gw_row_pass.sv",
-    "build/rev7/src/rtl/gw_corner_turn.sv",
-    "build/rev7/src/rtl/gw_col_pass.sv",
-    "build/rev7/src/rtl/gw_out_stream.sv",
-    "build/rev7/src/rtl/gw_cfg_port.sv",
-    "build/rev7/src/rtl/gw_cfg_word.sv",
-    "build/rev7/src/rtl/gw_regs.sv",
-    "build/rev7/src/rtl/gangway_dcr.sv"
+    "build/rev9/src/rtl/gw_sync.sv",
+    "build/rev9/src/rtl/gw_reset_sync.sv",
+    "build/rev9/src/rtl/gw_clock_gate.sv",
+    "build/rev9/src/rtl/gw_sram_64x64.sv",
+    "build/rev9/src/rtl/gw_sram_1024x64.sv",
+    "build/rev9/src/rtl/gw_lane_port.sv",
+    "build/rev9/src/rtl/gw_frame_in.sv",
+    "build/rev9/src/rtl/gw_descan.sv",
+    "build/rev9/src/rtl/gw_frame_store.sv",
+    "build/rev9/src/rtl/gw_poly_filter.sv",
+    "build/rev9/src/rtl/gw_coef_mem.sv",
+    "build/rev9/src/rtl/gw_row_pass.sv",
+    "build/rev9/src/rtl/gw_corner_turn.sv",
+    "build/rev9/src/rtl/gw_col_pass.sv",
+    "build/rev9/src/rtl/gw_out_stream.sv",
+    "build/rev9/src/rtl/gw_cfg_port.sv",
+    "build/rev9/src/rtl/gw_cfg_word.sv",
+    "build/rev9/src/rtl/gw_regs.sv",
+    "build/rev9/src/rtl/gangway_dcr.sv"
   ],
   "inc": [],
   "clocks": [
@@ -49,10 +49,10 @@
   "bench": {
     "top": "tb_gangway_dcr",
     "files": [
-      "build/rev7/src/tb/tb_gangway_dcr.sv"
+      "build/rev9/src/tb/tb_gangway_dcr.sv"
     ],
     "inc": [
-      "build/rev7/src/tb"
+      "build/rev9/src/tb"
     ],
     "data": [
       "tests/cases"
@@ -75,7 +75,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/rev7/src/model/gangway_model.py",
+  "model": "build/rev9/src/model/gangway_model.py",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_1024x64_c2_bm_bist"

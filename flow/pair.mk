@@ -43,38 +43,38 @@ PAIR_BUILD_1.3 = build/lp/pair
 PAIR_SYNTH_1.3 = build/lp/pair/synth/gangway_pair.synth.v
 REVISION_1.3 = 3
 
-# Release 1.7 is revision 6 at full size, laid out anew from its own synthesis
-# with the settings of release 1.3 (status.mk); RELEASE=1.7 works on it.
-BLOCK_BUILD_1.7 = build/rev6/flow
-BLOCK_STAGE_1.7 = 10_final
-SIGNOFF_BLOCK_1.7 = build/signoff/gangway_dcr_rev6
-SIGNOFF_PAIR_1.7 = build/signoff/gangway_pair_rev6
-VIEWS_DIR_1.7 = build/rev6/views
-PAIR_BUILD_1.7 = build/rev6/pair
-PAIR_SYNTH_1.7 = build/rev6/pair/synth/gangway_pair.synth.v
-REVISION_1.7 = 6
+# Release 1.10 is revision 8 at full size, laid out anew from its own synthesis
+# with the settings of release 1.3 (status.mk); RELEASE=1.10 works on it.
+BLOCK_BUILD_1.10 = build/rev8/flow
+BLOCK_STAGE_1.10 = 10_final
+SIGNOFF_BLOCK_1.10 = build/signoff/gangway_dcr_rev8
+SIGNOFF_PAIR_1.10 = build/signoff/gangway_pair_rev8
+VIEWS_DIR_1.10 = build/rev8/views
+PAIR_BUILD_1.10 = build/rev8/pair
+PAIR_SYNTH_1.10 = build/rev8/pair/synth/gangway_pair.synth.v
+REVISION_1.10 = 8
 
-# Release 1.8 is the compact derivative of revision 6, laid out anew in a
-# smaller outline (compact.mk); RELEASE=1.8 works on it.
-BLOCK_BUILD_1.8 = build/compact/flow
-BLOCK_STAGE_1.8 = 10_final
-SIGNOFF_BLOCK_1.8 = build/signoff/gangway_dcr_compact
-SIGNOFF_PAIR_1.8 = build/signoff/gangway_pair_compact
-VIEWS_DIR_1.8 = build/compact/views
-PAIR_BUILD_1.8 = build/compact/pair
-PAIR_SYNTH_1.8 = build/compact/pair/synth/gangway_pair.synth.v
-REVISION_1.8 = 6
+# Release 1.11 is the compact derivative of revision 8, laid out anew in a
+# smaller outline (compact.mk); RELEASE=1.11 works on it.
+BLOCK_BUILD_1.11 = build/compact/flow
+BLOCK_STAGE_1.11 = 10_final
+SIGNOFF_BLOCK_1.11 = build/signoff/gangway_dcr_compact
+SIGNOFF_PAIR_1.11 = build/signoff/gangway_pair_compact
+VIEWS_DIR_1.11 = build/compact/views
+PAIR_BUILD_1.11 = build/compact/pair
+PAIR_SYNTH_1.11 = build/compact/pair/synth/gangway_pair.synth.v
+REVISION_1.11 = 8
 
-# Release 1.9 is the four-SRAM derivative, revision 7, laid out anew in the
-# outline and pins of release 1.8 (sram4.mk); RELEASE=1.9 works on it.
-BLOCK_BUILD_1.9 = build/sram4/flow
-BLOCK_STAGE_1.9 = 10_final
-SIGNOFF_BLOCK_1.9 = build/signoff/gangway_dcr_sram4
-SIGNOFF_PAIR_1.9 = build/signoff/gangway_pair_sram4
-VIEWS_DIR_1.9 = build/sram4/views
-PAIR_BUILD_1.9 = build/sram4/pair
-PAIR_SYNTH_1.9 = build/sram4/pair/synth/gangway_pair.synth.v
-REVISION_1.9 = 7
+# Release 1.12 is the four-SRAM derivative, revision 9, laid out anew in the
+# outline and pins of release 1.11 (sram4.mk); RELEASE=1.12 works on it.
+BLOCK_BUILD_1.12 = build/sram4/flow
+BLOCK_STAGE_1.12 = 10_final
+SIGNOFF_BLOCK_1.12 = build/signoff/gangway_dcr_sram4
+SIGNOFF_PAIR_1.12 = build/signoff/gangway_pair_sram4
+VIEWS_DIR_1.12 = build/sram4/views
+PAIR_BUILD_1.12 = build/sram4/pair
+PAIR_SYNTH_1.12 = build/sram4/pair/synth/gangway_pair.synth.v
+REVISION_1.12 = 9
 
 # constraints of each release's block and pair, and the folder of the block's
 # floorplan; the ECO keeps the floorplan of release 1.0
@@ -82,33 +82,33 @@ CONSTRAINTS_1.0 = constraints/gangway_dcr
 CONSTRAINTS_1.1 = constraints/gangway_dcr
 CONSTRAINTS_1.2 = constraints/gangway_dcr_130
 CONSTRAINTS_1.3 = constraints/gangway_dcr
-CONSTRAINTS_1.7 = constraints/gangway_dcr
-CONSTRAINTS_1.8 = constraints/gangway_dcr
-CONSTRAINTS_1.9 = constraints/gangway_dcr
+CONSTRAINTS_1.10 = constraints/gangway_dcr
+CONSTRAINTS_1.11 = constraints/gangway_dcr
+CONSTRAINTS_1.12 = constraints/gangway_dcr
 PAIR_CONSTRAINTS_1.0 = constraints/gangway_pair
 PAIR_CONSTRAINTS_1.1 = constraints/gangway_pair
 PAIR_CONSTRAINTS_1.2 = constraints/gangway_pair_130
 PAIR_CONSTRAINTS_1.3 = constraints/gangway_pair
-PAIR_CONSTRAINTS_1.7 = constraints/gangway_pair
-PAIR_CONSTRAINTS_1.8 = constraints/gangway_pair
-PAIR_CONSTRAINTS_1.9 = constraints/gangway_pair
+PAIR_CONSTRAINTS_1.10 = constraints/gangway_pair
+PAIR_CONSTRAINTS_1.11 = constraints/gangway_pair
+PAIR_CONSTRAINTS_1.12 = constraints/gangway_pair
 FLOORPLAN_BUILD_1.0 = $(BLOCK_BUILD_1.0)
 FLOORPLAN_BUILD_1.1 = $(BLOCK_BUILD_1.0)
 FLOORPLAN_BUILD_1.2 = $(BLOCK_BUILD_1.2)
 FLOORPLAN_BUILD_1.3 = $(BLOCK_BUILD_1.3)
-FLOORPLAN_BUILD_1.7 = $(BLOCK_BUILD_1.7)
-FLOORPLAN_BUILD_1.8 = $(BLOCK_BUILD_1.8)
-FLOORPLAN_BUILD_1.9 = $(BLOCK_BUILD_1.9)
+FLOORPLAN_BUILD_1.10 = $(BLOCK_BUILD_1.10)
+FLOORPLAN_BUILD_1.11 = $(BLOCK_BUILD_1.11)
+FLOORPLAN_BUILD_1.12 = $(BLOCK_BUILD_1.12)
 # the derivatives' floorplans have targets of their own
-FLOORPLAN_OPTIONS_1.8 = --settings flow/compact.tcl --targets compact
-FLOORPLAN_OPTIONS_1.9 = --settings flow/sram4.tcl --targets sram4
+FLOORPLAN_OPTIONS_1.11 = --settings flow/compact.tcl --targets compact
+FLOORPLAN_OPTIONS_1.12 = --settings flow/sram4.tcl --targets sram4
 
-RELEASES = 1.0 1.1 1.2 1.3 1.7 1.8 1.9
+RELEASES = 1.0 1.1 1.2 1.3 1.10 1.11 1.12
 RELEASE ?= 1.0
 ifeq ($(filter $(RELEASES),$(RELEASE)),)
 $(error RELEASE is one of $(RELEASES), not '$(RELEASE)')
 endif
-ifneq ($(filter 1.9,$(RELEASE) $(HANDOFF_RELEASE)),)
+ifneq ($(filter 1.12,$(RELEASE) $(HANDOFF_RELEASE)),)
 SRAM_MASTERS = $(SRAM4_MASTERS)
 endif
 
@@ -135,9 +135,9 @@ VIEW_CORNERS = slow typ fast
 # revision 3's views are written with the Liberty that its flow and sign-off
 # time with
 VIEW_LIBERTY_1.3 = platform
-VIEW_LIBERTY_1.7 = platform
-VIEW_LIBERTY_1.8 = platform
-VIEW_LIBERTY_1.9 = platform
+VIEW_LIBERTY_1.10 = platform
+VIEW_LIBERTY_1.11 = platform
+VIEW_LIBERTY_1.12 = platform
 VIEW_FILES = $(VIEWS_DIR)/gangway_dcr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/gangway_dcr_$(corner).lib)
 
 PAIR_ENV = PAIR_BUILD=$(abspath $(PAIR_BUILD)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) PAIR_SDC=$(abspath $(PAIR_SDC)) \
@@ -270,11 +270,11 @@ FLAT_CORNER_NAMES = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 FLAT_INPUTS = $(foreach out,$(SIGNOFF_BLOCK) $(SIGNOFF_PAIR),$(out)/layout/final.v \
   $(foreach name,$(FLAT_CORNER_NAMES),$(out)/parasitics/$(name).spef))
 FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(PAIR_FLAT_DIR)/$(mode)_$(corner).txt))
-# Flat timing of releases 1.7 to 1.9 reads the Liberty that the block's
+# Flat timing of releases 1.10 to 1.12 reads the Liberty that the block's
 # sign-off reads; releases 1.0 to 1.3 keep the kit's.
-FLAT_LIBERTY_1.7 = platform
-FLAT_LIBERTY_1.8 = platform
-FLAT_LIBERTY_1.9 = platform
+FLAT_LIBERTY_1.10 = platform
+FLAT_LIBERTY_1.11 = platform
+FLAT_LIBERTY_1.12 = platform
 FLAT_ENV = BLOCK_OUT=$(abspath $(SIGNOFF_BLOCK)) PAIR_OUT=$(abspath $(SIGNOFF_PAIR)) PAIR_THREADS=$(PAIR_THREADS) \
   FLOW_LIBERTY=$(FLAT_LIBERTY_$(RELEASE))
 

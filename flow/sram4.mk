@@ -1,7 +1,8 @@
 # the four-SRAM derivative: revision 4's data in two 1024 x 64 frame SRAMs
 # and, at TAPS = 4, one 64 x 64 coefficient SRAM a pass (revision 5), laid out
 # in the outline, pins and pin offsets of the compact derivative from revision
-# 7, which is revision 5 with the patches of status/ (status.mk)
+# 9, which is revision 5 with the patches of status/ and status_edge/
+# (status.mk)
 # The patches in sram4/ are applied to a copy of revision 4's sources, as
 # revision 4's are applied to revision 3's, and only files whose content
 # changed are rewritten.
@@ -33,9 +34,9 @@ SRAM4_BUILD = $(SRAM4_DIR)/flow
 SRAM4_SETTINGS = flow/sram4.tcl
 SRAM4_MASTERS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 
-SRAM4_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(SRAM4_SYNTH_DIR) RTL='$(REV7_RTL)' TAPS=4 \
+SRAM4_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(SRAM4_SYNTH_DIR) RTL='$(REV9_RTL)' TAPS=4 \
   SRAM_MASTERS='$(SRAM4_MASTERS)' SYNTH_LIBERTY=platform FLOW_NETLIST=$(SRAM4_NETLIST) FLOW_BUILD=$(SRAM4_BUILD) \
-  FLOW_SETTINGS=$(SRAM4_SETTINGS) FLOW_LIBERTY=platform SIGNOFF_BLOCK=$(SIGNOFF_BLOCK_1.9) \
+  FLOW_SETTINGS=$(SRAM4_SETTINGS) FLOW_LIBERTY=platform SIGNOFF_BLOCK=$(SIGNOFF_BLOCK_1.12) \
   FEED_POINTS_FILE=signoff/gangway_dcr_sram4.power.toml \
   FLOORPLAN_CHECK_OPTIONS='--settings $(SRAM4_SETTINGS) --targets sram4'
 
@@ -46,12 +47,12 @@ SRAM4_TARGETS = $(addprefix sram4-,$(SRAM4_STAGES))
 .PHONY: $(SRAM4_TARGETS) sram4-equivalence sram4-budget
 
 # make sram4-STAGE runs STAGE of the derivative
-$(SRAM4_TARGETS): sram4-%: rev7-source
+$(SRAM4_TARGETS): sram4-%: rev9-source
 	$(SRAM4_MAKE) $*
 
-# the derivative's netlist NETLIST (placed by default) against revision 7's RTL
+# the derivative's netlist NETLIST (placed by default) against revision 9's RTL
 SRAM4_EQUIV_NETLIST ?= $(SRAM4_BUILD)/6_dpl.v
-sram4-equivalence: rev7-source
+sram4-equivalence: rev9-source
 	$(SRAM4_MAKE) equivalence EQUIV_NETLIST=$(SRAM4_EQUIV_NETLIST) EQUIV_DIR=$(SRAM4_DIR)/equivalence
 
 # placed cell area and utilization by region of the compact derivative, from which the
@@ -69,7 +70,7 @@ sram4-read-path:
 	  case $$corner in slow*) srams=slow_1p08V_125C ;; *) srams=fast_1p32V_m55C ;; esac; \
 	  READ_LIBRARIES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$corner.lib $(foreach master,$(SRAM4_MASTERS),$(PLATFORM_DIR)/lib/$(master)_$$srams.lib)" \
 	  FLOW_BUILD=$(abspath $(SRAM4_BUILD)) READ_STAGE=10_final READ_SDC=$(abspath constraints/gangway_dcr.func.sdc) \
-	  READ_SPEF=$(abspath $(SIGNOFF_BLOCK_1.9))/parasitics/$$corner.spef READ_REPORT=$(SRAM4_DIR)/read_path_$$corner.rpt \
+	  READ_SPEF=$(abspath $(SIGNOFF_BLOCK_1.12))/parasitics/$$corner.spef READ_REPORT=$(SRAM4_DIR)/read_path_$$corner.rpt \
 	  $(PNR) flow/frame_read.tcl > $(SRAM4_DIR)/read_path_$$corner.log 2>&1 \
 	    || { tail -20 $(SRAM4_DIR)/read_path_$$corner.log; exit 1; }; \
 	  grep -q '^DONE' $(SRAM4_DIR)/read_path_$$corner.log || exit 1; \
@@ -86,15 +87,15 @@ sram4-spares:
 
 # the derivative's abstract against that of the compact derivative, whose
 # place it takes: the same outline, pins, offsets and obstructions
-SRAM4_LEF_COMPARE_REPORT = $(VIEWS_DIR_1.9)/lef_compare.txt
+SRAM4_LEF_COMPARE_REPORT = $(VIEWS_DIR_1.12)/lef_compare.txt
 
 sram4-lef-compare:
-	$(PYTHON) scripts/compare_lef.py $(VIEWS_DIR_1.8)/gangway_dcr.lef $(VIEWS_DIR_1.9)/gangway_dcr.lef \
+	$(PYTHON) scripts/compare_lef.py $(VIEWS_DIR_1.11)/gangway_dcr.lef $(VIEWS_DIR_1.12)/gangway_dcr.lef \
 	  --out $(SRAM4_LEF_COMPARE_REPORT)
 
 # power of the plan's groups in the sign-offs of the compact derivative and this one
 sram4-power-groups:
-	$(PYTHON) scripts/power_groups.py 1.8=$(SIGNOFF_BLOCK_1.8) 1.9=$(SIGNOFF_BLOCK_1.9) --out $(SRAM4_DIR)/power_groups.rst
+	$(PYTHON) scripts/power_groups.py 1.11=$(SIGNOFF_BLOCK_1.11) 1.12=$(SIGNOFF_BLOCK_1.12) --out $(SRAM4_DIR)/power_groups.rst
 	cat $(SRAM4_DIR)/power_groups.rst
 
 # the unit benches of revision 5's corner turn and coefficient memory

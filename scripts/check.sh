@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # the checks of every change: model, bench, mutants, synthesis and placement of gangway_dcr,
 # equivalence, early sign-off of both levels and the floorplan check, the model of revision 2 on
-# its patched sources, the same layout steps on the 130 MHz grade, the function of revision 6,
-# its compact derivative through placement, and revision 7 from its unit benches through placement
+# its patched sources, the same layout steps on the 130 MHz grade, the function of revision 8,
+# its compact derivative through placement, and revision 9 from its unit benches through placement
 set -u
 cd "$(dirname "$0")/.."
 
@@ -86,38 +86,38 @@ step grade-early-pair signoff_early signoff/gangway_pair_130.toml build/g130/pai
 
 # Revision 3's unit benches, placement, equivalence and early sign-off of both
 # levels, and revision 2's counter benches, were checked here until revision 5
-# took CI past 20 minutes. Revision 6 supersedes both, and make signoff runs
+# took CI past 20 minutes. Revision 8 supersedes both, and make signoff runs
 # each of these again on their final layouts (units_lp, counters,
 # equivalence_lp and the full sign-off of gangway_dcr_lp and gangway_pair_lp).
 
-# revision 6 on its patched copy of the sources, whose bench holds the tests
-# of revisions 2 to 4 and the STATUS sweep; its full-size layout is left to
+# revision 8 on its patched copy of the sources, whose bench holds the tests
+# of revisions 2 to 4 and the STATUS sweeps; its full-size layout is left to
 # make signoff
-step rev6-model make eco2-model-check
-step rev6-units make rev6-units SIM_THREADS=$THREADS
-step rev6-function-block signoff_only signoff/gangway_dcr_rev6.toml lock,design,bench build/ci/rev6_function_block
-step rev6-function-pair signoff_only signoff/gangway_pair_rev6.toml lock,design,bench build/ci/rev6_function_pair
-step rev6-mutants-coverage signoff_only signoff/gangway_dcr_rev6.toml mutants,coverage build/ci/rev6_mutants
+step rev8-model make eco2-model-check
+step rev8-units make rev8-units SIM_THREADS=$THREADS
+step rev8-function-block signoff_only signoff/gangway_dcr_rev8.toml lock,design,bench build/ci/rev8_function_block
+step rev8-function-pair signoff_only signoff/gangway_pair_rev8.toml lock,design,bench build/ci/rev8_function_pair
+step rev8-mutants-coverage signoff_only signoff/gangway_dcr_rev8.toml mutants,coverage build/ci/rev8_mutants
 
-# the compact derivative of revision 6, from its own synthesis through placement
+# the compact derivative of revision 8, from its own synthesis through placement
 step compact-placement make compact-dpl compact-timing compact-check-floorplan compact-utilization SYNTH_THREADS=$THREADS
 step compact-equivalence make compact-equivalence SYNTH_THREADS=$THREADS
 step compact-early-block signoff_early signoff/gangway_dcr_compact.toml build/compact/flow/6_dpl.def \
   build/ci/early_compact_block
-step compact-synthesis-pair make synth-pair RELEASE=1.8 SYNTH_THREADS=$THREADS
+step compact-synthesis-pair make synth-pair RELEASE=1.11 SYNTH_THREADS=$THREADS
 step compact-early-pair signoff_early signoff/gangway_pair_compact.toml build/compact/pair/synth/gangway_pair.synth.v \
   build/ci/early_compact_pair
 
-# the four-SRAM derivative, revision 7, from its unit benches and the STATUS
-# sweep through placement
-step sram4-units make sram4-units rev7-units SIM_THREADS=$THREADS
+# the four-SRAM derivative, revision 9, from its unit benches and the STATUS
+# sweeps through placement
+step sram4-units make sram4-units rev9-units SIM_THREADS=$THREADS
 step sram4-status make bench-block-verilator BENCH_DESIGN=designs/gangway_dcr_sram4.json BENCH_RUNS=+test=status \
   SIM_DIR=build/ci/sram4_status
 step sram4-placement make sram4-dpl sram4-timing sram4-check-floorplan sram4-utilization SYNTH_THREADS=$THREADS
 step sram4-equivalence make sram4-equivalence SYNTH_THREADS=$THREADS
 step sram4-early-block signoff_early signoff/gangway_dcr_sram4.toml build/sram4/flow/6_dpl.def \
   build/ci/early_sram4_block
-step sram4-synthesis-pair make synth-pair RELEASE=1.9 SYNTH_THREADS=$THREADS
+step sram4-synthesis-pair make synth-pair RELEASE=1.12 SYNTH_THREADS=$THREADS
 step sram4-early-pair signoff_early signoff/gangway_pair_sram4.toml build/sram4/pair/synth/gangway_pair.synth.v \
   build/ci/early_sram4_pair
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # release 1.0 from the sources to GDS, ECO 1 on it for release 1.1 and the pair on that, the 130 MHz grade
-# of release 1.2, revision 3 of release 1.3, and revision 6 at full size (release 1.7), its compact
-# derivative (release 1.8) and the four-SRAM derivative of revision 7 (release 1.9), each from its own
+# of release 1.2, revision 3 of release 1.3, and revision 8 at full size (release 1.10), its compact
+# derivative (release 1.11) and the four-SRAM derivative of revision 9 (release 1.12), each from its own
 # synthesis, with their pairs, then the sign-off command and the project's own checks
 set -u
 cd "$(dirname "$0")/.."
@@ -67,19 +67,19 @@ RUN_NAME=${RUN_NAME:-}
 ECO1=build/eco1/flow
 GRADE=build/g130/flow
 LP=build/lp/flow
-REV6=build/rev6/flow
+REV8=build/rev8/flow
 COMPACT=build/compact/flow
 SRAM4=build/sram4/flow
 
-# revision 3, revision 6 and the derivatives to GDS, beside release 1.0's block
+# revision 3, revision 8 and the derivatives to GDS, beside release 1.0's block
 # Every patched copy of the sources is made first, so that no two makes
 # write one at once.
 mkdir -p build
-run_check source_lp make eco1-source lp-source eco2-source sram4-source rev6-source rev7-source
+run_check source_lp make eco1-source lp-source eco2-source sram4-source rev6-source rev7-source rev8-source rev9-source
 make lp-gds lp-final-image SYNTH_THREADS="$JOBS" > build/build_lp.log 2>&1 &
 lp_build=$!
-make rev6-gds rev6-final-image SYNTH_THREADS="$JOBS" > build/build_rev6.log 2>&1 &
-rev6_build=$!
+make rev8-gds rev8-final-image SYNTH_THREADS="$JOBS" > build/build_rev8.log 2>&1 &
+rev8_build=$!
 make compact-gds compact-final-image SYNTH_THREADS="$JOBS" > build/build_compact.log 2>&1 &
 compact_build=$!
 make sram4-gds sram4-final-image SYNTH_THREADS="$JOBS" > build/build_sram4.log 2>&1 &
@@ -135,27 +135,27 @@ run_check build_pair_lp make pair synth-pair pair-image RELEASE=1.3 SYNTH_THREAD
 signoff run signoff/gangway_pair_lp.toml -j "$PAIR_JOBS" > build/signoff_gangway_pair_lp.log 2>&1 &
 pair_signoff_lp=$!
 
-# revision 6 at full size, its views and its pair
-run_check build_rev6 started_build $rev6_build build/build_rev6.log
-run_check signoff_rev6 run_signoff signoff/gangway_dcr_rev6.toml --release
-run_check build_views_rev6 make views RELEASE=1.7
-run_check build_pair_rev6 make pair synth-pair pair-image RELEASE=1.7 SYNTH_THREADS="$JOBS"
-signoff run signoff/gangway_pair_rev6.toml -j "$PAIR_JOBS" > build/signoff_gangway_pair_rev6.log 2>&1 &
-pair_signoff_rev6=$!
+# revision 8 at full size, its views and its pair
+run_check build_rev8 started_build $rev8_build build/build_rev8.log
+run_check signoff_rev8 run_signoff signoff/gangway_dcr_rev8.toml --release
+run_check build_views_rev8 make views RELEASE=1.10
+run_check build_pair_rev8 make pair synth-pair pair-image RELEASE=1.10 SYNTH_THREADS="$JOBS"
+signoff run signoff/gangway_pair_rev8.toml -j "$PAIR_JOBS" > build/signoff_gangway_pair_rev8.log 2>&1 &
+pair_signoff_rev8=$!
 
 # the compact derivative, its views and its pair
 run_check build_compact started_build $compact_build build/build_compact.log
 run_check signoff_compact run_signoff signoff/gangway_dcr_compact.toml --release
-run_check build_views_compact make views RELEASE=1.8
-run_check build_pair_compact make pair synth-pair pair-image RELEASE=1.8 SYNTH_THREADS="$JOBS"
+run_check build_views_compact make views RELEASE=1.11
+run_check build_pair_compact make pair synth-pair pair-image RELEASE=1.11 SYNTH_THREADS="$JOBS"
 signoff run signoff/gangway_pair_compact.toml -j "$PAIR_JOBS" > build/signoff_gangway_pair_compact.log 2>&1 &
 pair_signoff_compact=$!
 
 # the four-SRAM derivative, its views and its pair
 run_check build_sram4 started_build $sram4_build build/build_sram4.log
 run_check signoff_sram4 run_signoff signoff/gangway_dcr_sram4.toml --release
-run_check build_views_sram4 make views RELEASE=1.9
-run_check build_pair_sram4 make pair synth-pair pair-image RELEASE=1.9 SYNTH_THREADS="$JOBS"
+run_check build_views_sram4 make views RELEASE=1.12
+run_check build_pair_sram4 make pair synth-pair pair-image RELEASE=1.12 SYNTH_THREADS="$JOBS"
 signoff run signoff/gangway_pair_sram4.toml -j "$PAIR_JOBS" > build/signoff_gangway_pair_sram4.log 2>&1 &
 pair_signoff_sram4=$!
 
@@ -204,28 +204,29 @@ run_check floorplan_lp make block-floorplan RELEASE=1.3
 run_check tm2_spacing_lp make tm2-spacing RELEASE=1.3
 run_check equivalence_lp make lp-equivalence LP_EQUIV_NETLIST=$LP/10_final.v SYNTH_THREADS="$JOBS"
 run_check model_eco2 make eco2-model-check
-run_check units_rev6 make rev6-units
-run_check units_rev7 make rev7-units
-run_check lef_compare_rev6 make rev6-lef-compare
-run_check spares_rev6 make rev6-spares
-run_check scan_flush_rev6 make scan-flush SCAN_NETLIST=$REV6/10_final.v SCAN_DIR=build/rev6/scanflush
-run_check reset_known_rev6 make bench-reset-known RESET_CHECK_RTL=$REV6/10_final.v SIM_DIR=build/rev6/bench
-run_check clock_tree_rev6 make block-clock-tree RELEASE=1.7
-run_check clock_tree_corners_rev6 make block-clock-tree-corners RELEASE=1.7
-run_check utilization_rev6 make block-utilization RELEASE=1.7
-run_check floorplan_rev6 make block-floorplan RELEASE=1.7
-run_check tm2_spacing_rev6 make tm2-spacing RELEASE=1.7
-run_check equivalence_rev6 make rev6-equivalence REV6_EQUIV_NETLIST=$REV6/10_final.v SYNTH_THREADS="$JOBS"
+run_check units_rev8 make rev8-units
+run_check units_rev9 make rev9-units
+run_check status_edge_misses make status-edge-misses
+run_check lef_compare_rev8 make rev8-lef-compare
+run_check spares_rev8 make rev8-spares
+run_check scan_flush_rev8 make scan-flush SCAN_NETLIST=$REV8/10_final.v SCAN_DIR=build/rev8/scanflush
+run_check reset_known_rev8 make bench-reset-known RESET_CHECK_RTL=$REV8/10_final.v SIM_DIR=build/rev8/bench
+run_check clock_tree_rev8 make block-clock-tree RELEASE=1.10
+run_check clock_tree_corners_rev8 make block-clock-tree-corners RELEASE=1.10
+run_check utilization_rev8 make block-utilization RELEASE=1.10
+run_check floorplan_rev8 make block-floorplan RELEASE=1.10
+run_check tm2_spacing_rev8 make tm2-spacing RELEASE=1.10
+run_check equivalence_rev8 make rev8-equivalence REV8_EQUIV_NETLIST=$REV8/10_final.v SYNTH_THREADS="$JOBS"
 run_check lef_compare_compact make compact-lef-compare
 run_check scan_flush_compact make scan-flush SCAN_NETLIST=$COMPACT/10_final.v SCAN_DIR=build/compact/scanflush
 run_check reset_known_compact make bench-reset-known RESET_CHECK_RTL=$COMPACT/10_final.v SIM_DIR=build/compact/bench
 run_check spares_compact make compact-spares
 run_check power_groups_compact make compact-power-groups
-run_check clock_tree_compact make block-clock-tree RELEASE=1.8
-run_check clock_tree_corners_compact make block-clock-tree-corners RELEASE=1.8
-run_check utilization_compact make block-utilization RELEASE=1.8
-run_check floorplan_compact make block-floorplan RELEASE=1.8
-run_check tm2_spacing_compact make tm2-spacing RELEASE=1.8
+run_check clock_tree_compact make block-clock-tree RELEASE=1.11
+run_check clock_tree_corners_compact make block-clock-tree-corners RELEASE=1.11
+run_check utilization_compact make block-utilization RELEASE=1.11
+run_check floorplan_compact make block-floorplan RELEASE=1.11
+run_check tm2_spacing_compact make tm2-spacing RELEASE=1.11
 run_check equivalence_compact make compact-equivalence COMPACT_EQUIV_NETLIST=$COMPACT/10_final.v SYNTH_THREADS="$JOBS"
 run_check lef_compare_sram4 make sram4-lef-compare
 run_check units_sram4 make sram4-units
@@ -236,11 +237,11 @@ run_check scan_flush_sram4 make scan-flush SCAN_NETLIST=$SRAM4/10_final.v SCAN_D
 run_check reset_known_sram4 make bench-reset-known RESET_CHECK_RTL=$SRAM4/10_final.v SIM_DIR=build/sram4/bench
 run_check spares_sram4 make sram4-spares
 run_check power_groups_sram4 make sram4-power-groups
-run_check clock_tree_sram4 make block-clock-tree RELEASE=1.9
-run_check clock_tree_corners_sram4 make block-clock-tree-corners RELEASE=1.9
-run_check utilization_sram4 make block-utilization RELEASE=1.9
-run_check floorplan_sram4 make block-floorplan RELEASE=1.9
-run_check tm2_spacing_sram4 make tm2-spacing RELEASE=1.9
+run_check clock_tree_sram4 make block-clock-tree RELEASE=1.12
+run_check clock_tree_corners_sram4 make block-clock-tree-corners RELEASE=1.12
+run_check utilization_sram4 make block-utilization RELEASE=1.12
+run_check floorplan_sram4 make block-floorplan RELEASE=1.12
+run_check tm2_spacing_sram4 make tm2-spacing RELEASE=1.12
 run_check equivalence_sram4 make sram4-equivalence SRAM4_EQUIV_NETLIST=$SRAM4/10_final.v SYNTH_THREADS="$JOBS"
 
 # each pair's sign-off, its flat timing and lanes, and the release's hand-off,
@@ -273,26 +274,26 @@ run_check port_window_lp make port-window RELEASE=1.3
 run_check handoff_lp make handoff HANDOFF_RELEASE=1.3 RUN_NAME="$RUN_NAME"
 run_check handoff_check_lp make handoff-check HANDOFF_RELEASE=1.3
 
-run_check signoff_pair_rev6 started_signoff $pair_signoff_rev6 signoff/gangway_pair_rev6.toml
-run_check pair_flat_rev6 make pair-flat RELEASE=1.7
-run_check lane_slack_rev6 make lane-slack RELEASE=1.7
-run_check port_window_rev6 make port-window RELEASE=1.7
-run_check handoff_rev6 make handoff HANDOFF_RELEASE=1.7 RUN_NAME="$RUN_NAME"
-run_check handoff_check_rev6 make handoff-check HANDOFF_RELEASE=1.7
+run_check signoff_pair_rev8 started_signoff $pair_signoff_rev8 signoff/gangway_pair_rev8.toml
+run_check pair_flat_rev8 make pair-flat RELEASE=1.10
+run_check lane_slack_rev8 make lane-slack RELEASE=1.10
+run_check port_window_rev8 make port-window RELEASE=1.10
+run_check handoff_rev8 make handoff HANDOFF_RELEASE=1.10 RUN_NAME="$RUN_NAME"
+run_check handoff_check_rev8 make handoff-check HANDOFF_RELEASE=1.10
 
 run_check signoff_pair_compact started_signoff $pair_signoff_compact signoff/gangway_pair_compact.toml
-run_check pair_flat_compact make pair-flat RELEASE=1.8
-run_check lane_slack_compact make lane-slack RELEASE=1.8
-run_check port_window_compact make port-window RELEASE=1.8
-run_check handoff_compact make handoff HANDOFF_RELEASE=1.8 RUN_NAME="$RUN_NAME"
-run_check handoff_check_compact make handoff-check HANDOFF_RELEASE=1.8
+run_check pair_flat_compact make pair-flat RELEASE=1.11
+run_check lane_slack_compact make lane-slack RELEASE=1.11
+run_check port_window_compact make port-window RELEASE=1.11
+run_check handoff_compact make handoff HANDOFF_RELEASE=1.11 RUN_NAME="$RUN_NAME"
+run_check handoff_check_compact make handoff-check HANDOFF_RELEASE=1.11
 
 run_check signoff_pair_sram4 started_signoff $pair_signoff_sram4 signoff/gangway_pair_sram4.toml
-run_check pair_flat_sram4 make pair-flat RELEASE=1.9
-run_check lane_slack_sram4 make lane-slack RELEASE=1.9
-run_check port_window_sram4 make port-window RELEASE=1.9
-run_check handoff_sram4 make handoff HANDOFF_RELEASE=1.9 RUN_NAME="$RUN_NAME"
-run_check handoff_check_sram4 make handoff-check HANDOFF_RELEASE=1.9
+run_check pair_flat_sram4 make pair-flat RELEASE=1.12
+run_check lane_slack_sram4 make lane-slack RELEASE=1.12
+run_check port_window_sram4 make port-window RELEASE=1.12
+run_check handoff_sram4 make handoff HANDOFF_RELEASE=1.12 RUN_NAME="$RUN_NAME"
+run_check handoff_check_sram4 make handoff-check HANDOFF_RELEASE=1.12
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"

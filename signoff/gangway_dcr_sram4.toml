@@ -67,12 +67,23 @@ reason = "read data is held from before the acknowledge level rises until the re
 # repeats at every start, and counts for coverage and mutants only.
 [[extra_bench]]
 top = "tb_gangway_dcr"
-files = ["build/rev7/src/tb/tb_gangway_dcr.sv"]
-inc = ["build/rev7/src/tb"]
+files = ["build/rev9/src/tb/tb_gangway_dcr.sv"]
+inc = ["build/rev9/src/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=saturate_abort"]
 
-# the STATUS fields back on two edges, which the status run must catch
+# STATUS fields of one admission or drop on two edges, which the status run
+# must catch: RECEIVING ahead of the buffer bit at an admission, RECEIVING
+# and the buffer bits ahead of the sticky bit at a drop, and a frame admitted
+# and dropped by one word shown in use but not received
 [[fault]]
-patch = "tests/faults/status_lag_rev7.patch"
+patch = "tests/faults/status_lag_rev9.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_early_rev9.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_edge_rev9.patch"
 fails = "bench"

@@ -1,10 +1,10 @@
 include = ["signoff/gangway_dcr_lp.limits.toml", "signoff/gangway_dcr.power.toml"]
-design = "designs/gangway_dcr_rev6.json"
+design = "designs/gangway_dcr_rev8.json"
 
 [files]
-synth = "build/rev6/synth/gangway_dcr.synth.v"
-def = "build/rev6/flow/10_final.def"
-gds = "build/rev6/flow/gangway_dcr.gds"
+synth = "build/rev8/synth/gangway_dcr.synth.v"
+def = "build/rev8/flow/10_final.def"
+gds = "build/rev8/flow/gangway_dcr.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -67,12 +67,23 @@ reason = "read data is held from before the acknowledge level rises until the re
 # repeats at every start, and counts for coverage and mutants only.
 [[extra_bench]]
 top = "tb_gangway_dcr"
-files = ["build/rev6/src/tb/tb_gangway_dcr.sv"]
-inc = ["build/rev6/src/tb"]
+files = ["build/rev8/src/tb/tb_gangway_dcr.sv"]
+inc = ["build/rev8/src/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=saturate_abort"]
 
-# the STATUS fields back on two edges, which the status run must catch
+# STATUS fields of one admission or drop on two edges, which the status run
+# must catch: RECEIVING ahead of the buffer bit at an admission, RECEIVING
+# and the buffer bits ahead of the sticky bit at a drop, and a frame admitted
+# and dropped by one word shown in use but not received
 [[fault]]
-patch = "tests/faults/status_lag_rev6.patch"
+patch = "tests/faults/status_lag_rev8.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_early_rev8.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_edge_rev8.patch"
 fails = "bench"

@@ -1,19 +1,19 @@
 include = "signoff/gangway_pair_lp.limits.toml"
-design = "designs/gangway_pair_rev6.json"
+design = "designs/gangway_pair_rev8.json"
 
 [vars]
-block_report = "build/signoff/gangway_dcr_rev6/report.json"   # the block's own run, which the levels check reads
+block_report = "build/signoff/gangway_dcr_rev8/report.json"   # the block's own run, which the levels check reads
 
 [files]
-synth = "build/rev6/pair/gangway_pair.v"   # the pair's own module from synthesis; the blocks are their views
-def = "build/rev6/pair/6_final.def"
-gds = "build/rev6/pair/6_final.gds"
+synth = "build/rev8/pair/gangway_pair.v"   # the pair's own module from synthesis; the blocks are their views
+def = "build/rev8/pair/6_final.def"
+gds = "build/rev8/pair/6_final.gds"
 
 [[macro]]
 name = "gangway_dcr"
-lef = "build/rev6/views/gangway_dcr.lef"
-gds = "build/rev6/flow/gangway_dcr.gds"
-lib = { slow = "build/rev6/views/gangway_dcr_slow.lib", typical = "build/rev6/views/gangway_dcr_typ.lib", fast = "build/rev6/views/gangway_dcr_fast.lib" }
+lef = "build/rev8/views/gangway_dcr.lef"
+gds = "build/rev8/flow/gangway_dcr.gds"
+lib = { slow = "build/rev8/views/gangway_dcr_slow.lib", typical = "build/rev8/views/gangway_dcr_typ.lib", fast = "build/rev8/views/gangway_dcr_fast.lib" }
 report = "$block_report"
 
 [[macro]]
