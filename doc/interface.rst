@@ -7,7 +7,7 @@ frame to the east. Lanes 1 to 3 pass through to the north. This document gives
 everything that is seen at the ports and registers of ``gangway_dcr``, in
 every revision of the block (section Revisions). The reference model
 (``model/gangway_model.py``) follows it bit for bit, with revision 1 to 4 as an
-option; revisions 5 to 7 give the frames and register values of revision 4.
+option; revisions 5 to 9 give the frames and register values of revision 4.
 
 Ports
 -----
@@ -334,12 +334,18 @@ output header is ``FRAMES_IN`` modulo 2^16. The three drop counters wrap at
 0xFFFF leaves 0xFFFF. ``CLEAR_COUNTS`` clears all five counters together.
 ``CLEAR_STATUS`` clears the four sticky bits. An event in the same cycle as its
 clear is lost. ``STATUS`` bits 3 and 2 give buffer 1 and buffer 0 in use.
-From revision 6, a buffer reads in use from the ``clk`` edge that admits its
-frame and free from the edge that drops it, so ``RECEIVING`` and the buffer bit
-of the frame being received change at the same edge. The column pass's release
-of a buffer changes only its bit. In revisions 1 to 5 the buffer bit follows an
-admission one edge after ``RECEIVING``, so a read served at that edge returns
-``RECEIVING`` without the frame's buffer.
+From revision 8, every ``STATUS`` field that an admission or a drop changes
+moves at one ``clk`` edge, the second after the edge at which the lane-0 entry
+register takes the word, or after the edge that serves the ``ABORT`` write:
+``RECEIVING``, the frame's buffer bit and the sticky bit of the drop. A frame
+admitted and dropped by one word (``first`` with ``last``, or ``first`` met by
+``ABORT``) reads as received, with its buffer in use, for one edge, and its
+drop shows at the next. The column pass's release of a buffer changes only its
+bit. In revisions 6 and 7 ``RECEIVING`` and the buffer bit move together, but
+at a drop one edge before the sticky bit, and a frame admitted and dropped by
+one word reads its buffer in use without ``RECEIVING`` for one edge. In
+revisions 1 to 5 the buffer bit follows an admission one edge after
+``RECEIVING``.
 
 From revision 4, ``SATURATED`` reads 1 while at least one of ``DROP_MALFORMED``,
 ``DROP_NO_BUFFER`` and ``DROP_ABORT`` holds 0xFFFF, and 0 while none does.
@@ -484,49 +490,60 @@ the request line low.
 Revisions
 ---------
 
-The block has seven revisions. They differ in the ``ID`` version, in the
-drop counters at 0xFFFF, in ``SATURATED``, in revisions 5 and 7 in latency and
-stall margin, and in revisions 6 and 7 in the edge at which ``STATUS`` shows an
-admission:
+The block has nine revisions. They differ in the ``ID`` version, in the
+drop counters at 0xFFFF, in ``SATURATED``, in revisions 5, 7 and 9 in latency
+and stall margin, and in the edges at which ``STATUS`` shows an admission or a
+drop (section Registers):
 
-======== ========= ============= =============== ==================== ============= ====== ======= ========================================
-Revision Release   ``ID``        Drop counter    ``SATURATED``        ``RECEIVING`` Stall  Latency Made as
-                                 event at 0xFFFF (``STATUS`` bit 12)  at an         margin
-                                                                      admission
-======== ========= ============= =============== ==================== ============= ====== ======= ========================================
-1        1.0       0x4757_01TT   wraps to 0      reads 0              one edge      286    4,191   first layout
-                                                                      before the
-                                                                      buffer bit
-2        1.1, 1.2  0x4757_02TT   stays at 0xFFFF reads 0              as revision 1 286    4,191   functional ECO on the layout of release
-                                                                                                   1.0 (release 1.1), and a new layout at
-                                                                                                   130 MHz (the grade of release 1.2)
-3        1.3       0x4757_02TT   stays at 0xFFFF reads 0              as revision 1 286    4,191   same function and ``ID`` as revision 2,
-                                                                                                   on a new low-power layout
-4        1.4, 1.5  0x4757_03TT   stays at 0xFFFF 1 while a drop       as revision 1 286    4,191   metal-only ECO on the layout of release
-                                                 counter holds 0xFFFF                              1.3 (release 1.4), and a new layout in a
-                                                                                                   2,207.52 x 1,103.76 um outline (the
-                                                                                                   compact derivative of release 1.5)
-5        1.6       0x4757_03TT   stays at 0xFFFF as revision 4        as revision 1 270    4,199   the data of revision 4 in four SRAMs, in
-                                                                                                   the outline and pins of release 1.5 (the
-                                                                                                   four-SRAM derivative)
-6        1.7, 1.8  0x4757_03TT   stays at 0xFFFF as revision 4        at the same   286    4,191   revision 4 with ``STATUS`` bits 3 to 1
-                                                                      edge as the                  taken at one edge, laid out anew at full
-                                                                      buffer bit                   size with the settings of release 1.3
-                                                                                                   (release 1.7) and in the compact outline
-                                                                                                   (release 1.8)
-7        1.9       0x4757_03TT   stays at 0xFFFF as revision 4        as revision 6 270    4,199   revision 5 with the ``STATUS`` change of
-                                                                                                   revision 6, laid out anew as the
-                                                                                                   four-SRAM derivative
-======== ========= ============= =============== ==================== ============= ====== ======= ========================================
+======== ========== ============= =============== ==================== ========== ====== ======= ========================================
+Revision Release    ``ID``        Drop counter    ``SATURATED``        ``STATUS`` Stall  Latency Made as
+                                  event at 0xFFFF (``STATUS`` bit 12)  edges      margin
+======== ========== ============= =============== ==================== ========== ====== ======= ========================================
+1        1.0        0x4757_01TT   wraps to 0      reads 0              A          286    4,191   first layout
+2        1.1, 1.2   0x4757_02TT   stays at 0xFFFF reads 0              A          286    4,191   functional ECO on the layout of release
+                                                                                                 1.0 (release 1.1), and a new layout at
+                                                                                                 130 MHz (the grade of release 1.2)
+3        1.3        0x4757_02TT   stays at 0xFFFF reads 0              A          286    4,191   same function and ``ID`` as revision 2,
+                                                                                                 on a new low-power layout
+4        1.4, 1.5   0x4757_03TT   stays at 0xFFFF 1 while a drop       A          286    4,191   metal-only ECO on the layout of release
+                                                  counter holds 0xFFFF                           1.3 (release 1.4), and a new layout in a
+                                                                                                 2,207.52 x 1,103.76 um outline (the
+                                                                                                 compact derivative of release 1.5)
+5        1.6        0x4757_03TT   stays at 0xFFFF as revision 4        A          270    4,199   the data of revision 4 in four SRAMs, in
+                                                                                                 the outline and pins of release 1.5 (the
+                                                                                                 four-SRAM derivative)
+6        1.7, 1.8   0x4757_03TT   stays at 0xFFFF as revision 4        B          286    4,191   revision 4 with ``STATUS`` bits 3 to 1
+                                                                                                 taken at one edge at an admission, laid
+                                                                                                 out anew at full size with the settings
+                                                                                                 of release 1.3 (release 1.7) and in the
+                                                                                                 compact outline (release 1.8)
+7        1.9        0x4757_03TT   stays at 0xFFFF as revision 4        B          270    4,199   revision 5 with the ``STATUS`` change of
+                                                                                                 revision 6, laid out anew as the
+                                                                                                 four-SRAM derivative
+8        1.10, 1.11 0x4757_03TT   stays at 0xFFFF as revision 4        C          286    4,191   revision 6 with every ``STATUS`` field
+                                                                                                 of an admission or a drop taken at one
+                                                                                                 edge, laid out anew at full size with
+                                                                                                 the settings of release 1.3 (release
+                                                                                                 1.10) and in the compact outline
+                                                                                                 (release 1.11)
+9        1.12       0x4757_03TT   stays at 0xFFFF as revision 4        C          270    4,199   revision 7 with the ``STATUS`` change of
+                                                                                                 revision 8, laid out anew as the
+                                                                                                 four-SRAM derivative
+======== ========== ============= =============== ==================== ========== ====== ======= ========================================
+
+The ``STATUS`` edges column gives how the fields of one admission or drop
+move. A: ``RECEIVING`` rises at an admission one edge before the frame's
+buffer bit. B: ``RECEIVING`` and the buffer bit move together, and at a drop
+one edge before its sticky bit. C: every field of the event moves at one edge.
 
 Stall margin and latency are in ``clk`` cycles, for the worst legal pattern
 and at full input rate without output stalls (section Timing figures), as
-measured by the testbench. Revisions 5 and 7 load each column of the corner
+measured by the testbench. Revisions 5, 7 and 9 load each column of the corner
 turn in 16 reads instead of 8, so their latency is 8 cycles longer and a frame
 buffer is released 16 cycles later, which takes 16 cycles off the stall margin.
 
 The ports, every other register and field, the frame format, the throughput
 of one frame per 4,352 cycles, the latency limit of 4,500 cycles and the
 cycle behaviour at every port are the same in every revision, apart from
-latency, buffer release and stall margin in revisions 5 and 7 and the edge at
-which ``STATUS`` shows an admission in revisions 1 to 5.
+latency, buffer release and stall margin in revisions 5, 7 and 9 and the
+edges at which ``STATUS`` shows an admission or a drop.
