@@ -31,19 +31,19 @@ gangway_dcr_130,timed_endpoints,30470
 gangway_dcr_130,wire_length_um,2.8659e+06
 gangway_dcr_compact,bench_frame_cycles,4352
 gangway_dcr_compact,bench_latency_cycles,4191
-gangway_dcr_compact,cell_area_um2,799007
+gangway_dcr_compact,cell_area_um2,800091
 gangway_dcr_compact,core_area_um2,2.33773e+06
 gangway_dcr_compact,die_area_um2,2.43657e+06
-gangway_dcr_compact,excepted_endpoints,2512
+gangway_dcr_compact,excepted_endpoints,2514
 gangway_dcr_compact,exceptions,20
-gangway_dcr_compact,hold_slack_ns,0.041926
+gangway_dcr_compact,hold_slack_ns,0.026637
 gangway_dcr_compact,max_delays_ns,68.695
 gangway_dcr_compact,period_ns,8.695
-gangway_dcr_compact,power_mw,33.2591
-gangway_dcr_compact,setup_slack_ns,0.73594
-gangway_dcr_compact,synth_cells,35123
-gangway_dcr_compact,timed_endpoints,31562
-gangway_dcr_compact,wire_length_um,3.17477e+06
+gangway_dcr_compact,power_mw,33.2649
+gangway_dcr_compact,setup_slack_ns,0.513075
+gangway_dcr_compact,synth_cells,35210
+gangway_dcr_compact,timed_endpoints,31568
+gangway_dcr_compact,wire_length_um,3.14494e+06
 gangway_dcr_eco1,bench_frame_cycles,4352
 gangway_dcr_eco1,bench_latency_cycles,4191
 gangway_dcr_eco1,cell_area_um2,762331
@@ -89,36 +89,36 @@ gangway_dcr_lp,setup_slack_ns,0.87419
 gangway_dcr_lp,synth_cells,35321
 gangway_dcr_lp,timed_endpoints,31562
 gangway_dcr_lp,wire_length_um,3.17726e+06
-gangway_dcr_rev6,bench_frame_cycles,4352
-gangway_dcr_rev6,bench_latency_cycles,4191
-gangway_dcr_rev6,cell_area_um2,797474
-gangway_dcr_rev6,core_area_um2,2.81784e+06
-gangway_dcr_rev6,die_area_um2,2.92626e+06
-gangway_dcr_rev6,excepted_endpoints,2512
-gangway_dcr_rev6,exceptions,20
-gangway_dcr_rev6,hold_slack_ns,0.027647
-gangway_dcr_rev6,max_delays_ns,68.695
-gangway_dcr_rev6,period_ns,8.695
-gangway_dcr_rev6,power_mw,32.9698
-gangway_dcr_rev6,setup_slack_ns,0.903451
-gangway_dcr_rev6,synth_cells,35119
-gangway_dcr_rev6,timed_endpoints,31562
-gangway_dcr_rev6,wire_length_um,3.06773e+06
+gangway_dcr_rev8,bench_frame_cycles,4352
+gangway_dcr_rev8,bench_latency_cycles,4191
+gangway_dcr_rev8,cell_area_um2,801457
+gangway_dcr_rev8,core_area_um2,2.81784e+06
+gangway_dcr_rev8,die_area_um2,2.92626e+06
+gangway_dcr_rev8,excepted_endpoints,2514
+gangway_dcr_rev8,exceptions,20
+gangway_dcr_rev8,hold_slack_ns,0.029965
+gangway_dcr_rev8,max_delays_ns,68.695
+gangway_dcr_rev8,period_ns,8.695
+gangway_dcr_rev8,power_mw,33.5275
+gangway_dcr_rev8,setup_slack_ns,0.844726
+gangway_dcr_rev8,synth_cells,35370
+gangway_dcr_rev8,timed_endpoints,31568
+gangway_dcr_rev8,wire_length_um,3.0789e+06
 gangway_dcr_sram4,bench_frame_cycles,4352
 gangway_dcr_sram4,bench_latency_cycles,4199
-gangway_dcr_sram4,cell_area_um2,752724
+gangway_dcr_sram4,cell_area_um2,753558
 gangway_dcr_sram4,core_area_um2,2.33773e+06
 gangway_dcr_sram4,die_area_um2,2.43657e+06
-gangway_dcr_sram4,excepted_endpoints,2492
+gangway_dcr_sram4,excepted_endpoints,2494
 gangway_dcr_sram4,exceptions,20
-gangway_dcr_sram4,hold_slack_ns,0.033301
+gangway_dcr_sram4,hold_slack_ns,0.035
 gangway_dcr_sram4,max_delays_ns,68.695
 gangway_dcr_sram4,period_ns,8.695
-gangway_dcr_sram4,power_mw,32.5299
-gangway_dcr_sram4,setup_slack_ns,0.196459
-gangway_dcr_sram4,synth_cells,34128
-gangway_dcr_sram4,timed_endpoints,29118
-gangway_dcr_sram4,wire_length_um,2.48779e+06
+gangway_dcr_sram4,power_mw,32.4413
+gangway_dcr_sram4,setup_slack_ns,0.387601
+gangway_dcr_sram4,synth_cells,34062
+gangway_dcr_sram4,timed_endpoints,29124
+gangway_dcr_sram4,wire_length_um,2.44191e+06
 gangway_pair,cell_area_um2,7827.32
 gangway_pair,core_area_um2,6.23421e+06
 gangway_pair,die_area_um2,6.2555e+06
@@ -150,14 +150,14 @@ gangway_pair_compact,core_area_um2,5.22195e+06
 gangway_pair_compact,die_area_um2,5.24144e+06
 gangway_pair_compact,excepted_endpoints,64
 gangway_pair_compact,exceptions,14
-gangway_pair_compact,hold_slack_ns,-1.62082
+gangway_pair_compact,hold_slack_ns,-1.64607
 gangway_pair_compact,max_delays_ns,68.695
 gangway_pair_compact,period_ns,8.695
-gangway_pair_compact,power_mw,66.8585
-gangway_pair_compact,setup_slack_ns,0.188025
+gangway_pair_compact,power_mw,66.8605
+gangway_pair_compact,setup_slack_ns,0.130595
 gangway_pair_compact,synth_cells,1
 gangway_pair_compact,timed_endpoints,808
-gangway_pair_compact,wire_length_um,35491.7
+gangway_pair_compact,wire_length_um,35489.5
 gangway_pair_eco1,cell_area_um2,7827.32
 gangway_pair_eco1,core_area_um2,6.23421e+06
 gangway_pair_eco1,die_area_um2,6.2555e+06
@@ -197,29 +197,29 @@ gangway_pair_lp,setup_slack_ns,0.274424
 gangway_pair_lp,synth_cells,1
 gangway_pair_lp,timed_endpoints,808
 gangway_pair_lp,wire_length_um,41125.1
-gangway_pair_rev6,cell_area_um2,7827.32
-gangway_pair_rev6,core_area_um2,6.23421e+06
-gangway_pair_rev6,die_area_um2,6.2555e+06
-gangway_pair_rev6,excepted_endpoints,64
-gangway_pair_rev6,exceptions,14
-gangway_pair_rev6,hold_slack_ns,-1.73646
-gangway_pair_rev6,max_delays_ns,68.695
-gangway_pair_rev6,period_ns,8.695
-gangway_pair_rev6,power_mw,66.2713
-gangway_pair_rev6,setup_slack_ns,0.143561
-gangway_pair_rev6,synth_cells,1
-gangway_pair_rev6,timed_endpoints,808
-gangway_pair_rev6,wire_length_um,41092.7
+gangway_pair_rev8,cell_area_um2,7827.32
+gangway_pair_rev8,core_area_um2,6.23421e+06
+gangway_pair_rev8,die_area_um2,6.2555e+06
+gangway_pair_rev8,excepted_endpoints,64
+gangway_pair_rev8,exceptions,14
+gangway_pair_rev8,hold_slack_ns,-1.63019
+gangway_pair_rev8,max_delays_ns,68.695
+gangway_pair_rev8,period_ns,8.695
+gangway_pair_rev8,power_mw,67.4004
+gangway_pair_rev8,setup_slack_ns,0.13832
+gangway_pair_rev8,synth_cells,1
+gangway_pair_rev8,timed_endpoints,808
+gangway_pair_rev8,wire_length_um,41097.3
 gangway_pair_sram4,cell_area_um2,7827.32
 gangway_pair_sram4,core_area_um2,5.22195e+06
 gangway_pair_sram4,die_area_um2,5.24144e+06
 gangway_pair_sram4,excepted_endpoints,64
 gangway_pair_sram4,exceptions,14
-gangway_pair_sram4,hold_slack_ns,-1.53062
+gangway_pair_sram4,hold_slack_ns,-1.48897
 gangway_pair_sram4,max_delays_ns,68.695
 gangway_pair_sram4,period_ns,8.695
-gangway_pair_sram4,power_mw,65.3958
-gangway_pair_sram4,setup_slack_ns,0.402386
+gangway_pair_sram4,power_mw,65.2189
+gangway_pair_sram4,setup_slack_ns,0.376814
 gangway_pair_sram4,synth_cells,1
 gangway_pair_sram4,timed_endpoints,808
-gangway_pair_sram4,wire_length_um,35495.5
+gangway_pair_sram4,wire_length_um,35487.8
