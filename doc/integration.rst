@@ -364,12 +364,15 @@ out anew in the outline, pins, SRAM places and settings of the release that it
 replaces, and is signed off with the release bars as ``gangway_dcr_rev6``,
 ``gangway_dcr_compact`` and ``gangway_dcr_sram4``, with its pair
 ``gangway_pair_rev6``, ``gangway_pair_compact`` or ``gangway_pair_sram4``. The
-one change of function is in ``STATUS``: a buffer bit now changes at the edge
-that admits or drops its frame, together with ``RECEIVING`` (interface
-specification, sections Registers and Revisions). A read no longer returns
-``RECEIVING`` with the frame's buffer free. Releases 1.4 to 1.6 are built
-and packaged at commit ``d7e0e4a``, where the commands of their sections
-above run.
+one change of function is in ``STATUS``: at an admission the frame's buffer
+bit changes at the same edge as ``RECEIVING``, so a read no longer returns
+``RECEIVING`` with the frame's buffer free. At a drop both still change one
+edge before the sticky bit, and a frame admitted and dropped by one word
+reads its buffer in use without ``RECEIVING`` for one edge, which releases
+1.10 to 1.12 mend (interface specification, sections Registers and
+Revisions). Releases 1.4 to 1.6 are built and packaged at commit
+``d7e0e4a``, and releases 1.7 to 1.9 at commit ``d4a61c6``, where the
+commands of their sections run.
 
 For chip integration, these change:
 
@@ -405,6 +408,57 @@ handoff-check`` with the same release reads it back. Each part's LEF is
 compared with the one it stands in for (``make rev6-lef-compare`` against
 release 1.3, ``compact-lef-compare`` against 1.7, ``sram4-lef-compare``
 against 1.8).
+
+Releases 1.10 to 1.12, revisions 8 and 9
+----------------------------------------
+
+Releases 1.10, 1.11 and 1.12 replace releases 1.7, 1.8 and 1.9 with the same
+three parts carrying revisions 8 and 9 (run M2). Each was synthesized and laid
+out anew in the outline, pins, SRAM places and settings of the release that it
+replaces, and is signed off with the release bars as ``gangway_dcr_rev8``,
+``gangway_dcr_compact`` and ``gangway_dcr_sram4``, with its pair
+``gangway_pair_rev8``, ``gangway_pair_compact`` or ``gangway_pair_sram4``. The
+one change of function is in ``STATUS``: every field of an admission or a drop
+(``RECEIVING``, the frame's buffer bit and the drop's sticky bit) changes at
+one edge, and a frame admitted and dropped by one word reads as received for
+one edge (interface specification, sections Registers and Revisions).
+A ``STATUS`` read therefore never returns a dropped frame's buffer free
+without the drop's sticky bit.
+
+For chip integration, these change:
+
+============================= ====================== ====================== ======================
+Item                          1.10 against 1.7       1.11 against 1.8       1.12 against 1.9
+============================= ====================== ====================== ======================
+cells, placement, tree,       all new                all new                all new
+routing, GDS and views
+mean register arrival at slow 1.994 ns (1.997)       1.866 ns (1.829)       1.709 ns (1.728)
+input windows at slow,        -0.489, 1.176 ns       -0.308, 1.379 ns       -0.377, 1.159 ns
+``lane_s_*`` setup and hold   (-0.436, 1.468)        (-0.023, 1.003)        (-0.393, 1.185)
+input windows at slow,        4.161, -1.250 ns       3.939, -1.171 ns       4.977, -1.192 ns
+``cfg_*`` setup and hold      (4.493, -1.226)        (3.988, -1.301)        (4.361, -1.219)
+timing at sign-off, setup at  +0.845, +0.030 ns      +0.513, +0.027 ns      +0.388, +0.035 ns
+slow and hold at fast         (+0.903, +0.028)       (+0.736, +0.042)       (+0.196, +0.033)
+power on the workload         33.53 mW (32.97)       33.26 mW (33.26)       32.44 mW (32.53)
+static drop                   0.062% (0.059%)        0.064% (0.052%)        0.047% (0.038%)
+spare cells                   430 in 43 clusters,    430 in 43 clusters,    410 in 41 clusters,
+                              all free               all free               all free
+scan                          8 chains, 6,906 flops, 8 chains, 6,906 flops, 8 chains, 6,576 flops,
+                              order of the new       order of the new       order of the new
+                              placement              placement              placement
+============================= ====================== ====================== ======================
+
+The figures of the release replaced are in parentheses. The chip's clock tree
+must be balanced to the new mean arrival. Outline, pins and pin offsets,
+abutment pitch, supply pins, clocks, modes and port budgets, the register map
+and ``ID`` version 3, latency, stall margin and frame interval are those of
+the release replaced. ``make handoff HANDOFF_RELEASE=1.10`` (``1.11``,
+``1.12``) ``RUN_NAME=NAME`` builds each package in ``build/rev8/handoff``,
+``build/compact/handoff`` or ``build/sram4/handoff``, and ``make
+handoff-check`` with the same release reads it back. Each part's LEF is
+compared with the one it stands in for (``make rev8-lef-compare`` against
+release 1.3, ``compact-lef-compare`` against 1.10, ``sram4-lef-compare``
+against 1.11).
 
 Placement
 ---------
@@ -628,13 +682,16 @@ gangway_pair_sram4   1.6     1.825        -1.647/-1.071/-0.759 +0.185/+0.113/+0.
 gangway_pair_rev6    1.7     1.997        -1.736/-1.114/-0.770 +0.152/+0.082/+0.028 +0.420/+0.249/+0.108   10 ps/5 ps
 gangway_pair_compact 1.8     1.829        -1.621/-1.056/-0.732 +0.131/+0.075/+0.042 +0.368/+0.218/+0.106   14 ps/7 ps
 gangway_pair_sram4   1.9     1.728        -1.531/-1.004/-0.702 +0.197/+0.108/+0.040 +0.363/+0.198/+0.069   9 ps/5 ps
+gangway_pair_rev8    1.10    1.994        -1.630/-1.061/-0.750 +0.144/+0.086/+0.030 +0.524/+0.309/+0.114   22 ps/8 ps
+gangway_pair_compact 1.11    1.866        -1.646/-1.097/-0.784 +0.119/+0.071/+0.027 +0.383/+0.197/+0.080   6 ps/4 ps
+gangway_pair_sram4   1.12    1.709        -1.489/-0.986/-0.730 +0.130/+0.077/+0.045 +0.390/+0.225/+0.072   11 ps/6 ps
 ==================== ======= ============ ==================== ==================== ====================== =============
 
 The figures come from runs R5 and R7 (releases 1.0 and 1.1), G4 (1.2), L2
-(1.3), E2 (1.4), C3 (1.5), F3 (1.6) and M1 (1.7 to 1.9), and the release
-runs repeat them. The
+(1.3), E2 (1.4), C3 (1.5), F3 (1.6), M1 (1.7 to 1.9) and M2 (1.10 to 1.12),
+and the release runs repeat them. The
 sign-off command's figures are the same in functional and shift mode. Flat
-timing and the lane comparison of releases 1.6 to 1.9 read the Liberty that
+timing and the lane comparison of releases 1.6 to 1.12 read the Liberty that
 the block's sign-off reads, those of releases 1.0 to 1.5 the kit's.
 
 Open items

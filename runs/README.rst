@@ -14,7 +14,8 @@ a 2,207.52 x 1,103.76 um outline, and R12 is the release run of release 1.5.
 Runs B7 and F1 to F3 are revision 5, the four-SRAM derivative, in the outline
 and pins of release 1.5, and R13 is the release run of release 1.6. Run M1 is
 revisions 6 and 7 laid out anew as releases 1.7 to 1.9, and R14 is their
-release run.
+release run. Run M2 is revisions 8 and 9 laid out anew as releases 1.10 to
+1.12.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 configuration, written by ``signoff run --record``.
 
@@ -412,3 +413,13 @@ configuration, written by ``signoff run --record``.
      - 0
      - die 2.926 mm2 each, 2.437 mm2 both derivatives
      - 153 steps pass in 171 minutes; seven blocks PASS with ``--release``; seven pairs open on the two input hold rows only; every recorded figure again; DEFs of 1.0 to 1.3 as R13, of 1.7 to 1.9 as M1
+   * - M2
+     - 7467cc8
+     - revisions 8 and 9 at full size, compact and four-SRAM, full sign-off of blocks and pairs and their record
+     - +0.845 (1.10), +0.513 (1.11), +0.388 (1.12)
+     - 0.000
+     - +0.030, +0.027, +0.035 (fast)
+     - 288, 327 and 27 tracks at global routing
+     - 0 (full deck, 862 rules)
+     - die 2.926 mm2, 2.437 mm2 both derivatives
+     - three blocks SIGNOFF PASS; pairs open on the two input hold rows only; drop and one-word status sweeps fail on revisions 6 and 7
