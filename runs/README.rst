@@ -15,7 +15,7 @@ Runs B7 and F1 to F3 are revision 5, the four-SRAM derivative, in the outline
 and pins of release 1.5, and R13 is the release run of release 1.6. Run M1 is
 revisions 6 and 7 laid out anew as releases 1.7 to 1.9, and R14 is their
 release run. Run M2 is revisions 8 and 9 laid out anew as releases 1.10 to
-1.12.
+1.12, and R15 is their release run.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 configuration, written by ``signoff run --record``.
 
@@ -423,3 +423,13 @@ configuration, written by ``signoff run --record``.
      - 0 (full deck, 862 rules)
      - die 2.926 mm2, 2.437 mm2 both derivatives
      - three blocks SIGNOFF PASS; pairs open on the two input hold rows only; drop and one-word status sweeps fail on revisions 6 and 7
+   * - R15
+     - fc9c80f
+     - release 1.12, ``make signoff`` from a clean checkout
+     - +1.041 (115 MHz), +0.431 (grade), +0.874 (revision 3), +0.845 (1.10), +0.513 (1.11), +0.388 (1.12)
+     - 0.000
+     - +0.033 (fast, 115 MHz), +0.039 (grade), +0.022 (revision 3), +0.030 (1.10), +0.027 (1.11), +0.035 (1.12)
+     - routed clean
+     - 0
+     - die 2.926 mm2 each, 2.437 mm2 both derivatives
+     - 154 steps pass in 135 minutes; seven blocks PASS with ``--release``; seven pairs open on the two input hold rows only; every recorded figure again; DEFs of 1.0 to 1.3 as R13 and R14, of 1.10 to 1.12 as M2
