@@ -217,8 +217,8 @@ Frame admission
 
 The block has two frame buffers. A frame holds its buffer from admission until
 the column pass has read its last column, which, when the output is not
-stalled, is 116 cycles before its last pixel leaves the block in revisions 5
-and 7 and 124 cycles in the others. A frame takes buffer 0 when both are free.
+stalled, is 116 cycles before its last pixel leaves the block in revisions 5,
+7 and 9 and 124 cycles in the others. A frame takes buffer 0 when both are free.
 
 ================================================= ================================================
 Case                                              Outcome
