@@ -15,7 +15,8 @@ Runs B7 and F1 to F3 are revision 5, the four-SRAM derivative, in the outline
 and pins of release 1.5, and R13 is the release run of release 1.6. Run M1 is
 revisions 6 and 7 laid out anew as releases 1.7 to 1.9, and R14 is their
 release run. Run M2 is revisions 8 and 9 laid out anew as releases 1.10 to
-1.12, and R15 is their release run.
+1.12, and R15 is their release run. Run T1 runs the pairs' pending input hold
+rows again on the layout of M2.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 configuration, written by ``signoff run --record``.
 
@@ -433,3 +434,13 @@ configuration, written by ``signoff run --record``.
      - 0
      - die 2.926 mm2 each, 2.437 mm2 both derivatives
      - 154 steps pass in 135 minutes; seven blocks PASS with ``--release``; seven pairs open on the two input hold rows only; every recorded figure again; DEFs of 1.0 to 1.3 as R13 and R14, of 1.10 to 1.12 as M2
+   * - T1
+     - 5f0e6f1
+     - pair of release 1.10, timing group alone, on the layout of M2
+     - +0.138 (pair)
+     - n/a
+     - -1.630 (slow, input hold from the pin clock)
+     - n/a
+     - n/a
+     - n/a
+     - the two pending input hold rows give M2's figures again with the sign-off command 1.6d
